@@ -1,0 +1,135 @@
+========================
+Pyrite-ACI design review
+========================
+
+The plan was reviewed before design work by working concrete cases through
+the requirements and the plan. R1 to R11 came from that review and R12 to
+R16 from reading the plan against the same cases. Runs are those
+of the specification, section Verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Sparse pilots (Dx 24, Dy 4) at window 2 leave 22 of 24 bins empty,
+       so a median floor is 0 and every pilot bin is a peak. Continual
+       pilot bins read 6 dB high on noise alone, and 16 linear bits span
+       48 dB of the 60 dB needed.
+     - high
+     - Fixed. A bin holds a pilot count and a floating-point power sum,
+       and the floor and peak test use power per pilot over pilot bins.
+     - pilots_sparse, pilots_dense
+   * - R2
+     - Window ends of four channels in rotation come as four consecutive
+       scans, and a channel's floor exists only after its last bin.
+     - medium
+     - Fixed. One streaming pass builds the floor and a double-buffered
+       list of 16 local maxima, and each channel's work ends within one
+       burst.
+     - window_ends
+   * - R3
+     - A tone at carrier 1000.3 under Dx 24 is placed near 1009.5 from
+       empty neighbour bins, and the loop cannot remove a whole-carrier
+       error.
+     - high
+     - Fixed. Position from the pilot bins' powers by the 1/d^2 law, to
+       within half a carrier.
+     - fractions, pilots_sparse
+   * - R4
+     - After a core reset the weight unit reads unwritten CSI words and the
+       first window adds pilot power to random words, so slots lock on
+       noise.
+     - high
+     - Fixed. Per-channel ``bins_valid`` and ``table_valid`` flags cleared
+       by reset, first read-out discarded, table power 0 until written.
+     - core_reset, both_resets, four-state reset simulation
+   * - R5
+     - Clock edges coincide every 250 ns, and the routed netlist's tree
+       delta cycles make one synchronizer take a request a cycle apart
+       from the reference.
+     - medium
+     - Fixed. Both netlists run at zero delay with ``ring_clk`` edges
+       offset from ``core_clk`` edges.
+     - cross-kit comparison
+   * - R6
+     - A ring reset just before the core's capture clears the held word,
+       and the core applies a window length of 0.
+     - high
+     - Fixed. Held words have no reset and load only while idle. Resets
+       clear only handshake and synchronizer flops.
+     - core_reset, ring_reset, both_resets
+   * - R7
+     - After a core reset alone the core runs with reset values while ring
+       reads still show the written ones, and nothing resends.
+     - high
+     - Fixed. Both images are sent continuously, so either reset ends with
+       a resend, and ``STATUS`` shows when it is done.
+     - core_reset, ring_reset
+   * - R8
+     - A tone exactly on a carrier makes the constant of C/d zero, so no
+       leakage and no loop reference.
+     - high
+     - Fixed. The slot tracks the tone's complex amplitude, and the two
+       nearest carriers take bounded sinc values.
+     - fractions
+   * - R9
+     - Stitching by location ends chain 15 on the ring synchronizer, whose
+       first stage then drives two loads.
+     - medium
+     - Fixed. Synchronizer stages stay consecutive and never end a chain.
+     - floorplan and scan target check, scan shift simulation
+   * - R10
+     - With 93,000 cells in the centre band it reaches 86 to 90% after
+       tree and repair while the channels stay near 20%.
+     - high
+     - Fixed. Utilization is counted after the scan swap, and the
+       pilot-error unit, locator and ring stand in the channels and gaps.
+     - floorplan and scan target check, placement run record
+   * - R11
+     - An early SRAM clock from cells shrinks at the fast corner, and
+       slow-corner hold on ``A_DIN`` fails by 0.10 ns on 768 pins.
+     - medium
+     - Fixed. No useful skew on the SRAMs, and hold repair puts delay
+       cells on their inputs in the channels.
+     - routed timing at both corners, run record
+   * - R12
+     - The block cannot tell when a symbol ends.
+     - high
+     - Fixed by the per-channel ``LAST_CARRIER`` register (6816 or 6912).
+     - protocol
+   * - R13
+     - A location accurate to half a carrier lets a slot lock without
+       cancelling its tone.
+     - medium
+     - Open. The loop does not track the position in this design. Listed
+       as a known weakness.
+     - tracking (residual for a tone at x.45)
+   * - R14
+     - The bins discard the pilot positions that the locator needs, since
+       two positions within one bin give the same bin.
+     - medium
+     - Open. Position comes from the neighbouring pilot bins by the 1/d^2
+       law. Listed.
+     - fractions (located error)
+   * - R15
+     - Slot phase is wrong after the P1 symbol of every T2 frame.
+     - high
+     - Fixed by ``FRAME`` and ``P2_PILOTS``, a per-channel symbol counter
+       aligned by the P2 pilot density, and an extra rotation of
+       frac(x/4) cycle before the frame's first symbol. FEF parts are not
+       handled (listed).
+     - tracking
+   * - R16
+     - An assignment at a window end can move or restart slots that are
+       already tracking.
+     - medium
+     - Fixed. Located carriers within 2 carriers of a tracked position
+       keep their slot, and only unmatched carriers go to free slots with
+       cleared state.
+     - tracking
