@@ -49,6 +49,7 @@ package aci_model_pkg;
     localparam int RELEASE_EDGES = 4;
     localparam int GAP_MIN = 1536;
     localparam int LIST_SIZE = 16;
+    localparam int MATCH_DISTANCE = 512;
     localparam int MAX_SLOTS = 8;
     localparam real PI = 3.14159265358979323846;
 
@@ -817,7 +818,7 @@ package aci_model_pkg;
                 if (slot_active[channel][s]) begin
                     found = -1;
                     for (int t = 0; t < located.size(); t++) begin
-                        if (!matched[t] && separation(positions[t], slot_position[channel][s]) <= 128) begin
+                        if (!matched[t] && separation(positions[t], slot_position[channel][s]) <= MATCH_DISTANCE) begin
                             found = t;
                             break;
                         end
