@@ -1,0 +1,138 @@
+module aci_slot_correlator (
+    input  logic               clk,
+    input  logic               rst_n,
+    input  logic               scan_en,
+
+    input  logic signed [11:0] h,
+    input  logic               h_first,
+
+    input  logic               e_end,
+    input  logic               e_correct,
+    input  logic [1:0]         e_channel,
+
+    input  logic               r_valid,
+    input  logic signed [12:0] r_re,
+    input  logic signed [12:0] r_im,
+
+    output logic               snap_valid,
+    output logic [1:0]         snap_channel,
+    output logic signed [29:0] snap_g_re,
+    output logic signed [29:0] snap_g_im,
+    output logic [16:0]        snap_e
+);
+
+    // kernel value and first-cell flag, from the kernel register to the residual
+    logic signed [11:0] h_delay [7];
+    logic [7:0]         first_delay;
+
+    always_ff @(posedge clk) begin
+        h_delay[0] <= h;
+        for (int i = 1; i < 7; i++) begin
+            h_delay[i] <= h_delay[i-1];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_delay <= '0;
+        end else begin
+            first_delay <= {first_delay[6:0], h_first};
+        end
+    end
+
+    // symbol end, from the cell bus to the accumulator
+    logic [11:0]      end_delay;
+    logic [1:0]       end_channel_delay [12];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            end_delay <= '0;
+        end else begin
+            end_delay <= {end_delay[10:0], e_end & e_correct};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        end_channel_delay[0] <= e_channel;
+        for (int i = 1; i < 12; i++) begin
+            end_channel_delay[i] <= end_channel_delay[i-1];
+        end
+    end
+
+    // products at pilots
+    logic               term_valid;
+    logic               term_clk;
+    logic signed [24:0] term_re;
+    logic signed [24:0] term_im;
+    logic [10:0]        term_e;
+    logic signed [21:0] square;
+
+    assign square = h_delay[6] * h_delay[6];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            term_valid <= 1'b0;
+        end else begin
+            term_valid <= r_valid;
+        end
+    end
+
+    aci_clock_gate u_term_gate (
+        .clk         (clk),
+        .enable      (r_valid),
+        .test_enable (scan_en),
+        .gated_clk   (term_clk)
+    );
+
+    always_ff @(posedge term_clk) begin
+        term_re <= h_delay[6] * r_re;
+        term_im <= h_delay[6] * r_im;
+        term_e <= 11'(square >> 10);
+    end
+
+    // sums over the symbol, restarted by its first cell
+    logic               sum_clk;
+    logic signed [29:0] sum_re;
+    logic signed [29:0] sum_im;
+    logic [16:0]        sum_e;
+    logic signed [29:0] next_re;
+    logic signed [29:0] next_im;
+    logic [16:0]        next_e;
+    logic signed [29:0] base_re;
+    logic signed [29:0] base_im;
+    logic [16:0]        base_e;
+    logic signed [29:0] add_re;
+    logic signed [29:0] add_im;
+    logic [16:0]        add_e;
+
+    assign base_re = first_delay[7] ? 30'sd0 : sum_re;
+    assign base_im = first_delay[7] ? 30'sd0 : sum_im;
+    assign base_e = first_delay[7] ? 17'd0 : sum_e;
+    assign add_re = term_valid ? 30'(term_re) : 30'sd0;
+    assign add_im = term_valid ? 30'(term_im) : 30'sd0;
+    assign add_e = term_valid ? 17'(term_e) : 17'd0;
+    assign next_re = base_re + add_re;
+    assign next_im = base_im + add_im;
+    assign next_e = base_e + add_e;
+
+    aci_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (term_valid | first_delay[7]),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+        sum_re <= next_re;
+        sum_im <= next_im;
+        sum_e <= next_e;
+    end
+
+    // an end that comes with the first cell of the next symbol excludes that cell
+    assign snap_valid = end_delay[11];
+    assign snap_channel = end_channel_delay[11];
+    assign snap_g_re = first_delay[7] ? sum_re : next_re;
+    assign snap_g_im = first_delay[7] ? sum_im : next_im;
+    assign snap_e = first_delay[7] ? sum_e : next_e;
+
+endmodule
