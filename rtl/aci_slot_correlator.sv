@@ -22,12 +22,12 @@ module aci_slot_correlator (
 );
 
     // kernel value and first-cell flag, from the kernel register to the residual
-    logic signed [11:0] h_delay [7];
-    logic [7:0]         first_delay;
+    logic signed [11:0] h_delay [8];
+    logic [8:0]         first_delay;
 
     always_ff @(posedge clk) begin
         h_delay[0] <= h;
-        for (int i = 1; i < 7; i++) begin
+        for (int i = 1; i < 8; i++) begin
             h_delay[i] <= h_delay[i-1];
         end
     end
@@ -36,27 +36,45 @@ module aci_slot_correlator (
         if (!rst_n) begin
             first_delay <= '0;
         end else begin
-            first_delay <= {first_delay[6:0], h_first};
+            first_delay <= {first_delay[7:0], h_first};
         end
     end
 
     // symbol end, from the cell bus to the accumulator
-    logic [11:0]      end_delay;
-    logic [1:0]       end_channel_delay [12];
+    logic [12:0]      end_delay;
+    logic [1:0]       end_channel_delay [13];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             end_delay <= '0;
         end else begin
-            end_delay <= {end_delay[10:0], e_end & e_correct};
+            end_delay <= {end_delay[11:0], e_end & e_correct};
         end
     end
 
     always_ff @(posedge clk) begin
         end_channel_delay[0] <= e_channel;
-        for (int i = 1; i < 12; i++) begin
+        for (int i = 1; i < 13; i++) begin
             end_channel_delay[i] <= end_channel_delay[i-1];
         end
+    end
+
+    // residual wire stage: the residual bus comes from the east end of the band
+    logic               residual_valid;
+    logic signed [12:0] residual_re;
+    logic signed [12:0] residual_im;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            residual_valid <= 1'b0;
+        end else begin
+            residual_valid <= r_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        residual_re <= r_re;
+        residual_im <= r_im;
     end
 
     // products at pilots
@@ -67,26 +85,26 @@ module aci_slot_correlator (
     logic [10:0]        term_e;
     logic signed [21:0] square;
 
-    assign square = h_delay[6] * h_delay[6];
+    assign square = h_delay[7] * h_delay[7];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             term_valid <= 1'b0;
         end else begin
-            term_valid <= r_valid;
+            term_valid <= residual_valid;
         end
     end
 
     aci_clock_gate u_term_gate (
         .clk         (clk),
-        .enable      (r_valid),
+        .enable      (residual_valid),
         .test_enable (scan_en),
         .gated_clk   (term_clk)
     );
 
     always_ff @(posedge term_clk) begin
-        term_re <= h_delay[6] * r_re;
-        term_im <= h_delay[6] * r_im;
+        term_re <= h_delay[7] * residual_re;
+        term_im <= h_delay[7] * residual_im;
         term_e <= 11'(square >> 10);
     end
 
@@ -105,9 +123,9 @@ module aci_slot_correlator (
     logic signed [29:0] add_im;
     logic [16:0]        add_e;
 
-    assign base_re = first_delay[7] ? 30'sd0 : sum_re;
-    assign base_im = first_delay[7] ? 30'sd0 : sum_im;
-    assign base_e = first_delay[7] ? 17'd0 : sum_e;
+    assign base_re = first_delay[8] ? 30'sd0 : sum_re;
+    assign base_im = first_delay[8] ? 30'sd0 : sum_im;
+    assign base_e = first_delay[8] ? 17'd0 : sum_e;
     assign add_re = term_valid ? 30'(term_re) : 30'sd0;
     assign add_im = term_valid ? 30'(term_im) : 30'sd0;
     assign add_e = term_valid ? 17'(term_e) : 17'd0;
@@ -117,7 +135,7 @@ module aci_slot_correlator (
 
     aci_clock_gate u_sum_gate (
         .clk         (clk),
-        .enable      (term_valid | first_delay[7]),
+        .enable      (term_valid | first_delay[8]),
         .test_enable (scan_en),
         .gated_clk   (sum_clk)
     );
@@ -129,10 +147,10 @@ module aci_slot_correlator (
     end
 
     // an end that comes with the first cell of the next symbol excludes that cell
-    assign snap_valid = end_delay[11];
-    assign snap_channel = end_channel_delay[11];
-    assign snap_g_re = first_delay[7] ? sum_re : next_re;
-    assign snap_g_im = first_delay[7] ? sum_im : next_im;
-    assign snap_e = first_delay[7] ? sum_e : next_e;
+    assign snap_valid = end_delay[12];
+    assign snap_channel = end_channel_delay[12];
+    assign snap_g_re = first_delay[8] ? sum_re : next_re;
+    assign snap_g_im = first_delay[8] ? sum_im : next_im;
+    assign snap_e = first_delay[8] ? sum_e : next_e;
 
 endmodule
