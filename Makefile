@@ -1,0 +1,207 @@
+TOP := pyrite_aci
+CONFIG := signoff/$(TOP).toml
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+# kit views outside synthesis
+IHP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+IHP_SLOW_LIBS := $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(IHP_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+IHP_SIM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+SIGNOFF := signoff
+SIGNOFF_JOBS := 4
+CI_CHECKS := lock,design,bench
+
+include tools/tools.mk
+-include tools/flow_tools.mk
+-include flow/flow.mk
+
+# what the flow include offers to CI and sign-off
+ifneq ($(wildcard flow/flow.mk),)
+FLOW_CI_TARGETS ?= flow-place
+FLOW_PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
+FLOW_CHECK_TARGETS ?= flow-check
+FLOW_LAST_NETLIST ?= build/synth/$(TOP).v
+FLOW_SIGNOFF_TARGETS ?= flow-place
+endif
+
+.PHONY: synth synth-sky130 bench early equiv ci signoff clean FORCE
+.PHONY: views gds lef liberty netlist spef sdc
+
+# build/ is normally a link to a cache; a fresh checkout gets a plain folder
+build:
+	mkdir -p "$$(readlink -m $@)"
+
+# content stamps: a stamp is rewritten only when the digest of its inputs changes,
+# so file dates never trigger a stage
+define write_stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+# a result is replaced only when its content changes, so date-driven stages behind it stay put
+define copy_if_changed
+	@cmp -s $(1) $(2) || cp $(1) $(2)
+endef
+
+rtl_sources = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(1) 2>/dev/null | tr -s ' \t' '\n\n' | grep -v -e '^+' -e '^$$')
+rtl_headers = $(shell find rtl -name '*.svh' -o -name '*.vh' 2>/dev/null | sort)
+
+# design.json names the same sources as the synthesis list, in the same order
+check_file_list = python3 -c 'import json, re, sys; \
+    listed = [w for line in open("rtl/files_ihp.f") for w in re.sub("(//|\#).*", "", line).split() if not w.startswith("+")]; \
+    sys.exit(0 if listed == json.load(open("design.json"))["files"] else "design.json: files differ from rtl/files_ihp.f")'
+
+# ihp synthesis
+SYNTH_DIR := build/synth
+SYNTH_INPUTS = rtl/files_ihp.f $(call rtl_sources,rtl/files_ihp.f) $(rtl_headers) \
+    tools/synth.tcl constraints/$(TOP).sdc /opt/signoff/sdc.tcl
+
+$(SYNTH_DIR)/inputs.stamp: FORCE | build
+	@$(check_file_list)
+	$(call write_stamp,$@,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(call synth_command,ihp,run))
+
+$(SYNTH_DIR)/run/done: $(SYNTH_DIR)/inputs.stamp
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call synth_command,ihp,$(@D)) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	$(call synth_command,ihp,$(@D),count) > $(@D)/count.log 2>&1 || { tail -n 30 $(@D)/count.log; exit 1; }
+	cat $(@D)/area.txt $(@D)/cells_by_unit.txt
+	touch $@
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/run/done
+	$(call copy_if_changed,$(SYNTH_DIR)/run/$(TOP).v,$@)
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# sky130 reference synthesis
+SYNTH_SKY130_DIR := build/synth_sky130
+SYNTH_SKY130_INPUTS = rtl/files_sky130.f $(call rtl_sources,rtl/files_sky130.f) $(rtl_headers) \
+    tools/synth.tcl constraints/$(TOP).sdc /opt/signoff/sdc.tcl
+
+$(SYNTH_SKY130_DIR)/inputs.stamp: FORCE | build
+	$(call write_stamp,$@,$(SYNTH_SKY130_INPUTS),$(SYNTH_VERSION) $(call synth_command,sky130,run))
+
+$(SYNTH_SKY130_DIR)/run/done: $(SYNTH_SKY130_DIR)/inputs.stamp
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call synth_command,sky130,$(@D)) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	cat $(@D)/area.txt
+	touch $@
+
+$(SYNTH_SKY130_DIR)/$(TOP).v: $(SYNTH_SKY130_DIR)/run/done
+	$(call copy_if_changed,$(SYNTH_SKY130_DIR)/run/$(TOP).v,$@)
+
+synth-sky130: $(SYNTH_SKY130_DIR)/$(TOP).v
+
+# testbench: every run in Verilator as sign-off builds it, then every run in the four-state simulator
+design_json = python3 -c 'import json; d = json.load(open("design.json")); $(1)'
+BENCH_DIR := build/bench
+
+bench: | build
+	rm -rf $(BENCH_DIR)
+	mkdir -p $(BENCH_DIR)/fourstate
+	$(SIGNOFF) run $(CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out $(BENCH_DIR)/verilator || true
+	python3 -c 'import json; r = json.load(open("$(BENCH_DIR)/verilator/report.json")); print(*[c for c in ("design", "bench") if r["checks"][c]["status"] != "pass"])' \
+	    > $(BENCH_DIR)/verilator/failed.txt
+	$(call design_json,b = d["bench"]; print(*["+incdir+" + i for i in d["inc"] + b["inc"]]$(comma) *d["files"]$(comma) *b["files"]$(comma) sep="\n")) \
+	    > $(BENCH_DIR)/fourstate/files.f
+	$(call design_json,print(*d["bench"]["plusargs"]$(comma) sep="\n")) > $(BENCH_DIR)/fourstate/runs.txt
+	@bench_top=$$($(call design_json,print(d["bench"]["top"]))); \
+	period=$$($(call design_json,print(d["clocks"][0]["period_ns"]))); \
+	passed=0; failed=0; \
+	while IFS= read -r args; do \
+	    name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	    log=$(BENCH_DIR)/fourstate/$$name.log; \
+	    if timeout 600 $(call sim_command,$(BENCH_DIR)/fourstate/cache,$$bench_top,$(IHP_SIM_MODELS),-f $(BENCH_DIR)/fourstate/files.f) \
+	            $$args +period_ns=$$period > $$log 2>&1 < /dev/null \
+	        && ! grep -q 'BENCH FAIL' $$log && [ "$$(grep -v '^[[:space:]]*$$' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	        passed=$$((passed + 1)); echo "four-state $$name: pass"; \
+	    else \
+	        failed=$$((failed + 1)); echo "four-state $$name: FAIL, see $$log"; \
+	    fi; \
+	done < $(BENCH_DIR)/fourstate/runs.txt; \
+	echo "four-state: $$passed passed, $$failed failed"; \
+	verilator_failed=$$(cat $(BENCH_DIR)/verilator/failed.txt); \
+	if [ -n "$$verilator_failed" ]; then echo "verilator: $$verilator_failed failed, see $(BENCH_DIR)/verilator"; \
+	else echo "verilator: design and bench passed"; fi; \
+	[ $$failed -eq 0 ] && [ -z "$$verilator_failed" ]
+
+# constraints and taps before routing, on the placed layout once the flow gives one
+EARLY_INPUT ?= $(if $(wildcard $(FLOW_PLACED_DEF)),$(FLOW_PLACED_DEF),$(SYNTH_DIR)/$(TOP).v)
+
+early: $(EARLY_INPUT)
+	$(SIGNOFF) run $(CONFIG) --early $(EARLY_INPUT) -j $(SIGNOFF_JOBS)
+
+# equivalence of a netlist with the rtl, guided by the synthesis stages
+NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+EQUIV_DIR := build/equiv
+
+equiv: $(NETLIST) $(SYNTH_DIR)/$(TOP).v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	cp $(NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/run/stages $(EQUIV_DIR)/in/stages
+	$(call synth_ref_command,$(EQUIV_DIR)/in/ref.v,$(IHP_SLOW_LIBS),) > $(EQUIV_DIR)/ref.log 2>&1 \
+	    || { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
+	echo "$$equiv_job" > $(EQUIV_DIR)/job.yaml
+	cd "$$(readlink -f $(EQUIV_DIR))" && $(call equiv_command,job.yaml)
+
+# continuous integration
+CI_DIR := build/ci
+
+ci: | build
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	step() { \
+	    echo "== ci: $$1"; \
+	    if "$${@:2}"; then passed=$$((passed + 1)); echo "== ci: $$1 passed"; \
+	    else failed=$$((failed + 1)); echo "== ci: $$1 FAILED"; echo "$$1" >> $(CI_DIR)/failed.txt; fi; \
+	}; \
+	step sign-off $(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff; \
+	step synthesis $(MAKE) --no-print-directory synth; \
+	if [ -z "$(FLOW_CI_TARGETS)" ]; then \
+	    echo "== ci: flow/flow.mk is missing, so no layout was built"; \
+	    failed=$$((failed + 1)); echo flow >> $(CI_DIR)/failed.txt; \
+	else \
+	    step flow $(MAKE) --no-print-directory $(FLOW_CI_TARGETS); \
+	    step early $(MAKE) --no-print-directory early EARLY_INPUT=$(FLOW_PLACED_DEF); \
+	    step floorplan $(MAKE) --no-print-directory $(FLOW_CHECK_TARGETS); \
+	    step equivalence $(MAKE) --no-print-directory equiv NETLIST=$(FLOW_LAST_NETLIST); \
+	fi; \
+	echo "$$passed passed, $$failed failed" > $(CI_DIR)/summary.txt; \
+	cat $(CI_DIR)/summary.txt; \
+	[ $$failed -eq 0 ]
+
+# whole sign-off from a clean checkout; PROJECT_CHECKS names the project's own scripts
+signoff: synth synth-sky130 $(FLOW_SIGNOFF_TARGETS)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
+	$(if $(PROJECT_CHECKS),$(MAKE) --no-print-directory $(PROJECT_CHECKS))
+
+# hand-off views, built by the flow
+views: gds lef liberty netlist spef sdc
+gds: flow-gds
+lef: flow-lef
+liberty: flow-liberty
+netlist: flow-netlist
+spef: flow-spef
+sdc: flow-sdc
+
+clean:
+	rm -rf $(SYNTH_DIR) $(SYNTH_SKY130_DIR) $(BENCH_DIR) $(EQUIV_DIR) $(CI_DIR) build/signoff
