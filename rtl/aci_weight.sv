@@ -31,8 +31,25 @@ module aci_weight
     logic       table_now;
     logic [7:0] noise_now;
 
+    // an early start keeps the noise of the channel's last start that was not early, because the
+    // locator may still be updating it
+    logic       early_start;
+    logic [7:0] held_noise [CHANNELS];
+
+    assign early_start = c_first & ~c_correct & (c_carrier == '0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < CHANNELS; i++) begin
+                held_noise[i] <= '0;
+            end
+        end else if (c_first & ~early_start) begin
+            held_noise[c_channel] <= noise_all[8*c_channel +: 8];
+        end
+    end
+
     assign table_now = c_first ? table_valid[c_channel] : symbol_table_valid;
-    assign noise_now = c_first ? noise_all[8*c_channel +: 8] : symbol_noise;
+    assign noise_now = !c_first ? symbol_noise : early_start ? held_noise[c_channel] : noise_all[8*c_channel +: 8];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
