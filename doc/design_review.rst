@@ -4,8 +4,9 @@ Pyrite-ACI design review
 
 The plan was reviewed before design work by working concrete cases through
 the requirements and the plan. R1 to R11 came from that review and R12 to
-R16 from reading the plan against the same cases. Runs are those
-of the specification, section Verification.
+R16 from reading the plan against the same cases. R17 to R21 are faults
+found in later design work, each with its failing case and the change that
+followed. Runs are those of the specification, section Verification.
 
 .. list-table::
    :header-rows: 1
@@ -38,9 +39,12 @@ of the specification, section Verification.
        empty neighbour bins, and the loop cannot remove a whole-carrier
        error.
      - high
-     - Fixed. Position from the pilot bins' powers by the 1/d^2 law, to
-       within half a carrier.
-     - fractions, pilots_sparse
+     - Open. Position from the pilot bins' powers by the 1/d^2 law. With
+       pilots on every 12th carrier and a window of 2, tones were located
+       0.2 to 6 carriers from their true positions in a zero-delay run of
+       the RTL and the model, not within half a carrier. Listed as a known
+       weakness.
+     - fractions (located error), pilots_sparse
    * - R4
      - After a core reset the weight unit reads unwritten CSI words and the
        first window adds pilot power to random words, so slots lock on
@@ -69,7 +73,9 @@ of the specification, section Verification.
        reads still show the written ones, and nothing resends.
      - high
      - Fixed. Both images are sent continuously, so either reset ends with
-       a resend, and ``STATUS`` shows when it is done.
+       a resend. The status image reports whether the core has captured a
+       configuration since its reset, and ``STATUS[0]`` shows when the core
+       holds the current one.
      - core_reset, ring_reset
    * - R8
      - A tone exactly on a carrier makes the constant of C/d zero, so no
@@ -129,7 +135,56 @@ of the specification, section Verification.
      - An assignment at a window end can move or restart slots that are
        already tracking.
      - medium
-     - Fixed. Located carriers within 2 carriers of a tracked position
+     - Fixed. Located carriers within 8 carriers of a tracked position
        keep their slot, and only unmatched carriers go to free slots with
-       cleared state.
-     - tracking
+       cleared state. The distance was 2 carriers at first, but under
+       sparse pilots the located position of one tone moves by up to about
+       3 carriers between windows, so each scan assigned a second slot to
+       the same tone.
+     - tracking, workload
+   * - R17
+     - The last carrier of a channel is raised between windows. The next
+       window start reads out words beyond the old last carrier that no
+       symbol has written since reset, unknown in simulation and random in
+       silicon, so the located carriers cannot be predicted.
+     - medium
+     - Fixed. A window start whose last carrier differs from the previous
+       window's discards its read-out, as with ``bins_valid`` = 0.
+     - window_ends
+   * - R18
+     - A core reset of the minimum 4 cycles (31 ns) is shorter than one
+       ``ring_clk`` period. The ring's synchronizer can still show the
+       status request raised before the reset and capture the held word up
+       to 3 ``ring_clk`` cycles later, while the core reloads that word
+       about 55 ns after the reset.
+     - high
+     - Fixed. The core's status sender loads no word for 64 ``core_clk``
+       cycles after its reset.
+     - clock-domain crossing check at sign-off, core_reset. Not visible in
+       a zero-delay simulation.
+   * - R19
+     - Clearing the two ring-domain ``STATUS`` bits asynchronously by the
+       core reset makes a reset crossing, whose release near a
+       ``ring_clk`` edge can leave those flops metastable.
+     - high
+     - Fixed. No flop of one domain is reset by the other domain's reset.
+       The status image carries ``config_received``, and ``STATUS[0]``
+       drops through it after a core reset.
+     - clock-domain crossing check at sign-off, core_reset, ring_reset
+   * - R20
+     - The residual ran from the east end of the band into the correlator
+       multiply of every slot in one stage, and placed timing missed by
+       1.95 ns on 22 endpoints at the slow corner.
+     - high
+     - Fixed. Each correlator registers the residual at its input, a whole
+       stage for the wire, and delays h to match. Nothing changes at the
+       ports.
+     - run records, routed timing at both corners
+   * - R21
+     - An early symbol can start while the locator is still updating the
+       channel's noise, up to 1,400 cycles after a scan, so the weight of
+       its cells depends on the cycle in which it starts.
+     - medium
+     - Fixed. Only symbol starts that are not early capture the noise, and
+       an early symbol uses the value of the channel's last such start.
+     - protocol

@@ -21,7 +21,7 @@ Parameters
      - Default
      - Meaning
    * - ``NUM_SLOTS``
-     - 6
+     - 7
      - interferer slots, 3 to 8
    * - ``RING_NODE``
      - 4'h3
@@ -99,47 +99,47 @@ Ports
      - in
      - 1
      -
-     - south
+     - south, in the gap west of the middle SRAM column
    * - ``ring_rst_n``
      - in
      - 1
      - asynchronous
-     - south
+     - south, in the gap west of the middle SRAM column
    * - ``ring_in_valid``
      - in
      - 1
      - ``ring_clk``
-     - south
+     - south, in the gap west of the middle SRAM column
    * - ``ring_in_data``
      - in
      - 32
      - ``ring_clk``
-     - south
+     - south, in the gap west of the middle SRAM column
    * - ``ring_out_valid``
      - out
      - 1
      - ``ring_clk``
-     - south
+     - south, in the gap west of the middle SRAM column
    * - ``ring_out_data``
      - out
      - 32
      - ``ring_clk``
-     - south
+     - south, in the gap west of the middle SRAM column
    * - ``scan_en``, ``scan_mode``
      - in
      - 1 each
      - static in ``func``
-     - south
+     - south, in the gap east of the middle SRAM column
    * - ``scan_in``
      - in
      - 16
      - chains 0 to 14 ``core_clk``, chain 15 ``ring_clk``
-     - south
+     - south, in the gap east of the middle SRAM column
    * - ``scan_out``
      - out
      - 16
      - chains 0 to 14 ``core_clk``, chain 15 ``ring_clk``
-     - south
+     - south, in the gap east of the middle SRAM column
 
 The cell inputs arrive 3.5 ns after ``core_clk`` and the cell outputs must
 be stable 3.1 ns before the next edge. Ring pins have 20 ns of the ring
@@ -199,8 +199,10 @@ specification, section Symbols and protocol.
    * - symbol start less than 1,536 cycles after the channel's previous
        symbol
      - The symbol passes through unchanged, with the noise-only weight.
-       ``STATUS`` early flag of the channel is set. No state changes and
-       the gap restarts at the end of this symbol.
+       Its noise estimate is the one taken at the channel's last symbol
+       start that was not early. The ``STATUS`` early flag of the channel
+       is set. No state changes and the gap restarts at the end of this
+       symbol.
    * - symbol start at a carrier other than 0
      - Passes through as above. The protocol error flag of the channel is
        set.
@@ -321,7 +323,7 @@ answered with the register's value.
      - ``SLOT_ENABLE``
      - [NUM_SLOTS-1:0]
      - one enable per slot
-     - all ones (0x003F at six slots)
+     - all ones (0x007F at seven slots)
      - RW
    * - 0x05
      - ``GUARD``
@@ -406,6 +408,10 @@ answered with the register's value.
      - 0
 
 ``SLOT_POS`` and ``SLOT_FRAC`` for ``s`` of ``NUM_SLOTS`` or more read 0.
+A tracked slot keeps its position at a window end when a located carrier
+lies within 8 carriers of it, and only its class and power change. Under
+sparse pilots the located position can be several carriers from the true
+tone (the specification, section Interpolation).
 The read-only registers are the ring's copy of the core's status image.
 They read 0 after a ring reset until the first image arrives, and they
 keep their last values through a core reset until a new image arrives. A
@@ -414,17 +420,26 @@ change in the core is seen in them within 2 us.
 Status bits
 -----------
 
-``STATUS[0]`` (``config_synced``) is 1 when the core has acknowledged a
-configuration image equal to the current registers. A write that changes a
-register clears it until an image loaded after the write has been
-acknowledged.
+``STATUS[1]`` (``status_fresh``) is 1 when a status image has arrived
+since the last ring reset. Only the ring reset clears it.
 
-``STATUS[1]`` (``status_fresh``) is 1 when a status image has arrived since
-the last reset of either side.
+``STATUS[0]`` (``config_synced``) is 1 when ``status_fresh`` is 1, the
+latest status image reports that the core has captured a configuration
+image since its own reset, and the core has acknowledged a configuration
+image equal to the current registers. A write that changes a register
+clears it until an image loaded after the write has been acknowledged. A
+ring reset clears it with ``status_fresh``.
 
-Both bits are cleared at the assertion of either reset, and both read 1
-within 2 us after the later of the two resets ends, while no write
-intervenes.
+A core reset does not clear either bit directly, because no flop of one
+domain is reset by the other domain's reset. The first status image that
+the core sends after its reset reports no configuration, so ``STATUS[0]``
+reads 0 from its arrival until an image reports the new configuration. A
+very short core reset can let both images be exchanged again before such
+an image is sent, and ``STATUS[0]`` then never drops. Either outcome is
+allowed.
+
+Both bits read 1 within 2 us after the later of the two resets ends, while
+no write intervenes.
 
 
 Register writes and the core
@@ -454,9 +469,10 @@ Each channel captures the image at its own symbol starts.
        its length and last carrier.
 
 After a core reset the core uses the reset values until the ring's image
-arrives, which happens within 2 us of the end of the reset. After a ring
-reset the registers hold their reset values, and the core takes them by
-the same 2 us rule.
+arrives, which happens within 2 us of the end of the reset. A symbol that
+starts within those 2 us uses either the reset values or the image, and the
+order is free. After a ring reset the registers hold their reset values, and
+the core takes them by the same 2 us rule.
 
 
 Resets at the ports
@@ -507,7 +523,7 @@ Concurrent requests
        1,400 cycles after that channel's scan symbol, and the channel's
        next NORMAL symbol starts at least 1,536 cycles after it. PASS
        symbols read no CSI word. Should both request one RAM in a cycle,
-       the locator's access takes the port.
+       the locator's write takes the port and the weight read is dropped.
    * - ring write against its use in the core
      - The 2 us rule above. A read after a write returns the written value,
        because the register is updated before the response is sent.
@@ -516,8 +532,10 @@ Concurrent requests
    * - ``core_rst_n`` against a transfer between clocks
      - The transfer is either completed with the word as loaded or
        dropped. Held words have no reset and load only while the handshake
-       is idle, so no side ever takes a changed or cleared word. The ring
-       resends its image and the core applies it within 2 us.
+       is idle, and the core loads no status word for 64 ``core_clk``
+       cycles after its reset, so no side ever takes a changed or cleared
+       word. The ring resends its image and the core applies it within
+       2 us.
    * - ``ring_rst_n`` against a transfer between clocks
      - As above. The core keeps its last image until the ring's reset image
        arrives, and the ring's read-back copy is 0 until the core's next
@@ -539,11 +557,12 @@ Concurrent requests
      - As in section Protocol errors. No stall, no lost cell, no change of
        latency.
    * - locator slot assignment against the slot's own update
-     - The slot's update of the scan symbol ends within 64 cycles of the
+     - The slot's update of the scan symbol ends within 100 cycles of the
        symbol end, and the locator's writes start at least 128 cycles after
-       it, so assignment and release always follow the update. Updates of
-       another channel's context may fall in the same cycle and both take
-       effect.
+       it, so assignment and release always follow the update. Should a
+       write reach a channel whose update has not finished, the update is
+       dropped and the locator's value stands. Updates of another channel's
+       context may fall in the same cycle and both take effect.
    * - window ends of several channels back to back
      - Each channel's scan fills one of two lists while the other is
        processed. Each channel's processing ends within 1,400 cycles of its
