@@ -716,6 +716,8 @@ package aci_model_pkg;
             int i;
             int neighbour;
             int spacing;
+            int previous_score;
+            int next_score;
             int fraction;
             int centre;
             int position;
@@ -770,9 +772,12 @@ package aci_model_pkg;
                     centre = 256 * bin_index[i] + 96;
                     position = centre;
                     if (previous_q != 0 || next_q != 0) begin
-                        neighbour = (next_q >= previous_q) ? i + 1 : i - 1;
+                        // the tone lies on the side whose neighbour power times squared spacing is larger
+                        previous_score = (previous_q != 0) ? previous_q + 2 * log_q4(longint'(bin_index[i]) - longint'(bin_index[i - 1])) : 0;
+                        next_score = (next_q != 0) ? next_q + 2 * log_q4(longint'(bin_index[i + 1]) - longint'(bin_index[i])) : 0;
+                        neighbour = (next_score >= previous_score) ? i + 1 : i - 1;
                         spacing = separation(bin_index[neighbour], bin_index[i]);
-                        if (spacing <= 8) begin
+                        if (spacing <= 32) begin
                             fraction = (bin_q[i] - bin_q[neighbour]) >> 2;
                             offset = spacing * interpolation[fraction > 63 ? 63 : fraction];
                             position = (bin_index[neighbour] > bin_index[i]) ? centre + offset : centre - offset;

@@ -19,6 +19,20 @@ module aci_locator_scan (
     output logic [16*19-1:0]   list_position
 );
 
+    // 16 msb(x) + four bits below the msb, for bin spacings
+    function automatic logic [7:0] log_spacing(logic [10:0] value);
+        logic [3:0]  top;
+        logic [14:0] widened;
+        top = 4'd0;
+        for (int i = 1; i < 11; i++) begin
+            if (value[i]) begin
+                top = 4'(i);
+            end
+        end
+        widened = {value, 4'd0} >> top;
+        log_spacing = {top, widened[3:0]};
+    endfunction
+
     // 16 msb(x) + four bits below the msb, x < 64
     function automatic logic [6:0] log_small(logic [5:0] value);
         case (value)
@@ -474,13 +488,23 @@ module aci_locator_scan (
     logic [9:0]  r4_q;
     logic        r4_up;
     logic        r4_interpolate;
-    logic [3:0]  r4_spacing;
+    logic [5:0]  r4_spacing;
     logic [5:0]  r4_fraction;
     logic        r4_clk;
 
-    assign use_next = r3_next_q >= r3_prev_q;
+    // the tone lies on the side whose neighbour power times squared spacing is larger
+    logic [10:0] prev_spacing;
+    logic [10:0] next_spacing;
+    logic [10:0] prev_score;
+    logic [10:0] next_score;
+
+    assign prev_spacing = r3_bin - r3_prev_bin;
+    assign next_spacing = r3_next_bin - r3_bin;
+    assign prev_score   = (r3_prev_q == 10'd0) ? 11'd0 : {1'b0, r3_prev_q} + {2'd0, log_spacing(prev_spacing), 1'b0};
+    assign next_score   = (r3_next_q == 10'd0) ? 11'd0 : {1'b0, r3_next_q} + {2'd0, log_spacing(next_spacing), 1'b0};
+    assign use_next = next_score >= prev_score;
     assign side_q   = use_next ? r3_next_q : r3_prev_q;
-    assign spacing  = use_next ? (r3_next_bin - r3_bin) : (r3_bin - r3_prev_bin);
+    assign spacing  = use_next ? next_spacing : prev_spacing;
     assign drop     = 8'((r3_q - side_q) >> 2);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -506,8 +530,8 @@ module aci_locator_scan (
         r4_bin         <= r3_bin;
         r4_q           <= r3_q;
         r4_up          <= use_next;
-        r4_interpolate <= (side_q != 10'd0) & (spacing <= 11'd8);
-        r4_spacing     <= spacing[3:0];
+        r4_interpolate <= (side_q != 10'd0) & (spacing <= 11'd32);
+        r4_spacing     <= spacing[5:0];
         r4_fraction    <= (drop > 8'd63) ? 6'd63 : drop[5:0];
     end
 
@@ -518,7 +542,7 @@ module aci_locator_scan (
     logic [10:0] r5_bin;
     logic [9:0]  r5_q;
     logic        r5_up;
-    logic [10:0] r5_offset;
+    logic [12:0] r5_offset;
     logic        r5_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -544,7 +568,7 @@ module aci_locator_scan (
         r5_bin    <= r4_bin;
         r5_q      <= r4_q;
         r5_up     <= r4_up;
-        r5_offset <= r4_interpolate ? 11'({8'd0, r4_spacing} * {4'd0, interp_step(r4_fraction)}) : 11'd0;
+        r5_offset <= r4_interpolate ? 13'({7'd0, r4_spacing} * {5'd0, interp_step(r4_fraction)}) : 13'd0;
     end
 
     // position in 1/64 carrier
@@ -558,7 +582,7 @@ module aci_locator_scan (
     logic        r6_clk;
 
     assign centre = {r5_bin, 8'd96};
-    assign above  = {1'b0, centre} + {9'd0, r5_offset};
+    assign above  = {1'b0, centre} + {7'd0, r5_offset};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -584,7 +608,7 @@ module aci_locator_scan (
         if (r5_up) begin
             r6_position <= above[19] ? 19'h7ffff : above[18:0];
         end else begin
-            r6_position <= (centre < {8'd0, r5_offset}) ? 19'd0 : centre - {8'd0, r5_offset};
+            r6_position <= (centre < {6'd0, r5_offset}) ? 19'd0 : centre - {6'd0, r5_offset};
         end
     end
 
