@@ -1,0 +1,7 @@
+# place and route
+FLOW_PNR := /usr/local/bin/laypnr
+FLOW_TOOL_VARS := OPENROAD_EXE=$(FLOW_PNR)
+
+# clock tree: the builder spends skew on data paths unless bounded, and the port
+# registers and the srams must stay near the mean arrival
+FLOW_TOOL_VARS += CTS_ARGS="-sink_clustering_size 8 -max_skew 0.3"
