@@ -1,0 +1,46 @@
+Layout checks
+=============
+
+Two scripts of the project check the layout beyond sign-off.
+``scripts/check_floorplan.tcl`` holds the placed design and the flow's settings
+to the floorplan and scan targets, and ``scripts/check_tm2_spacing.tcl``
+measures the TopMetal2 spacing of the grid (the kit's TM2.bR). Both run in
+OpenROAD on DEF through ``make flow-check``. Each was run once on a copy of the
+layout of the 93,915-cell netlist with one fault put in by hand.
+
+Floorplan and scan check
+------------------------
+
+The copy had ``in_valid`` moved from the west edge to the east edge::
+
+    FAIL: pin in_valid is on the right side, not left
+    check_floorplan: 1 failures
+
+On the layout of the 105,403-cell netlist it passes::
+
+    cells 2106685 um2, macros 1801229 um2, core 5921331 um2, utilization 66.00%, 18523 scan flops
+    die 3056.130 x 2037.420 um, aspect 1.5000
+    placed: cells 2097472 um2, utilization 65.84%
+    band      61.49% of 2910076 um2
+    channel   24.46% of 564826 um2
+    gap       30.10% of 564771 um2
+    pins by side: bottom 104 left 66 right 74
+    chains: lengths {1156 1155 ... 1155 1197}, 18523 of 18523 scan flops
+    scan enable: 18523 scan flops reached, widest net 8 loads
+    6 synchronizers checked
+    check_floorplan: pass
+
+TopMetal2 spacing
+-----------------
+
+The copy had one VDD strap moved 3 um toward its VSS neighbour::
+
+    TM2.bR: VSS (0.24 1883.07 2964.72 1893.07) and VDD (0.24 1896.07 2964.72 1906.07)
+    are 3.00 um apart over 2964.5 um
+    check_tm2_spacing: 47 TopMetal2 shapes, 1080 parallel pairs with a wide line,
+    closest 3.00 um, 1 under 5.0 um
+
+On the current layout the closest parallel pair is 6.00 um apart (48 shapes, 1,128 pairs).
+
+The spacing check reads the DEF, not the GDS, so fill and anything the GDS merge
+adds are not covered yet.

@@ -1,0 +1,35 @@
+Bound on clock skew
+===================
+
+The first clock tree, built with the flow's defaults and eight sinks a cluster,
+met setup and hold after repair (+0.11 and +0.10 ns, 93,915 cells), but spent
+skew on data paths::
+
+    Clock net "core_clk"
+     Latency 1162.2 - 1999.9 ps, skew 837.7 ps, largest slew at a register 85.2 ps
+
+The SRAM clocks arrived between 1.22 and 2.08 ns against a register mean of
+1.98 ns. The plan allows no useful skew on the SRAMs (R11), and sign-off holds
+the registers on port paths to within 300 ps of the mean arrival.
+
+Fix
+---
+
+The tree is now built with a skew limit of 0.3 ns (``tools/flow_tools.mk``).
+On the netlist of 105,403 cells::
+
+    Latency 2035.6 - 2362.7 ps, skew 327.1 ps, largest slew at a register 102.2 ps
+    By the timer the registers of core_clk lie 547.0 ps apart, over all ways and
+    edges, derates included.
+    Found 728 endpoints with hold violations.
+    Inserted 626 hold buffers.
+    worst slack max 0.12
+    worst slack min 0.10
+
+The tree's own skew came out 27 ps over the limit it was given, and the
+timer's spread with derates is 547 ps, so the port skew at sign-off still has
+to be measured. The two runs are of different netlists, so only the skew
+figures compare.
+
+Not checked yet: clock-pin slew at every corner, port skew by sign-off's rule,
+and whether the hold buffers on the SRAM inputs stand in the channels.

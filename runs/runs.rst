@@ -1,0 +1,139 @@
+Runs
+====
+
+Every run places the IHP netlist of the full design with the flow in ``flow/``
+(slow and fast corners, eight threads) and is timed at the slow corner in the
+functional mode with ``constraints/pyrite_aci.sdc``, scan flops and clock gates
+in, clocks still ideal. Overflow is that of a global route of the placed cells
+on Metal2 to Metal5. Area is the standard-cell area; the twelve SRAMs add
+1,801,229 um2. Hold is the ideal-clock figure at placement, and after the clock
+tree the worst of both corners with the flow's 0.1 ns hold margin left in. No
+run has been routed, so no router DRC count exists. The netlist changed three
+times while these runs were made; the last two rows are of the netlist of
+105,403 cells (18,523 scan flops) and are the current state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Utilization
+   * - channels blocked through detailed placement
+     - early synthesis, 93,932 cells
+     - placed
+     - -1.30
+     - -69.00
+     - -0.33
+     - 87,686
+     - not routed
+     - 1,878,000
+     - 66.4 %
+   * - partial blockages released after global placement
+     - early synthesis, 93,932 cells
+     - placed
+     - +0.02
+     - 0.00
+     - -0.60
+     - 535
+     - not routed
+     - 1,878,000
+     - 66.1 %
+   * - outer columns flush with the core edge
+     - 93,915 cells
+     - placed
+     - +0.19
+     - 0.00
+     - -0.67
+     - 2,357
+     - not routed
+     - 1,881,702
+     - 66.2 %
+   * - 40 um routing lanes beside the outer columns
+     - 93,915 cells
+     - placed
+     - -1.95
+     - -24.15
+     - -0.64
+     - 504
+     - not routed
+     - 1,880,000
+     - 66.1 %
+   * - lanes and setup repair after detailed placement
+     - 93,915 cells
+     - placed
+     - +0.23
+     - 0.00
+     - -0.64
+     - 426
+     - not routed
+     - 1,869,587
+     - 66.0 %
+   * - clock tree, skew unbounded
+     - 93,915 cells
+     - clock tree
+     - +0.11
+     - 0.00
+     - +0.10
+     - not measured
+     - not routed
+     - not measured
+     - not measured
+   * - placement as above
+     - intermediate synthesis, 18,222 flops
+     - placed
+     - +0.02
+     - 0.00
+     - -0.54
+     - 952
+     - not routed
+     - not recorded
+     - not recorded
+   * - clock tree, skew bounded to 0.3 ns
+     - intermediate synthesis, 18,222 flops
+     - clock tree
+     - +0.05
+     - 0.00
+     - +0.15
+     - 1,510
+     - not routed
+     - not recorded
+     - not recorded
+   * - placement as above
+     - 105,403 cells
+     - placed
+     - +0.20
+     - 0.00
+     - -0.56
+     - 334
+     - not routed
+     - 2,097,472
+     - 65.8 %
+   * - clock tree, skew bounded to 0.3 ns
+     - 105,403 cells
+     - clock tree
+     - +0.12
+     - 0.00
+     - +0.26
+     - 404
+     - not routed
+     - 2,163,842
+     - 67.0 %
+
+Utilization counts standard cells and SRAMs over the core. Right after the scan
+swap it was 66.06 % for the 93,915-cell netlist and 66.00 % for the
+105,403-cell one. The records below give the cause and fix of each change:
+
+* ``place_channels.rst``: partial blockages over the channels and gaps.
+* ``place_lanes.rst``: routing lanes beside the outer SRAM columns.
+* ``place_repair.rst``: setup repair after detailed placement, and the residual path.
+* ``cts_skew.rst``: the bound on clock skew.
+* ``checks.rst``: the project's own layout checks, each seen to fail once.
+
+``placed.png`` shows the last placement.
