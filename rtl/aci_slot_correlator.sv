@@ -23,7 +23,7 @@ module aci_slot_correlator (
 
     // kernel value and first-cell flag, from the kernel register to the residual
     logic signed [11:0] h_delay [8];
-    logic [8:0]         first_delay;
+    logic [9:0]         first_delay;
 
     always_ff @(posedge clk) begin
         h_delay[0] <= h;
@@ -36,25 +36,25 @@ module aci_slot_correlator (
         if (!rst_n) begin
             first_delay <= '0;
         end else begin
-            first_delay <= {first_delay[7:0], h_first};
+            first_delay <= {first_delay[8:0], h_first};
         end
     end
 
     // symbol end, from the cell bus to the accumulator
-    logic [12:0]      end_delay;
-    logic [1:0]       end_channel_delay [13];
+    logic [13:0]      end_delay;
+    logic [1:0]       end_channel_delay [14];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             end_delay <= '0;
         end else begin
-            end_delay <= {end_delay[11:0], e_end & e_correct};
+            end_delay <= {end_delay[12:0], e_end & e_correct};
         end
     end
 
     always_ff @(posedge clk) begin
         end_channel_delay[0] <= e_channel;
-        for (int i = 1; i < 13; i++) begin
+        for (int i = 1; i < 14; i++) begin
             end_channel_delay[i] <= end_channel_delay[i-1];
         end
     end
@@ -73,40 +73,64 @@ module aci_slot_correlator (
     end
 
     always_ff @(posedge clk) begin
-        residual_re <= r_re;
-        residual_im <= r_im;
-    end
-
-    // products at pilots
-    logic               term_valid;
-    logic               term_clk;
-    logic signed [24:0] term_re;
-    logic signed [24:0] term_im;
-    logic [10:0]        term_e;
-    logic signed [21:0] square;
-
-    assign square = h_delay[7] * h_delay[7];
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            term_valid <= 1'b0;
-        end else begin
-            term_valid <= residual_valid;
+        if (r_valid) begin
+            residual_re <= r_re;
+            residual_im <= r_im;
         end
     end
 
-    aci_clock_gate u_term_gate (
-        .clk         (clk),
-        .enable      (residual_valid),
-        .test_enable (scan_en),
-        .gated_clk   (term_clk)
+    // products at pilots, two stages each
+    logic               product_valid;
+    logic               term_valid;
+    logic signed [24:0] term_re;
+    logic signed [24:0] term_im;
+    logic signed [23:0] square;
+    logic [10:0]        term_e;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_valid <= 1'b0;
+            term_valid <= 1'b0;
+        end else begin
+            product_valid <= residual_valid;
+            term_valid <= product_valid;
+        end
+    end
+
+    aci_slot_multiply #(
+        .A_WIDTH   (13),
+        .B_WIDTH   (12),
+        .LOW_WIDTH (6)
+    ) u_term_re (
+        .clk     (clk),
+        .a       (residual_re),
+        .b       (h_delay[7]),
+        .product (term_re)
     );
 
-    always_ff @(posedge term_clk) begin
-        term_re <= h_delay[7] * residual_re;
-        term_im <= h_delay[7] * residual_im;
-        term_e <= 11'(square >> 10);
-    end
+    aci_slot_multiply #(
+        .A_WIDTH   (13),
+        .B_WIDTH   (12),
+        .LOW_WIDTH (6)
+    ) u_term_im (
+        .clk     (clk),
+        .a       (residual_im),
+        .b       (h_delay[7]),
+        .product (term_im)
+    );
+
+    aci_slot_multiply #(
+        .A_WIDTH   (12),
+        .B_WIDTH   (12),
+        .LOW_WIDTH (6)
+    ) u_square (
+        .clk     (clk),
+        .a       (h_delay[7]),
+        .b       (h_delay[7]),
+        .product (square)
+    );
+
+    assign term_e = 11'(square >>> 10);
 
     // sums over the symbol, restarted by its first cell
     logic               sum_clk;
@@ -123,9 +147,9 @@ module aci_slot_correlator (
     logic signed [29:0] add_im;
     logic [16:0]        add_e;
 
-    assign base_re = first_delay[8] ? 30'sd0 : sum_re;
-    assign base_im = first_delay[8] ? 30'sd0 : sum_im;
-    assign base_e = first_delay[8] ? 17'd0 : sum_e;
+    assign base_re = first_delay[9] ? 30'sd0 : sum_re;
+    assign base_im = first_delay[9] ? 30'sd0 : sum_im;
+    assign base_e = first_delay[9] ? 17'd0 : sum_e;
     assign add_re = term_valid ? 30'(term_re) : 30'sd0;
     assign add_im = term_valid ? 30'(term_im) : 30'sd0;
     assign add_e = term_valid ? 17'(term_e) : 17'd0;
@@ -135,7 +159,7 @@ module aci_slot_correlator (
 
     aci_clock_gate u_sum_gate (
         .clk         (clk),
-        .enable      (term_valid | first_delay[8]),
+        .enable      (term_valid | first_delay[9]),
         .test_enable (scan_en),
         .gated_clk   (sum_clk)
     );
@@ -147,10 +171,10 @@ module aci_slot_correlator (
     end
 
     // an end that comes with the first cell of the next symbol excludes that cell
-    assign snap_valid = end_delay[12];
-    assign snap_channel = end_channel_delay[12];
-    assign snap_g_re = first_delay[8] ? sum_re : next_re;
-    assign snap_g_im = first_delay[8] ? sum_im : next_im;
-    assign snap_e = first_delay[8] ? sum_e : next_e;
+    assign snap_valid = end_delay[13];
+    assign snap_channel = end_channel_delay[13];
+    assign snap_g_re = first_delay[9] ? sum_re : next_re;
+    assign snap_g_im = first_delay[9] ? sum_im : next_im;
+    assign snap_e = first_delay[9] ? sum_e : next_e;
 
 endmodule
