@@ -180,7 +180,8 @@ Each symbol of a channel is sent as one burst, starting at carrier 0 with
 drop inside a burst. A symbol of another channel may start in the cycle
 after a last carrier. Two symbols of one channel must be at least 1,536
 ``core_clk`` cycles apart, from the edge of the first symbol's last cell to
-the edge of the next one's start cell.
+the edge of the next one's start cell. A start that cuts an open symbol of
+its own channel is always early, since the cut symbol ends at that start.
 
 Protocol errors
 ---------------

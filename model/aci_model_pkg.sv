@@ -378,13 +378,15 @@ package aci_model_pkg;
         function aci_cell_out_t accept(aci_cell_in_t in_cell);
             int channel;
             int carrier;
+            bit own_cut;
             channel = int'(in_cell.channel);
             carrier = int'(in_cell.carrier);
             if (in_cell.symbol_start) begin
+                own_cut = symbol_open && symbol_channel == channel;
                 if (symbol_open) begin
                     end_symbol(0);
                 end
-                start_symbol(channel, carrier);
+                start_symbol(channel, carrier, own_cut);
                 return member(in_cell);
             end
             if (symbol_open && channel == symbol_channel && carrier == previous_carrier + 1 && previous_carrier < symbol_last) begin
@@ -399,10 +401,11 @@ package aci_model_pkg;
             return passed(in_cell);
         endfunction
 
-        function void start_symbol(int channel, int carrier);
+        // a start that cuts its own channel's open symbol ends that symbol now, so its gap is zero
+        function void start_symbol(int channel, int carrier, bit own_cut);
             bit early;
             int new_last;
-            early = !gap_old[channel] && (edge_count - last_member_edge[channel] < longint'(GAP_MIN));
+            early = own_cut || (!gap_old[channel] && (edge_count - last_member_edge[channel] < longint'(GAP_MIN)));
             symbol_open = 1;
             symbol_channel = channel;
             symbol_config = core_config;

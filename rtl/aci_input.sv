@@ -184,7 +184,8 @@ module aci_input
     logic [12:0]          start_p2;
 
     assign start           = valid_q & start_q;
-    assign gap_ok          = gap[channel_q] == GAP_OLD;
+    // a start that cuts its own channel's open symbol ends that symbol now, so its gap is zero
+    assign gap_ok          = (gap[channel_q] == GAP_OLD) & ~(cut & (cur_channel == channel_q));
     assign start_normal    = (carrier_q == '0) & gap_ok;
     assign cut             = start & cur_active;
     assign cut_correct     = cut & ~cur_pass;
