@@ -1156,6 +1156,11 @@ module pyrite_aci_tb;
             send_symbol(0, -1, 0, 1, 0.02);
         end
 
+        // a symbol left open and cut by its own channel's next start after the gap
+        send_symbol(0, 2000);
+        send_symbol(0);
+        send_symbol(0);
+
         // a repeated carrier in channel 1
         last = symbol_last[1];
         source.build(1, last);
@@ -1532,6 +1537,207 @@ module pyrite_aci_tb;
         end
     endtask
 
+    // pilot error peaks laid out for the locator: every carrier is a pilot without error except
+    // one carrier of each peak bin and one of its neighbour bin, whose error sets the step
+    // (q - q2) >> 2 of the interpolation. Peaks of equal power rank by bin, so the first ones
+    // of a layout go to the free slots in order and set their fractional positions.
+    localparam int PEAK_COUNT = 32;
+    localparam int PEAK_PITCH = 24;
+    localparam int PEAK_FIRST = 8;
+
+    int peak_step[64];
+    int peak_targets[$];
+    int peak_next = 0;
+    int peak_shift[4];
+    int peak_spacing[4][PEAK_COUNT];
+    bit peak_up[4][PEAK_COUNT];
+    int peak_error_re[4][PEAK_COUNT];
+    int peak_error_im[4][PEAK_COUNT];
+    int peak_position[4][PEAK_COUNT];
+    int peak_assigned[4][8];
+
+    function automatic void peak_init();
+        real rho;
+        int  order[64];
+        int  other;
+        int  value;
+        for (int j = 0; j < 64; j++) begin
+            rho = $pow(2.0, -j / 8.0);
+            peak_step[j] = $rtoi($floor(256.0 * rho / (1.0 + rho) + 0.5));
+        end
+        for (int d = 0; d < 64; d++) begin
+            order[d] = d;
+        end
+        for (int d = 63; d > 0; d--) begin
+            other = random.range(0, d);
+            value = order[d];
+            order[d] = order[other];
+            order[other] = value;
+        end
+        peak_targets.delete();
+        for (int d = 0; d < 64; d++) begin
+            peak_targets.push_back(order[d]);
+        end
+    endfunction
+
+    // neighbour error whose power per pilot has log_q4 = 350 - 4 step, so that the peak, with
+    // a power of 2^22 per pilot, lies 4 step + 2 above it
+    function automatic void peak_error(int step, output int error_re, output int error_im);
+        int level;
+        int exponent;
+        int low;
+        int high;
+        int rest;
+        level = 350 - 4 * step;
+        exponent = level >> 4;
+        low = (16 + (level & 15)) << (exponent - 4);
+        high = (17 + (level & 15)) << (exponent - 4);
+        error_re = $rtoi($floor($sqrt(real'(high - 1))));
+        forever begin
+            rest = low - error_re * error_re;
+            error_im = rest <= 0 ? 0 : $rtoi($ceil($sqrt(real'(rest))));
+            if (error_re * error_re + error_im * error_im < high) begin
+                return;
+            end
+            error_re--;
+        end
+    endfunction
+
+    function automatic void peak_plan(int channel, int layout, bit targeted);
+        int options[$];
+        int target;
+        int choice;
+        int step;
+        int spacing;
+        int bin;
+        for (int i = 0; i < PEAK_COUNT; i++) begin
+            if (targeted && i < num_slots && peak_targets.size() > 0) begin
+                target = peak_targets.pop_front();
+                options.delete();
+                for (int s = 1; s <= 3; s++) begin
+                    for (int up = 0; up < 2; up++) begin
+                        for (int j = 0; j < 64; j++) begin
+                            if (((32 + (up ? s : -s) * peak_step[j]) & 63) == target) begin
+                                options.push_back(128 * s + 64 * up + j);
+                            end
+                        end
+                    end
+                end
+                choice = options[random.range(0, options.size() - 1)];
+                step = choice & 63;
+                peak_spacing[channel][i] = choice >> 7;
+                peak_up[channel][i] = choice[6];
+            end else begin
+                step = peak_next;
+                peak_next = (peak_next + 1) % 64;
+                peak_spacing[channel][i] = random.range(1, 3);
+                peak_up[channel][i] = random.chance(0.5);
+            end
+            peak_error(step, peak_error_re[channel][i], peak_error_im[channel][i]);
+            spacing = peak_spacing[channel][i] * peak_step[step];
+            bin = PEAK_FIRST + PEAK_PITCH * i + 6 * (layout % 4);
+            peak_position[channel][i] = 256 * bin + 96 + (peak_up[channel][i] ? spacing : -spacing);
+        end
+        peak_shift[channel] = 6 * (layout % 4);
+        for (int i = 0; targeted && i < num_slots; i++) begin
+            peak_assigned[channel][i] = peak_position[channel][i];
+        end
+    endfunction
+
+    // cells of the planned layout, or of no pilot at all
+    task automatic send_peak_symbol(int channel, bit pilots);
+        int last;
+        int bin;
+        int side;
+        int carrier;
+        last = symbol_last[channel];
+        source.build(channel, last);
+        for (int k = 0; k <= last; k++) begin
+            source.pilot[channel][k] = pilots;
+            source.est_re[channel][k] = source.cell_re[channel][k];
+            source.est_im[channel][k] = source.cell_im[channel][k];
+        end
+        for (int i = 0; pilots && i < PEAK_COUNT; i++) begin
+            bin = PEAK_FIRST + PEAK_PITCH * i + peak_shift[channel];
+            carrier = 4 * bin;
+            source.cell_re[channel][carrier] = 1024;
+            source.cell_im[channel][carrier] = 0;
+            source.est_re[channel][carrier] = -1024;
+            source.est_im[channel][carrier] = 0;
+            side = peak_up[channel][i] ? 1 : -1;
+            carrier = 4 * (bin + side * peak_spacing[channel][i]) + 1;
+            source.cell_re[channel][carrier] = peak_error_re[channel][i];
+            source.cell_im[channel][carrier] = -peak_error_im[channel][i];
+            source.est_re[channel][carrier] = 0;
+            source.est_im[channel][carrier] = 0;
+            for (int g = 1; g < peak_spacing[channel][i]; g++) begin
+                for (int c = 0; c < 4; c++) begin
+                    source.pilot[channel][4 * (bin + side * g) + c] = 0;
+                end
+            end
+        end
+        wait_gap(channel);
+        for (int k = 0; k <= last; k++) begin
+            send_buffer_cell(channel, k, k == 0, k == last);
+        end
+    endtask
+
+    // one full-scale pilot two carriers above each assigned peak, the only pilot in its slot's
+    // window, so that the gradient and then the amplitude saturate
+    task automatic send_push_symbol(int channel, int sign);
+        int last;
+        int carrier;
+        last = symbol_last[channel];
+        source.build(channel, last);
+        for (int k = 0; k <= last; k++) begin
+            source.pilot[channel][k] = 0;
+        end
+        for (int i = 0; i < num_slots; i++) begin
+            carrier = (peak_assigned[channel][i] >> 6) + 2;
+            source.pilot[channel][carrier] = 1;
+            source.cell_re[channel][carrier] = sign > 0 ? 2047 : -2048;
+            source.cell_im[channel][carrier] = sign > 0 ? 2047 : -2048;
+            source.est_re[channel][carrier] = sign > 0 ? -2048 : 2047;
+            source.est_im[channel][carrier] = sign > 0 ? -2048 : 2047;
+        end
+        wait_gap(channel);
+        for (int k = 0; k <= last; k++) begin
+            send_buffer_cell(channel, k, k == 0, k == last);
+        end
+    endtask
+
+    // windows of 2 on channels 0 to 2 (channel 0 through a WINDOW field of 0) and of 8 on
+    // channel 3, whose all-pilot bins pass a count of 31. Channel 2 starts with a window
+    // without pilots. Layouts move by six bins, so that every slot misses twice and is
+    // released and given a new peak at every second window end. Channels 0 and 1 end with
+    // two symbols that saturate the loops of the slots assigned in round 6.
+    task automatic peak_phase();
+        int length;
+        int layout;
+        bit targeted;
+        peak_init();
+        ring_write('h01, 16'h7110);
+        for (int ch = 0; ch < 4; ch++) begin
+            ring_write('h10 + ch, 16'h0000);
+            symbol_last[ch] = 4096;
+        end
+        for (int round = 0; round < 8; round++) begin
+            for (int ch = 0; ch < 4; ch++) begin
+                length = ch == 3 ? 8 : 2;
+                layout = round / length;
+                targeted = ch < 2 ? layout % 2 == 0 : ch == 2 && layout == 1;
+                if (round % length == 0) begin
+                    peak_plan(ch, layout, targeted);
+                end
+                send_peak_symbol(ch, ch != 2 || layout != 0);
+            end
+        end
+        for (int r = 0; r < 2; r++) begin
+            send_push_symbol(0, 1);
+            send_push_symbol(1, -1);
+        end
+    endtask
+
     // random traffic with protocol errors, gaps and ring traffic
     task automatic test_random();
         int channel;
@@ -1544,6 +1750,8 @@ module pyrite_aci_tb;
         real drop;
         int loose_channel;
         startup();
+        monitor_enabled = 1;
+        peak_phase();
         for (int ch = 0; ch < 4; ch++) begin
             scenario.window[ch] = random.range(2, 3);
             scenario.last_carrier[ch] = 4096 + random.range(0, 400);
