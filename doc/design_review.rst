@@ -188,3 +188,14 @@ followed. Runs are those of the specification, section Verification.
      - Fixed. Only symbol starts that are not early capture the noise, and
        an early symbol uses the value of the channel's last such start.
      - protocol
+   * - R22
+     - A symbol left open and cut by its own channel's next start, more
+       than G_MIN after its last cell, gets its rotation-only slot update
+       about 34 cycles after the cut, while the new symbol takes the slot
+       amplitude 3 cycles after its start. The new symbol then cancels
+       with a phase one symbol old, which the reference model does not do.
+     - medium
+     - Fixed. A start that cuts its own channel's open symbol is early
+       (gap zero), so the new symbol passes uncorrected and the update
+       lands before the channel's next NORMAL symbol.
+     - protocol
