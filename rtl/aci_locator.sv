@@ -242,7 +242,11 @@ module aci_locator #(
                 table_finished         <= 1'b0;
                 match_finished         <= 1'b0;
                 table_valid[channel]   <= 1'b1;
-                noise_all[8*channel +: 8] <= floor_q[9] ? 8'd255 : floor_q[8:1];
+                for (int ch = 0; ch < 4; ch++) begin
+                    if (channel == 2'(ch)) begin
+                        noise_all[8*ch +: 8] <= floor_q[9] ? 8'd255 : floor_q[8:1];
+                    end
+                end
             end
         end
     end
