@@ -10,9 +10,9 @@ export SDC_FILE = $(FLOW_SDC)
 export SRAM_MASTER = RM_IHPSG13_1P_512x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_MASTER).gds
-export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
-export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(FLOW_LIBS)/$(SRAM_MASTER)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(FLOW_LIBS)/$(SRAM_MASTER)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(FLOW_LIBS)/$(SRAM_MASTER)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
 # floorplan: die sized from the netlist, scan swap after it
@@ -74,6 +74,18 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# global route
+# the route step starts from the database, so the layer adjustments are set again
+export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
+
+# antenna repair after global and after detailed route
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# fill cells only, since the kit's decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)fill.tcl
+
 # a changed hook restarts its own stage
 FLOW_STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 $(FLOW_STAGE_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) $(FASTROUTE_TCL)
@@ -83,3 +95,4 @@ $(FLOW_STAGE_RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
 $(FLOW_STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(FLOW_STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(FLOW_STAGE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL)
+$(FLOW_STAGE_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)

@@ -272,9 +272,9 @@ while {[llength $sinks] > $fanout} {
   set next {}
   set index 0
   foreach cluster [split_points $sinks $fanout] {
-    set name "scan_en_tree_${level}_$index"
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    # a cell and a net of one name clash in the written netlist
+    set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_en_tree_${level}_$index"]
     [$buffer findITerm X] connect $net
     set sum_x 0
     set sum_y 0
