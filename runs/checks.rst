@@ -1,11 +1,14 @@
 Layout checks
 =============
 
-Two scripts of the project check the layout beyond sign-off.
+Three scripts of the project check the layout beyond sign-off.
 ``scripts/check_floorplan.tcl`` holds the placed design and the flow's settings
 to the floorplan and scan targets, and ``scripts/check_tm2_spacing.tcl``
 measures the TopMetal2 spacing of the grid (the kit's TM2.bR). Both run in
-OpenROAD on DEF through ``make flow-check``. Each was run once on a copy of the
+OpenROAD on DEF, through ``make flow-check`` on the placed layout and
+``make flow-check-final`` on the routed one. ``scripts/check_tm2_spacing_gds.py``
+measures the same rule in KLayout on the merged GDS, whatever its hierarchy
+holds, and runs in ``make flow-check-final`` too. Each was run once on a copy of the
 layout of the 93,915-cell netlist with one fault put in by hand.
 
 Floorplan and scan check
@@ -42,5 +45,27 @@ The copy had one VDD strap moved 3 um toward its VSS neighbour::
 
 On the current layout the closest parallel pair is 6.00 um apart (48 shapes, 1,128 pairs).
 
-The spacing check reads the DEF, not the GDS, so fill and anything the GDS merge
-adds are not covered yet.
+TopMetal2 spacing in the GDS
+----------------------------
+
+A copy of the routed GDS had a 10 um wide, 200 um long TopMetal2 shape added
+3 um above the south side of the ring::
+
+    TM2.bR: 3.00 um apart over 200.0 um at (100.24 10.24) (300.24 13.24)
+    check_tm2_spacing_gds: 48 merged TopMetal2 polygons, 48 wide, 1 pairs under 5.0 um over 50 um
+
+Routed layout
+-------------
+
+On the routed layout of the 105,403-cell netlist all three pass::
+
+    placed: cells 2177766 um2, utilization 67.20%
+    band      63.76% of 2910076 um2
+    channel   25.84% of 564826 um2
+    gap       31.22% of 564771 um2
+    check_floorplan: pass
+    check_tm2_spacing: 48 TopMetal2 shapes, 1128 parallel pairs with a wide line, closest 6.00 um, 0 under 5.0 um
+    check_tm2_spacing_gds: 48 merged TopMetal2 polygons, 48 wide, 0 pairs under 5.0 um over 50 um
+
+The floorplan check also finds no signal wire on TopMetal1 or TopMetal2 in the
+routed DEF.

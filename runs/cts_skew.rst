@@ -33,3 +33,41 @@ figures compare.
 
 Not checked yet: clock-pin slew at every corner, port skew by sign-off's rule,
 and whether the hold buffers on the SRAM inputs stand in the channels.
+
+Tighter bound
+-------------
+
+The tree builder counts a reserve for routing into its bound and may overrun
+it, so the bound is now 0.2 ns. On the same placement of the 105,403-cell
+netlist::
+
+    Latency 1998.0 - 2227.0 ps, skew 229.0 ps, largest slew at a register 100.7 ps
+    By the timer the registers of core_clk lie 440.2 ps apart, over all ways and
+    edges, derates included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Tree skew
+     - Timer spread
+     - Clock buffers (core_clk)
+     - Hold buffers
+     - WNS, hold WNS after repair (ns)
+   * - 0.3 ns
+     - 327.1 ps
+     - 547.0 ps
+     - 3,462
+     - 632
+     - +0.12, +0.10
+   * - 0.2 ns
+     - 229.0 ps
+     - 440.2 ps
+     - 3,434
+     - 513
+     - +0.12, +0.09
+
+The SRAM clocks then arrive between 0.19 ns before and 0.00 ns after the mean
+register arrival at the slow corner, inside the registers' own spread (0.19 ns
+before to 0.04 ns after), so no SRAM is skewed on purpose. The routed figures
+are in ``route_first.rst``.

@@ -1,16 +1,21 @@
 Runs
 ====
 
-Every run places the IHP netlist of the full design with the flow in ``flow/``
-(slow and fast corners, eight threads) and is timed at the slow corner in the
-functional mode with ``constraints/pyrite_aci.sdc``, scan flops and clock gates
-in, clocks still ideal. Overflow is that of a global route of the placed cells
-on Metal2 to Metal5. Area is the standard-cell area; the twelve SRAMs add
-1,801,229 um2. Hold is the ideal-clock figure at placement, and after the clock
-tree the worst of both corners with the flow's 0.1 ns hold margin left in. No
-run has been routed, so no router DRC count exists. The netlist changed three
-times while these runs were made; the last two rows are of the netlist of
-105,403 cells (18,523 scan flops) and are the current state.
+Every run takes the IHP netlist of the full design through the flow in
+``flow/`` (slow and fast corners, eight threads) and is timed at the slow
+corner in the functional mode with ``constraints/pyrite_aci.sdc``, scan flops
+and clock gates in. Placed runs have ideal clocks. Routed runs are timed with
+the flow's extraction at both corners, and WNS and hold are the worst of the
+two. Overflow is that of a global route of the cells on Metal2 to Metal5, in
+tracks over the capacity that the layer adjustments leave (a placed run's
+report route, a routed run's own global route). DRC is the router's count at
+the end of detailed routing. Area is the standard-cell area without fill; the
+twelve SRAMs add 1,801,229 um2. Hold is the ideal-clock figure at placement,
+and after the clock tree the worst of both corners with the flow's 0.1 ns hold
+margin left in. The netlist changed three times while these runs were made;
+the rows of the netlist of 105,403 cells (18,523 scan flops) are the current
+state, and the last row is the current layout, on which the whole sign-off
+was run.
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +131,37 @@ times while these runs were made; the last two rows are of the netlist of
      - 2,163,842
      - 67.0 %
 
+   * - clock tree, skew bounded to 0.2 ns
+     - 105,403 cells
+     - clock tree
+     - +0.12
+     - 0.00
+     - +0.09
+     - not measured
+     - not routed
+     - not recorded
+     - not recorded
+   * - routed, the kit's SRAM views
+     - 105,403 cells
+     - GDS
+     - +0.18
+     - 0.00
+     - +0.04
+     - 346
+     - 0
+     - 2,182,101
+     - 67.3 %
+   * - routed, SRAM output limit of 0.064 pF in the flow
+     - 105,403 cells
+     - GDS
+     - +0.32
+     - 0.00
+     - +0.07
+     - 391
+     - 0
+     - 2,177,766
+     - 67.2 %
+
 Utilization counts standard cells and SRAMs over the core. Right after the scan
 swap it was 66.06 % for the 93,915-cell netlist and 66.00 % for the
 105,403-cell one. The records below give the cause and fix of each change:
@@ -134,6 +170,10 @@ swap it was 66.06 % for the 93,915-cell netlist and 66.00 % for the
 * ``place_lanes.rst``: routing lanes beside the outer SRAM columns.
 * ``place_repair.rst``: setup repair after detailed placement, and the residual path.
 * ``cts_skew.rst``: the bound on clock skew.
+* ``sram_output_limit.rst``: the capacitance limit of the SRAM outputs.
+* ``route_first.rst``: the first routed layout, its timing, outline and utilization.
+* ``signoff_first.rst``: the whole sign-off of the routed layout.
 * ``checks.rst``: the project's own layout checks, each seen to fail once.
 
-``placed.png`` shows the last placement.
+``placed.png`` shows the last placement, ``routed.png`` the routed layout and
+``congestion.png`` the global route's congestion over it.
