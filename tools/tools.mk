@@ -39,3 +39,12 @@ report_json: 'report.json'
 log_file: 'equiv.log'
 endef
 export equiv_job
+
+# installed tools that no package provides; the CI entry asks for them by this target
+.PHONY: tools-present
+tools-present:
+	@missing=0; \
+	for command in $(SYNTH) $(FLOW_PNR) $(SIM) $(CHECKS_SIM) $(EQUIV); do \
+	    command -v $$command > /dev/null 2>&1 || { echo "$$command is not installed on this machine"; missing=1; }; \
+	done; \
+	[ $$missing -eq 0 ]
