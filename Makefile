@@ -27,17 +27,19 @@ SIGNOFF_JOBS := 4
 CI_CHECKS := lock,design,bench
 
 include tools/tools.mk
--include tools/flow_tools.mk
--include flow/flow.mk
+include tools/checks_tools.mk
+include tools/flow_tools.mk
+include flow/flow.mk
 
-# what the flow include offers to CI and sign-off
-ifneq ($(wildcard flow/flow.mk),)
-FLOW_CI_TARGETS ?= flow-place
-FLOW_PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
-FLOW_CHECK_TARGETS ?= flow-check
-FLOW_LAST_NETLIST ?= build/synth/$(TOP).v
-FLOW_SIGNOFF_TARGETS ?= flow-place
-endif
+# the routed layout, which the checks and sign-off read
+FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/base
+FLOW_LAST_TARGET := flow-final
+FLOW_LAST_STAGE := final
+FLOW_PLACED_DEF := $(FLOW_RESULTS)/3_place.def
+IHP_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+IHP_DEF ?= $(FLOW_RESULTS)/6_final.def
+IHP_GDS ?= $(FLOW_RESULTS)/6_final.gds
 
 .PHONY: synth synth-sky130 bench early equiv ci signoff clean FORCE
 .PHONY: views gds lef liberty netlist spef sdc
@@ -144,9 +146,10 @@ bench: | build
 
 # constraints and taps before routing, on the placed layout once the flow gives one
 EARLY_INPUT ?= $(if $(wildcard $(FLOW_PLACED_DEF)),$(FLOW_PLACED_DEF),$(SYNTH_DIR)/$(TOP).v)
+EARLY_OUT ?= build/signoff/early
 
 early: $(EARLY_INPUT)
-	$(SIGNOFF) run $(CONFIG) --early $(EARLY_INPUT) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(CONFIG) --early $(EARLY_INPUT) -j $(SIGNOFF_JOBS) --out $(EARLY_OUT)
 
 # equivalence of a netlist with the rtl, guided by the synthesis stages
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
@@ -162,37 +165,94 @@ equiv: $(NETLIST) $(SYNTH_DIR)/$(TOP).v
 	echo "$$equiv_job" > $(EQUIV_DIR)/job.yaml
 	cd "$$(readlink -f $(EQUIV_DIR))" && $(call equiv_command,job.yaml)
 
+# the routed netlist with its scan chains against the rtl
+EQUIV_SCAN_NETLIST := $(IHP_NETLIST)
+include tools/equiv_scan.mk
+
+# the project's own checks
+CHECKS_DIR := build/checks
+SKY130_NETLIST := $(SYNTH_SKY130_DIR)/$(TOP).v
+
+.PHONY: reset-sim port-record cross-kit cross-kit-rtl scan-sim flow-reports
+reset-sim: $(IHP_NETLIST) | build
+	failed=0; \
+	python3 scripts/reset_sim/run.py --simulate '$(checks_simulate)' --kit ihp --rtl rtl/files_ihp.f --out $(CHECKS_DIR)/reset_rtl || failed=1; \
+	python3 scripts/reset_sim/run.py --simulate '$(checks_simulate)' --kit ihp --netlist $(IHP_NETLIST) --out $(CHECKS_DIR)/reset_netlist || failed=1; \
+	[ $$failed -eq 0 ]
+
+port-record: $(SKY130_NETLIST) $(IHP_NETLIST)
+	python3 scripts/port_record.py --sky130-netlist $(SKY130_NETLIST) --ihp-netlist $(IHP_NETLIST) \
+	    $(if $(IHP_DEF),--ihp-def $(IHP_DEF)) $(if $(IHP_GDS),--ihp-gds $(IHP_GDS)) --out doc/port_record.rst
+
+cross-kit: $(SKY130_NETLIST) $(IHP_NETLIST) | build
+	python3 scripts/cross_kit/run.py --simulate '$(checks_simulate)' --out $(CHECKS_DIR)/cross_kit \
+	    --reference sky130=$(SKY130_NETLIST) --candidate ihp=$(IHP_NETLIST)
+
+cross-kit-rtl: | build
+	python3 scripts/cross_kit/run.py --simulate '$(checks_simulate)' --out $(CHECKS_DIR)/cross_kit_rtl \
+	    --reference sky130=rtl/files_sky130.f --candidate ihp=rtl/files_ihp.f
+
+# every chain shifted through, against the lengths that the stitch step printed
+scan-sim: $(IHP_NETLIST) | build
+	python3 scripts/scan_sim/run.py --simulate '$(checks_simulate)' --out $(CHECKS_DIR)/scan_sim \
+	    --netlist $(IHP_NETLIST) --stitch-log $(FLOW_LOGS)/3_1_place_gp_skip_io.log
+
+# the flow's last layout and reports: constraints, placement, macros, supplies, routing and slack
+flow-reports: | build
+	python3 scripts/check_flow.py --stage $(FLOW_LAST_STAGE) --results $(FLOW_RESULTS) --reports $(FLOW_REPORTS) \
+	    --logs $(FLOW_LOGS) --sdc $(FLOW_SDC) --openroad $(FLOW_OPENROAD) --out $(CHECKS_DIR)/flow_reports
+
+# steps go on after a failure; one whose input step failed is counted as failed and not run
+define steps
+failures=$(1)/failed.txt; passed=0; failed=0; : > $$failures; \
+step() { \
+    local name=$$1 start=$$SECONDS; shift; \
+    echo "== $$name"; \
+    if "$$@"; then passed=$$((passed + 1)); echo "== $$name passed, $$((SECONDS - start)) s"; \
+    else failed=$$((failed + 1)); echo "$$name" >> $$failures; echo "== $$name FAILED, $$((SECONDS - start)) s"; fi; \
+}; \
+after() { \
+    if grep -qx "$$1" $$failures; then failed=$$((failed + 1)); echo "$$2" >> $$failures; echo "== $$2 FAILED, not run because $$1 failed"; \
+    else shift; step "$$@"; fi; \
+}
+endef
+
+define close_steps
+echo "$$passed passed, $$failed failed" > $(1)/summary.txt; \
+cat $(1)/summary.txt; \
+[ $$failed -eq 0 ]
+endef
+
 # continuous integration
 CI_DIR := build/ci
 
 ci: | build
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	@passed=0; failed=0; \
-	step() { \
-	    echo "== ci: $$1"; \
-	    if "$${@:2}"; then passed=$$((passed + 1)); echo "== ci: $$1 passed"; \
-	    else failed=$$((failed + 1)); echo "== ci: $$1 FAILED"; echo "$$1" >> $(CI_DIR)/failed.txt; fi; \
-	}; \
+	@$(call steps,$(CI_DIR)); \
 	step sign-off $(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff; \
 	step synthesis $(MAKE) --no-print-directory synth; \
-	if [ -z "$(FLOW_CI_TARGETS)" ]; then \
-	    echo "== ci: flow/flow.mk is missing, so no layout was built"; \
-	    failed=$$((failed + 1)); echo flow >> $(CI_DIR)/failed.txt; \
-	else \
-	    step flow $(MAKE) --no-print-directory $(FLOW_CI_TARGETS); \
-	    step early $(MAKE) --no-print-directory early EARLY_INPUT=$(FLOW_PLACED_DEF); \
-	    step floorplan $(MAKE) --no-print-directory $(FLOW_CHECK_TARGETS); \
-	    step equivalence $(MAKE) --no-print-directory equiv NETLIST=$(FLOW_LAST_NETLIST); \
-	fi; \
-	echo "$$passed passed, $$failed failed" > $(CI_DIR)/summary.txt; \
-	cat $(CI_DIR)/summary.txt; \
-	[ $$failed -eq 0 ]
+	after synthesis flow $(MAKE) --no-print-directory $(FLOW_LAST_TARGET); \
+	after flow flow-reports $(MAKE) --no-print-directory flow-reports CHECKS_DIR=$(CI_DIR); \
+	after flow early $(MAKE) --no-print-directory early EARLY_INPUT=$(FLOW_PLACED_DEF) EARLY_OUT=$(CI_DIR)/early; \
+	after flow floorplan $(MAKE) --no-print-directory flow-check; \
+	after flow equivalence $(MAKE) --no-print-directory equiv-scan; \
+	$(call close_steps,$(CI_DIR))
 
-# whole sign-off from a clean checkout; PROJECT_CHECKS names the project's own scripts
-signoff: synth synth-sky130 $(FLOW_SIGNOFF_TARGETS)
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
-	$(if $(PROJECT_CHECKS),$(MAKE) --no-print-directory $(PROJECT_CHECKS))
+# whole sign-off: every build, the command, and the project's own checks
+SIGNOFF_DIR := build/signoff
+PROJECT_CHECKS := flow-reports flow-check scan-sim equiv-scan reset-sim cross-kit port-record
+
+signoff: | build
+	@mkdir -p $(SIGNOFF_DIR)
+	@$(call steps,$(SIGNOFF_DIR)); \
+	step synthesis $(MAKE) --no-print-directory synth; \
+	step sky130-synthesis $(MAKE) --no-print-directory synth-sky130; \
+	after synthesis flow $(MAKE) --no-print-directory $(FLOW_LAST_TARGET); \
+	after flow sign-off $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP); \
+	for check in $(PROJECT_CHECKS); do after flow $$check $(MAKE) --no-print-directory $$check; done; \
+	step cross-kit-rtl $(MAKE) --no-print-directory cross-kit-rtl; \
+	$(call close_steps,$(SIGNOFF_DIR))
 
 # hand-off views, built by the flow
 views: gds lef liberty netlist spef sdc
@@ -204,4 +264,4 @@ spef: flow-spef
 sdc: flow-sdc
 
 clean:
-	rm -rf $(SYNTH_DIR) $(SYNTH_SKY130_DIR) $(BENCH_DIR) $(EQUIV_DIR) $(CI_DIR) build/signoff
+	rm -rf $(SYNTH_DIR) $(SYNTH_SKY130_DIR) $(BENCH_DIR) $(EQUIV_DIR) $(EQUIV_SCAN_DIR) $(CHECKS_DIR) $(CI_DIR) $(SIGNOFF_DIR)
