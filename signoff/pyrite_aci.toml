@@ -18,6 +18,11 @@ sdc = ["constraints/pyrite_aci_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# sram read data
+[[timing.macro_pin]]
+name = ["*u_macro/A_DOUT*"]
+reason = "the SRAM's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library whose capacitance unit is the pF, a limit of 6.4e-14 pF that no driver meets (the figure is a farad value, 64 fF), so the pins are held to the SDC's limits instead"
+
 # raw resets
 [[crossing]]
 scheme = "reset"
@@ -47,3 +52,48 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched after global placement"
+
+# coverage points that no input reaches
+[[coverage.exclude]]
+module = "aci_reset_sync"
+text = ["scan_mode ? rst_in_n"]
+reason = "scan_mode is high only in the shift mode, and the functional testbench holds it at 0"
+
+[[coverage.exclude]]
+module = "aci_locator"
+text = ["held_q[10*t+9] ? 8'd255", "floor_q[9] ? 8'd255"]
+reason = "q is at most 416, because a pilot error power is below 2^25 and a bin holds at most 64 pilots with a count of 31, so neither q nor the floor reaches 512"
+
+[[coverage.exclude]]
+module = "aci_weight"
+text = ["(excess[8] & ~excess[9]) ? 8'd255"]
+reason = "table bytes and the noise estimate are at most 208 (q is at most 416), so t - WEIGHT_REF stays below 256"
+
+[[coverage.exclude]]
+module = "aci_locator_scan"
+text = ["push_request & ~push"]
+reason = "bin words arrive at most one per 16 cycles, two in a row at a short last word, and each leaves the two-word buffer within 6 cycles"
+
+[[coverage.exclude]]
+module = "aci_locator_scan"
+text = ["above[19] ? 19'h7ffff", "(centre < {6'd0, r5_offset}) ? 19'd0"]
+reason = "the offset is at most half the spacing to a neighbour bin that lies within bins 0 to 2047, so the position stays between two bin centres"
+
+[[coverage.exclude]]
+module = "aci_locator_match"
+text = ["(index == 5'd15) ? FINISH", "(index == 5'd16) ? FINISH"]
+reason = "at most NUM_SLOTS (8 or fewer) located carriers are matched or assigned, so the assignment never reaches the 16th list entry"
+
+[[coverage.exclude]]
+module = "aci_locator_match"
+text = ["default: begin"]
+reason = "the state register only takes its ten named codes"
+
+[[coverage.exclude]]
+module = "aci_slot_update"
+text = ["default: quarter_sine"]
+reason = "the sine table index is theta[13:8] or 64 minus it, never above 64"
+
+# the extra rules take over an hour on this die; a release of over 10,000 cells leaves them out too
+[decks]
+extra_rules = false
