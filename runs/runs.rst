@@ -161,6 +161,19 @@ was run.
      - 0
      - 2,177,766
      - 67.2 %
+   * - final RTL (commit ab5885a), whole sign-off timing
+     - 110,233 cells
+     - GDS
+     - +0.20
+     - 0.00
+     - +0.009
+     - not read
+     - 0
+     - 2,264,140
+     - 66.9 %
+
+The last row gives the sign-off figures of the whole run (worst of every
+mode and corner) rather than the flow's own; its overflow was not read.
 
 Utilization counts standard cells and SRAMs over the core. Right after the scan
 swap it was 66.06 % for the 93,915-cell netlist and 66.00 % for the
@@ -173,6 +186,7 @@ swap it was 66.06 % for the 93,915-cell netlist and 66.00 % for the
 * ``sram_output_limit.rst``: the capacitance limit of the SRAM outputs.
 * ``route_first.rst``: the first routed layout, its timing, outline and utilization.
 * ``signoff_first.rst``: the whole sign-off of the routed layout.
+* ``signoff_final.rst``: the whole sign-off of the layout from the final RTL.
 * ``checks.rst``: the project's own layout checks, each seen to fail once.
 
 ``placed.png`` shows the last placement, ``routed.png`` the routed layout and
