@@ -79,3 +79,13 @@ max = 16
 [[goal]]
 figure = "bench_cells_per_clock"
 min = 1.0
+
+# outline at RTL freeze: 3,095.8 x 2,063.9 um, 1.5:1, sized for 66% after the scan swap
+[[goal]]
+figure = "die_area_um2"
+max = 6390000
+
+# interference left beside each tracked tone, worst run that prints it
+[[goal]]
+figure = "bench_min_cancellation_db"
+min = 15.0
