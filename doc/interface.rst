@@ -404,15 +404,18 @@ answered with the register's value.
      - 0
    * - 0x60 + 8 ch + s
      - ``SLOT_FRAC``
-     - [5:0], [15:8]
-     - fractional position delta (1/64 carrier), power (Q5.3 log2)
+     - [5:0], [6], [7], [15:8]
+     - fractional position delta (1/64 carrier), tracking (the fine stage
+       has placed the tone), cancelling (the slot subtracts its leakage
+       while enabled), power (Q5.3 log2)
      - 0
 
 ``SLOT_POS`` and ``SLOT_FRAC`` for ``s`` of ``NUM_SLOTS`` or more read 0.
 A tracked slot keeps its position at a window end when a located carrier
-lies within 8 carriers of it, and only its class and power change. Under
-sparse pilots the located position can be several carriers from the true
-tone (the specification, section Interpolation).
+lies within 8 carriers of it, and only its class and power change. The
+position that a slot reads back is the locator's until tracking is 1, and
+from then on the slot's own, which the loop keeps within 3/8 carrier of the
+fine stage's placement (the specification, section Interferer slots).
 The read-only registers are the ring's copy of the core's status image.
 They read 0 after a ring reset until the first image arrives, and they
 keep their last values through a core reset until a new image arrives. A
