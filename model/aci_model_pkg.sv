@@ -51,6 +51,9 @@ package aci_model_pkg;
     localparam int LIST_SIZE = 16;
     localparam int MATCH_DISTANCE = 512;
     localparam int MAX_SLOTS = 8;
+    localparam int FINE_COUNT = 4;
+    localparam int FINE_COUNT_VOTED = 2;
+    localparam int SETTLE_STEP = 32;
     localparam real PI = 3.14159265358979323846;
 
     // rounding half away from zero
@@ -171,6 +174,11 @@ package aci_model_pkg;
         int symbol_noise;
         longint bin_sum[2048];
         int bin_count[2048];
+        int candidate_re[MAX_SLOTS][4];
+        int candidate_im[MAX_SLOTS][4];
+        bit candidate_valid[MAX_SLOTS][4];
+        int candidate_dist[MAX_SLOTS][4];
+        logic [10:0] candidate_power[MAX_SLOTS][4];
         longint correlation_re[MAX_SLOTS];
         longint correlation_im[MAX_SLOTS];
         longint energy[MAX_SLOTS];
@@ -204,10 +212,18 @@ package aci_model_pkg;
         // slot contexts per channel
         bit slot_active[4][MAX_SLOTS];
         int slot_miss[4][MAX_SLOTS];
-        int slot_position[4][MAX_SLOTS];
+        int slot_x[4][MAX_SLOTS];
+        int slot_xf[4][MAX_SLOTS];
+        bit slot_tracking[4][MAX_SLOTS];
+        bit slot_pass[4][MAX_SLOTS];
+        int slot_settle[4][MAX_SLOTS];
+        bit slot_near[4][MAX_SLOTS];
+        int slot_vote[4][MAX_SLOTS];
+        int entry_dist[4][MAX_SLOTS][4];
+        int entry_count[4][MAX_SLOTS][4];
+        logic [10:0] entry_sum[4][MAX_SLOTS][4];
         int slot_re[4][MAX_SLOTS];
         int slot_im[4][MAX_SLOTS];
-        int slot_omega[4][MAX_SLOTS];
         int slot_class[4][MAX_SLOTS];
         int slot_power[4][MAX_SLOTS];
 
@@ -277,22 +293,46 @@ package aci_model_pkg;
             return (field == 0 ? 1 : field) + 1;
         endfunction
 
+        function void clear_entries(int channel, int slot);
+            slot_vote[channel][slot] = 0;
+            for (int e = 0; e < 4; e++) begin
+                entry_dist[channel][slot][e] = 0;
+                entry_count[channel][slot][e] = 0;
+                entry_sum[channel][slot][e] = '0;
+            end
+        endfunction
+
+        function void clear_loop(int channel, int slot);
+            slot_re[channel][slot] = 0;
+            slot_im[channel][slot] = 0;
+            slot_tracking[channel][slot] = 0;
+            slot_pass[channel][slot] = 0;
+            slot_settle[channel][slot] = 0;
+            slot_near[channel][slot] = 0;
+            clear_entries(channel, slot);
+        endfunction
+
         function void release_slot(int channel, int slot);
             slot_active[channel][slot] = 0;
             slot_miss[channel][slot] = 0;
-            slot_re[channel][slot] = 0;
-            slot_im[channel][slot] = 0;
+            clear_loop(channel, slot);
         endfunction
 
         function void clear_slot(int channel, int slot);
-            slot_active[channel][slot] = 0;
-            slot_miss[channel][slot] = 0;
-            slot_position[channel][slot] = 0;
-            slot_re[channel][slot] = 0;
-            slot_im[channel][slot] = 0;
-            slot_omega[channel][slot] = 0;
+            release_slot(channel, slot);
+            slot_x[channel][slot] = 0;
+            slot_xf[channel][slot] = 0;
             slot_class[channel][slot] = 0;
             slot_power[channel][slot] = 0;
+        endfunction
+
+        // x rounds X to the nearest 1/64 carrier
+        function int slot_position(int channel, int slot);
+            return (slot_x[channel][slot] + 32) >> 6;
+        endfunction
+
+        function bit slot_cancelling(int channel, int slot);
+            return slot_tracking[channel][slot] && slot_settle[channel][slot] == 7 && slot_near[channel][slot];
         endfunction
 
         function void core_reset();
@@ -424,6 +464,13 @@ package aci_model_pkg;
                 correlation_re[s] = 0;
                 correlation_im[s] = 0;
                 energy[s] = 0;
+                for (int c = 0; c < 4; c++) begin
+                    candidate_valid[s][c] = 0;
+                    candidate_dist[s][c] = 0;
+                    candidate_power[s][c] = '0;
+                    candidate_re[s][c] = 0;
+                    candidate_im[s][c] = 0;
+                end
             end
             if (!symbol_pass) begin
                 if (window_count[channel] == 0) begin
@@ -505,6 +552,9 @@ package aci_model_pkg;
             int error_re;
             int error_im;
             int table_power;
+            bit in_window[MAX_SLOTS];
+            int window_distance[MAX_SLOTS];
+            logic [10:0] error_power;
 
             channel = symbol_channel;
             carrier = int'(in_cell.carrier);
@@ -528,14 +578,20 @@ package aci_model_pkg;
                 total_im = 0;
                 for (int s = 0; s < num_slots; s++) begin
                     gain[s] = 0;
+                    in_window[s] = 0;
+                    window_distance[s] = 0;
                     if (slot_active[channel][s] && symbol_config.slot_enable[s] && symbol_config.cancel) begin
-                        distance = carrier - (slot_position[channel][s] >> 6);
+                        distance = carrier - (slot_position(channel, s) >> 6);
                         if (distance >= -32 && distance <= 32) begin
-                            gain[s] = kernel(distance, slot_position[channel][s] & 63);
+                            gain[s] = kernel(distance, slot_position(channel, s) & 63);
+                            in_window[s] = 1;
+                            window_distance[s] = distance;
                         end
                     end
-                    total_re += (longint'(slot_re[channel][s]) * gain[s]) >>> 11;
-                    total_im += (longint'(slot_im[channel][s]) * gain[s]) >>> 11;
+                    if (slot_cancelling(channel, s)) begin
+                        total_re += (longint'(slot_re[channel][s]) * gain[s]) >>> 11;
+                        total_im += (longint'(slot_im[channel][s]) * gain[s]) >>> 11;
+                    end
                 end
                 corrected_re = int'(saturate(longint'(cell_re) - ((total_re + 2) >>> 2), 12));
                 corrected_im = int'(saturate(longint'(cell_im) - ((total_im + 2) >>> 2), 12));
@@ -555,6 +611,33 @@ package aci_model_pkg;
                     error_im = cell_im - est_im;
                     bin_sum[carrier >> 2] += longint'(error_re) * error_re + longint'(error_im) * error_im;
                     bin_count[carrier >> 2]++;
+
+                    // fine-stage candidates: the last two pilots left of the slot, the first two right of it
+                    error_power = bin_float(longint'(error_re) * error_re + longint'(error_im) * error_im);
+                    for (int s = 0; s < num_slots; s++) begin
+                        if (in_window[s] && !slot_tracking[channel][s]) begin
+                            if (window_distance[s] <= 0) begin
+                                candidate_valid[s][1] = candidate_valid[s][0];
+                                candidate_dist[s][1] = candidate_dist[s][0];
+                                candidate_power[s][1] = candidate_power[s][0];
+                                candidate_valid[s][0] = 1;
+                                candidate_dist[s][0] = -window_distance[s];
+                                candidate_power[s][0] = error_power;
+                                candidate_re[s][0] = error_re;
+                                candidate_im[s][0] = error_im;
+                            end else if (!candidate_valid[s][2]) begin
+                                candidate_valid[s][2] = 1;
+                                candidate_dist[s][2] = window_distance[s];
+                                candidate_power[s][2] = error_power;
+                                candidate_re[s][2] = error_re;
+                                candidate_im[s][2] = error_im;
+                            end else if (!candidate_valid[s][3]) begin
+                                candidate_valid[s][3] = 1;
+                                candidate_dist[s][3] = window_distance[s];
+                                candidate_power[s][3] = error_power;
+                            end
+                        end
+                    end
                 end
 
                 table_power = symbol_table_valid ? int'(csi[channel][carrier]) : 0;
@@ -597,7 +680,11 @@ package aci_model_pkg;
 
             for (int s = 0; s < num_slots; s++) begin
                 if (slot_active[channel][s]) begin
-                    update_slot(channel, s, complete, next_first);
+                    if (slot_tracking[channel][s]) begin
+                        update_slot(channel, s, complete, next_first);
+                    end else if (complete) begin
+                        fine_stage(channel, s);
+                    end
                 end
             end
 
@@ -636,6 +723,169 @@ package aci_model_pkg;
             end
         endfunction
 
+        // fine stage: candidates of a complete symbol enter the entries, then the tone may be placed
+        function void enter_candidate(int channel, int slot, int near_entry, int candidate);
+            int far_entry;
+            int distance;
+            logic [10:0] power;
+            if (!candidate_valid[slot][candidate]) begin
+                return;
+            end
+            far_entry = near_entry + 1;
+            distance = candidate_dist[slot][candidate];
+            power = candidate_power[slot][candidate];
+            if (entry_count[channel][slot][near_entry] != 0 && distance == entry_dist[channel][slot][near_entry]) begin
+                add_power(channel, slot, near_entry, power);
+            end else if (entry_count[channel][slot][far_entry] != 0 && distance == entry_dist[channel][slot][far_entry]) begin
+                add_power(channel, slot, far_entry, power);
+            end else if (entry_count[channel][slot][near_entry] == 0 || distance < entry_dist[channel][slot][near_entry]) begin
+                slot_vote[channel][slot] = 0;
+                entry_dist[channel][slot][far_entry] = entry_dist[channel][slot][near_entry];
+                entry_count[channel][slot][far_entry] = entry_count[channel][slot][near_entry];
+                entry_sum[channel][slot][far_entry] = entry_sum[channel][slot][near_entry];
+                entry_dist[channel][slot][near_entry] = distance;
+                entry_count[channel][slot][near_entry] = 1;
+                entry_sum[channel][slot][near_entry] = power;
+            end else if (entry_count[channel][slot][far_entry] == 0 || distance < entry_dist[channel][slot][far_entry]) begin
+                entry_dist[channel][slot][far_entry] = distance;
+                entry_count[channel][slot][far_entry] = 1;
+                entry_sum[channel][slot][far_entry] = power;
+            end
+        endfunction
+
+        function void add_power(int channel, int slot, int entry, logic [10:0] power);
+            if (entry_count[channel][slot][entry] == 7) begin
+                return;
+            end
+            entry_count[channel][slot][entry]++;
+            entry_sum[channel][slot][entry] = bin_float(bin_value({5'd0, entry_sum[channel][slot][entry]}) + bin_value({5'd0, power}));
+        endfunction
+
+        function int entry_q(int channel, int slot, int entry);
+            int q;
+            q = log_q4(bin_value({5'd0, entry_sum[channel][slot][entry]})) - log_q4(longint'(entry_count[channel][slot][entry]));
+            return q < 0 ? 0 : q;
+        endfunction
+
+        function void fine_stage(int channel, int slot);
+            int m;
+            int carrier[4];
+            int q[4];
+            int a;
+            int b;
+            int j;
+            int offset;
+            int position;
+            int distance;
+            int needed;
+            bit strongest;
+            bit bracketed;
+            bit in_noise;
+
+            // left entries 0 and 1, right entries 2 and 3, the farther candidate first
+            enter_candidate(channel, slot, 0, 1);
+            enter_candidate(channel, slot, 0, 0);
+            enter_candidate(channel, slot, 2, 3);
+            enter_candidate(channel, slot, 2, 2);
+
+            // the sign of the two nearest pilots' errors in one symbol tells whether the tone lies between them
+            if (candidate_valid[slot][0] && candidate_valid[slot][2]
+                && candidate_dist[slot][0] == entry_dist[channel][slot][0]
+                && candidate_dist[slot][2] == entry_dist[channel][slot][2]) begin
+                if (longint'(candidate_re[slot][0]) * candidate_re[slot][2] + longint'(candidate_im[slot][0]) * candidate_im[slot][2] < 0) begin
+                    if (slot_vote[channel][slot] < 3) begin
+                        slot_vote[channel][slot]++;
+                    end
+                end else begin
+                    if (slot_vote[channel][slot] > -3) begin
+                        slot_vote[channel][slot]--;
+                    end
+                end
+            end
+
+            // with a vote the powers only interpolate, so fewer samples serve
+            needed = slot_vote[channel][slot] != 0 ? FINE_COUNT_VOTED : FINE_COUNT;
+            if (entry_count[channel][slot][0] < needed || entry_count[channel][slot][2] < needed) begin
+                return;
+            end
+
+            m = slot_position(channel, slot) >> 6;
+            carrier[0] = m - entry_dist[channel][slot][0];
+            carrier[1] = m - entry_dist[channel][slot][1];
+            carrier[2] = m + entry_dist[channel][slot][2];
+            carrier[3] = m + entry_dist[channel][slot][3];
+            for (int e = 0; e < 4; e++) begin
+                q[e] = entry_q(channel, slot, e);
+            end
+            if (q[2] >= q[0]) begin
+                a = 2;
+                if (slot_vote[channel][slot] > 0) begin
+                    b = 0;
+                end else if (slot_vote[channel][slot] < 0) begin
+                    b = entry_count[channel][slot][3] != 0 ? 3 : 0;
+                end else begin
+                    b = (entry_count[channel][slot][3] != 0
+                         && q[3] + 2 * log_q4(longint'(carrier[3] - carrier[2])) > q[0] + 2 * log_q4(longint'(carrier[2] - carrier[0]))) ? 3 : 0;
+                end
+            end else begin
+                a = 0;
+                if (slot_vote[channel][slot] > 0) begin
+                    b = 2;
+                end else if (slot_vote[channel][slot] < 0) begin
+                    b = entry_count[channel][slot][1] != 0 ? 1 : 2;
+                end else begin
+                    b = (entry_count[channel][slot][1] != 0
+                         && q[1] + 2 * log_q4(longint'(carrier[0] - carrier[1])) > q[2] + 2 * log_q4(longint'(carrier[2] - carrier[0]))) ? 1 : 2;
+                end
+            end
+            j = (q[a] > q[b] ? q[a] - q[b] : 0) >> 2;
+            if (j > 63) begin
+                j = 63;
+            end
+            distance = carrier[b] > carrier[a] ? carrier[b] - carrier[a] : carrier[a] - carrier[b];
+            offset = (distance * interpolation[j]) >> 2;
+
+            // a neighbour within an octave of the noise floor says nothing of the side, so the tone goes to a
+            in_noise = q[b] < 2 * symbol_noise + 16;
+            if (in_noise) begin
+                offset = 0;
+            end
+            if (carrier[b] > carrier[a]) begin
+                position = 64 * carrier[a] + offset;
+            end else begin
+                position = 64 * carrier[a] - offset;
+                if (position < 0) begin
+                    position = 0;
+                end
+            end
+
+            // the vote or the strongest pilot confirms the pair, or the stage has run twice
+            strongest = 1;
+            for (int e = 0; e < 4; e++) begin
+                if (entry_count[channel][slot][e] != 0 && q[e] > q[a]) begin
+                    strongest = 0;
+                end
+            end
+            if (slot_vote[channel][slot] > 0) begin
+                bracketed = 1;
+            end else if (slot_vote[channel][slot] < 0) begin
+                bracketed = strongest && (b == 1 || b == 3);
+            end else begin
+                bracketed = strongest;
+            end
+            if (bracketed || slot_pass[channel][slot]) begin
+                slot_tracking[channel][slot] = 1;
+                slot_x[channel][slot] = position << 6;
+                slot_xf[channel][slot] = position;
+                slot_near[channel][slot] = offset <= 128 && !in_noise;
+                slot_settle[channel][slot] = 0;
+            end else begin
+                slot_x[channel][slot] = position << 6;
+                slot_pass[channel][slot] = 1;
+            end
+            clear_entries(channel, slot);
+        endfunction
+
         function void update_slot(int channel, int slot, bit complete, bit next_first);
             longint a_re;
             longint a_im;
@@ -643,8 +893,15 @@ package aci_model_pkg;
             longint next_im;
             longint step_re;
             longint step_im;
+            longint fit_re;
+            longint fit_im;
             longint cross_product;
             longint largest;
+            longint x;
+            longint x_next;
+            longint low;
+            longint high;
+            longint step_x;
             int omega;
             int theta;
             int quadrant;
@@ -655,26 +912,65 @@ package aci_model_pkg;
 
             a_re = longint'(slot_re[channel][slot]);
             a_im = longint'(slot_im[channel][slot]);
-            omega = slot_omega[channel][slot];
+            x = longint'(slot_x[channel][slot]);
             next_re = a_re;
             next_im = a_im;
+            step_x = 0;
             if (complete && energy[slot] != 0) begin
+                // a slot that does not subtract removes the correlation of its own leakage
+                fit_re = correlation_re[slot];
+                fit_im = correlation_im[slot];
+                if (!slot_cancelling(channel, slot)) begin
+                    fit_re = fit_re - ((a_re * energy[slot]) >>> 3);
+                    fit_im = fit_im - ((a_im * energy[slot]) >>> 3);
+                end
                 n = msb(energy[slot]);
-                step_re = saturate((correlation_re[slot] <<< 3) >>> (n + int'(symbol_config.kp)), 16);
-                step_im = saturate((correlation_im[slot] <<< 3) >>> (n + int'(symbol_config.kp)), 16);
+                step_re = saturate((fit_re <<< 3) >>> (n + int'(symbol_config.kp)), 16);
+                step_im = saturate((fit_im <<< 3) >>> (n + int'(symbol_config.kp)), 16);
                 if (a_re != 0 || a_im != 0) begin
                     largest = magnitude(a_re) > magnitude(a_im) ? magnitude(a_re) : magnitude(a_im);
                     cross_product = a_re * step_im - a_im * step_re;
-                    omega = int'((longint'(omega) + saturate((cross_product <<< 13) >>> (2 * msb(largest) + int'(symbol_config.kf)), 16)) & 65535);
+                    step_x = saturate((cross_product <<< 13) >>> (2 * msb(largest) + int'(symbol_config.kf) + 4), 16);
                 end
                 next_re = saturate(a_re + step_re, 16);
                 next_im = saturate(a_im + step_im, 16);
+                // settle counts calm updates in a row, and holds once it reaches 7
+                if (slot_settle[channel][slot] < 7) begin
+                    if (step_x >= -SETTLE_STEP && step_x <= SETTLE_STEP) begin
+                        slot_settle[channel][slot]++;
+                    end else begin
+                        slot_settle[channel][slot] = 0;
+                    end
+                end
             end
 
+            // position within 3/8 carrier of the fine stage's, and A turns over with each carrier crossed
+            low = (longint'(slot_xf[channel][slot]) <<< 6) - 1536;
+            high = (longint'(slot_xf[channel][slot]) <<< 6) + 1536;
+            x_next = x + step_x;
+            if (x_next < low) begin
+                x_next = low;
+            end
+            if (x_next > high) begin
+                x_next = high;
+            end
+            if (x_next < 0) begin
+                x_next = 0;
+            end
+            if (x_next > 8192 * 4096 - 33) begin
+                x_next = 8192 * 4096 - 33;
+            end
+            if (((x_next + 32) >>> 12) % 2 != ((x + 32) >>> 12) % 2) begin
+                next_re = saturate(-next_re, 16);
+                next_im = saturate(-next_im, 16);
+            end
+            slot_x[channel][slot] = int'(x_next);
+
             // rotation by the phase step of one symbol
+            omega = int'(((x_next * (65536 + longint'(symbol_config.guard))) >>> 12) & 65535);
             theta = omega;
             if (next_first) begin
-                theta = (omega + ((slot_position[channel][slot] & 255) << 8)) & 65535;
+                theta = int'((longint'(omega) + ((x_next & 16383) <<< 2)) & 65535);
             end
             quadrant = theta >> 14;
             index = (theta >> 8) & 63;
@@ -698,7 +994,6 @@ package aci_model_pkg;
             endcase
             slot_re[channel][slot] = int'(saturate((next_re * cosine - next_im * sine + 2048) >>> 12, 16));
             slot_im[channel][slot] = int'(saturate((next_re * sine + next_im * cosine + 2048) >>> 12, 16));
-            slot_omega[channel][slot] = omega;
         endfunction
 
         // locator processing of a complete scan
@@ -826,7 +1121,7 @@ package aci_model_pkg;
                 if (slot_active[channel][s]) begin
                     found = -1;
                     for (int t = 0; t < located.size(); t++) begin
-                        if (!matched[t] && separation(positions[t], slot_position[channel][s]) <= MATCH_DISTANCE) begin
+                        if (!matched[t] && separation(positions[t], slot_position(channel, s)) <= MATCH_DISTANCE) begin
                             found = t;
                             break;
                         end
@@ -848,12 +1143,11 @@ package aci_model_pkg;
                 if (!matched[t]) begin
                     for (int s = 0; s < num_slots; s++) begin
                         if (!slot_active[channel][s] && symbol_config.slot_enable[s]) begin
+                            clear_loop(channel, s);
                             slot_active[channel][s] = 1;
                             slot_miss[channel][s] = 0;
-                            slot_position[channel][s] = positions[t];
-                            slot_re[channel][s] = 0;
-                            slot_im[channel][s] = 0;
-                            slot_omega[channel][s] = omega_start(positions[t], int'(symbol_config.guard));
+                            slot_x[channel][s] = positions[t] << 6;
+                            slot_xf[channel][s] = positions[t];
                             slot_class[channel][s] = carrier_class[t];
                             slot_power[channel][s] = power_of(bin_q[located[t]]);
                             break;
@@ -892,10 +1186,6 @@ package aci_model_pkg;
             return (q >> 1) > 255 ? 255 : q >> 1;
         endfunction
 
-        function int omega_start(int position, int guard);
-            return int'(((longint'(position) * (65536 + longint'(guard))) >>> 6) & 65535);
-        endfunction
-
         // ring side
         function logic [15:0] ring_write(int address, logic [15:0] data);
             case (address)
@@ -927,13 +1217,13 @@ package aci_model_pkg;
                 channel = (address - 'h40) >> 3;
                 slot = (address - 'h40) & 7;
                 if (slot < num_slots) begin
-                    value = {slot_active[channel][slot] ? 1'b1 : 1'b0, 2'(slot_class[channel][slot]), 13'(slot_position[channel][slot] >> 6)};
+                    value = {slot_active[channel][slot] ? 1'b1 : 1'b0, 2'(slot_class[channel][slot]), 13'(slot_position(channel, slot) >> 6)};
                 end
             end else if (address >= 'h60 && address < 'h80) begin
                 channel = (address - 'h60) >> 3;
                 slot = (address - 'h60) & 7;
                 if (slot < num_slots) begin
-                    value = {8'(slot_power[channel][slot]), 2'b00, 6'(slot_position[channel][slot] & 63)};
+                    value = {8'(slot_power[channel][slot]), slot_cancelling(channel, slot), slot_tracking[channel][slot], 6'(slot_position(channel, slot) & 63)};
                 end
             end else if (address == 'h20) begin
                 for (int ch = 0; ch < 4; ch++) begin
