@@ -69,7 +69,7 @@ now:
 * ``mutants``, ``coverage``: they need every run to pass.
 * ``rtl``: 13 registers of the delay line ``u_weight.error_q`` and
   ``u_weight.weight_delay[9]``, reshaped by synthesis. ``equiv`` passes,
-  and eqcheck proves the stitched netlist equal to the RTL.
+  and the equivalence check proves the stitched netlist equal to the RTL.
 * ``electrical``: ``max_cap33685/X`` drives 300.4 fF against 300 fF at the
   slow corner. No ECO was run.
 
