@@ -413,9 +413,10 @@ answered with the register's value.
 ``SLOT_POS`` and ``SLOT_FRAC`` for ``s`` of ``NUM_SLOTS`` or more read 0.
 A tracked slot keeps its position at a window end when a located carrier
 lies within 8 carriers of it, and only its class and power change. The
-position that a slot reads back is the locator's until tracking is 1, and
-from then on the slot's own, which the loop keeps within 3/8 carrier of the
-fine stage's placement (the specification, section Interferer slots).
+position that a slot reads back is the locator's at assignment, then the
+fine stage's placement of each pass, and once tracking is 1 the loop's,
+which stays within 3/8 carrier of the last placement (the specification,
+section Interferer slots).
 The read-only registers are the ring's copy of the core's status image.
 They read 0 after a ring reset until the first image arrives, and they
 keep their last values through a core reset until a new image arrives. A
@@ -524,7 +525,7 @@ Concurrent requests
        cell per clock. A symbol of another channel uses another RAM.
    * - CSI writes by the locator against reads by the weight unit
      - They cannot meet. The locator writes a channel's table only within
-       1,400 cycles after that channel's scan symbol, and the channel's
+       1,500 cycles after that channel's scan symbol, and the channel's
        next NORMAL symbol starts at least 1,536 cycles after it. PASS
        symbols read no CSI word. Should both request one RAM in a cycle,
        the locator's write takes the port and the weight read is dropped.
@@ -561,13 +562,14 @@ Concurrent requests
      - As in section Protocol errors. No stall, no lost cell, no change of
        latency.
    * - locator slot assignment against the slot's own update
-     - The slot's update of the scan symbol ends within 100 cycles of the
-       symbol end, and the locator's writes start at least 128 cycles after
-       it, so assignment and release always follow the update. Should a
+     - The slot's fine stage and update of the scan symbol end within 250
+       cycles of the symbol end, and the locator's writes start at least
+       256 cycles after it, so assignment and release always follow the
+       update. Should a
        write reach a channel whose update has not finished, the update is
        dropped and the locator's value stands. Updates of another channel's
        context may fall in the same cycle and both take effect.
    * - window ends of several channels back to back
      - Each channel's scan fills one of two lists while the other is
-       processed. Each channel's processing ends within 1,400 cycles of its
+       processed. Each channel's processing ends within 1,500 cycles of its
        scan.
