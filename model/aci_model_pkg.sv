@@ -54,6 +54,7 @@ package aci_model_pkg;
     localparam int FINE_COUNT = 4;
     localparam int FINE_COUNT_VOTED = 2;
     localparam int SETTLE_STEP = 32;
+    localparam int SIDE_MARGIN = 8;
     localparam real PI = 3.14159265358979323846;
 
     // rounding half away from zero
@@ -613,7 +614,8 @@ package aci_model_pkg;
                     bin_count[carrier >> 2]++;
 
                     // fine-stage candidates: the last two pilots left of the slot, the first two right of it
-                    error_power = bin_float(longint'(error_re) * error_re + longint'(error_im) * error_im);
+                    // the fine stage reads the residual, so tones that other slots already subtract drop out
+                    error_power = bin_float(longint'(residual_re) * residual_re + longint'(residual_im) * residual_im);
                     for (int s = 0; s < num_slots; s++) begin
                         if (in_window[s] && !slot_tracking[channel][s]) begin
                             if (window_distance[s] <= 0) begin
@@ -623,14 +625,14 @@ package aci_model_pkg;
                                 candidate_valid[s][0] = 1;
                                 candidate_dist[s][0] = -window_distance[s];
                                 candidate_power[s][0] = error_power;
-                                candidate_re[s][0] = error_re;
-                                candidate_im[s][0] = error_im;
+                                candidate_re[s][0] = residual_re;
+                                candidate_im[s][0] = residual_im;
                             end else if (!candidate_valid[s][2]) begin
                                 candidate_valid[s][2] = 1;
                                 candidate_dist[s][2] = window_distance[s];
                                 candidate_power[s][2] = error_power;
-                                candidate_re[s][2] = error_re;
-                                candidate_im[s][2] = error_im;
+                                candidate_re[s][2] = residual_re;
+                                candidate_im[s][2] = residual_im;
                             end else if (!candidate_valid[s][3]) begin
                                 candidate_valid[s][3] = 1;
                                 candidate_dist[s][3] = window_distance[s];
@@ -781,6 +783,12 @@ package aci_model_pkg;
             bit strongest;
             bit bracketed;
             bit in_noise;
+            bit sure;
+            bit band_edge;
+            int outer;
+            int inner;
+            int outer_score;
+            int inner_score;
 
             // left entries 0 and 1, right entries 2 and 3, the farther candidate first
             enter_candidate(channel, slot, 0, 1);
@@ -817,27 +825,31 @@ package aci_model_pkg;
             for (int e = 0; e < 4; e++) begin
                 q[e] = entry_q(channel, slot, e);
             end
+            // scores of the outer and the inner neighbour of the stronger nearest pilot
             if (q[2] >= q[0]) begin
                 a = 2;
-                if (slot_vote[channel][slot] > 0) begin
-                    b = 0;
-                end else if (slot_vote[channel][slot] < 0) begin
-                    b = entry_count[channel][slot][3] != 0 ? 3 : 0;
-                end else begin
-                    b = (entry_count[channel][slot][3] != 0
-                         && q[3] + 2 * log_q4(longint'(carrier[3] - carrier[2])) > q[0] + 2 * log_q4(longint'(carrier[2] - carrier[0]))) ? 3 : 0;
-                end
+                outer = 3;
+                inner = 0;
+                outer_score = q[3] + 2 * log_q4(longint'(carrier[3] - carrier[2]));
+                inner_score = q[0] + 2 * log_q4(longint'(carrier[2] - carrier[0]));
             end else begin
                 a = 0;
-                if (slot_vote[channel][slot] > 0) begin
-                    b = 2;
-                end else if (slot_vote[channel][slot] < 0) begin
-                    b = entry_count[channel][slot][1] != 0 ? 1 : 2;
-                end else begin
-                    b = (entry_count[channel][slot][1] != 0
-                         && q[1] + 2 * log_q4(longint'(carrier[0] - carrier[1])) > q[2] + 2 * log_q4(longint'(carrier[2] - carrier[0]))) ? 1 : 2;
-                end
+                outer = 1;
+                inner = 2;
+                outer_score = q[1] + 2 * log_q4(longint'(carrier[0] - carrier[1]));
+                inner_score = q[2] + 2 * log_q4(longint'(carrier[2] - carrier[0]));
             end
+            if (slot_vote[channel][slot] > 0) begin
+                b = inner;
+            end else if (slot_vote[channel][slot] < 0) begin
+                b = entry_count[channel][slot][outer] != 0 ? outer : inner;
+            end else begin
+                b = (entry_count[channel][slot][outer] != 0 && outer_score > inner_score) ? outer : inner;
+            end
+            // without a vote the side is trusted only on a clear score margin
+            sure = slot_vote[channel][slot] != 0
+                   || (entry_count[channel][slot][outer] != 0
+                       && (outer_score > inner_score ? outer_score - inner_score : inner_score - outer_score) >= SIDE_MARGIN);
             j = (q[a] > q[b] ? q[a] - q[b] : 0) >> 2;
             if (j > 63) begin
                 j = 63;
@@ -877,7 +889,8 @@ package aci_model_pkg;
                 slot_tracking[channel][slot] = 1;
                 slot_x[channel][slot] = position << 6;
                 slot_xf[channel][slot] = position;
-                slot_near[channel][slot] = offset <= 128 && !in_noise;
+                band_edge = carrier[a] == 0 || carrier[a] == symbol_last;
+                slot_near[channel][slot] = offset <= 128 && !in_noise && !band_edge && (sure || offset <= 12);
                 slot_settle[channel][slot] = 0;
             end else begin
                 slot_x[channel][slot] = position << 6;
@@ -942,6 +955,9 @@ package aci_model_pkg;
                         slot_settle[channel][slot] = 0;
                     end
                 end
+            end else if (complete) begin
+                // a symbol without a pilot in the window leaves the phase unchecked
+                slot_settle[channel][slot] = 0;
             end
 
             // position within 3/8 carrier of the fine stage's, and A turns over with each carrier crossed
@@ -967,7 +983,9 @@ package aci_model_pkg;
             slot_x[channel][slot] = int'(x_next);
 
             // rotation by the phase step of one symbol
-            omega = int'(((x_next * (65536 + longint'(symbol_config.guard))) >>> 12) & 65535);
+            // the phase turns with the distance from the centre carrier of the symbol
+            omega = int'((((x_next * (65536 + longint'(symbol_config.guard))) >>> 12)
+                          - longint'(symbol_last >> 1) * longint'(symbol_config.guard)) & 65535);
             theta = omega;
             if (next_first) begin
                 theta = int'((longint'(omega) + ((x_next & 16383) <<< 2)) & 65535);
