@@ -6,7 +6,14 @@ The plan was reviewed before design work by working concrete cases through
 the requirements and the plan. R1 to R11 came from that review and R12 to
 R16 from reading the plan against the same cases. R17 to R21 are faults
 found in later design work, each with its failing case and the change that
-followed. Runs are those of the specification, section Verification.
+followed. The tracking run then showed that subtraction made two of three
+tones worse, by up to 11 dB, because the locator placed them 0.3 to 0.4
+carrier off and the loop did not track position (R13, R14). Location and
+tracking were redesigned with a fine stage in each slot, position tracked
+through the phase step and subtraction only once settled, and the revised
+plan was reviewed again in the same way, by working cases through the
+requirements and the plan alone. R23 to R35 are that review's findings.
+Runs are those of the specification, section Verification.
 
 .. list-table::
    :header-rows: 1
@@ -111,25 +118,27 @@ followed. Runs are those of the specification, section Verification.
      - protocol
    * - R13
      - A location accurate to half a carrier lets a slot lock without
-       cancelling its tone.
-     - medium
-     - Open. The loop does not track the position in this design. Listed
-       as a known weakness.
-     - tracking (residual for a tone at x.45)
+       cancelling its tone. In the tracking run subtraction raised the
+       residual beside a tone at 2400.45 from 34.2 to 45.1 dB.
+     - high
+     - Fixed. The loop's second term moves the position X, from which the
+       phase step derives, and a slot subtracts only once settled.
+     - tracking, fractions (``FIGURE cancellation_db``)
    * - R14
      - The bins discard the pilot positions that the locator needs, since
        two positions within one bin give the same bin.
-     - medium
-     - Open. Position comes from the neighbouring pilot bins by the 1/d^2
-       law. Listed.
-     - fractions (located error)
+     - high
+     - Fixed. The locator's position is coarse, and each slot's fine stage
+       places the tone from the powers at the pilots' own carriers.
+     - fractions, pilots_sparse (position checks)
    * - R15
      - Slot phase is wrong after the P1 symbol of every T2 frame.
      - high
      - Fixed by ``FRAME`` and ``P2_PILOTS``, a per-channel symbol counter
        aligned by the P2 pilot density, and an extra rotation of
        frac(x/4) cycle before the frame's first symbol. FEF parts are not
-       handled (listed).
+       handled, since their length is not seen by the block and the ring
+       has no field for it (listed).
      - tracking
    * - R16
      - An assignment at a window end can move or restart slots that are
@@ -199,3 +208,123 @@ followed. Runs are those of the specification, section Verification.
        (gap zero), so the new symbol passes uncorrected and the update
        lands before the channel's next NORMAL symbol.
      - protocol
+   * - R23
+     - Read literally, h = 0 for a slot that is not cancelling, so G =
+       E = 0, settle never counts and no slot ever starts to subtract.
+     - high
+     - Fixed in the text. h = 0 only for an inactive or disabled slot
+       or with CONTROL.cancel clear, and the slot output alone waits
+       for cancelling.
+     - tracking, fractions (cancelling read back)
+   * - R24
+     - The phase step counted from carrier 0 is wrong by Kc g cycles
+       per symbol (Kc = 3408), half a cycle at guard 1/32, which pins X
+       at its limit and leaves the residual 0.9 dB above the
+       uncancelled level.
+     - high
+     - Fixed. omega counts from the symbol's centre carrier, last >> 1.
+       The P1 term stays, since Kc/4 is whole.
+     - random (GUARD written); the bench's tones turn from carrier 0,
+       so g other than 1/4, 1/8 and 1/16 is covered only by the model
+       (listed)
+   * - R25
+     - A loop updated only every Dy symbols sees its tone's phase at
+       intervals that alias at 1/(2 Dy (1 + g)) carrier, 0.1 carrier at
+       Dy 4, so X locks 0.2 carrier off and subtraction adds 6.4 dB.
+     - high
+     - Fixed. A complete symbol with no pilot in the window sets settle
+       to 0, so such a slot tracks and never subtracts.
+     - pilots_sparse (slots tracked, cells unchanged)
+   * - R26
+     - Near a pilot both neighbour scores approach each other, and a
+       tone 0.22 carrier right of a continual pilot was placed 0.2 left
+       of it. The loop then locks on the alias 0.8 away and adds 5.3
+       dB.
+     - high
+     - Fixed. The side comes from the sign of the two nearest pilots'
+       residuals in one symbol (vote). Without a vote, near needs a
+       score margin of half an octave or an offset under 3/16 carrier.
+     - fractions (tones beside continual pilots on both sides)
+   * - R27
+     - The fine stage read the raw pilot error, which a stronger tone
+       14 carriers away dominates: 16 of 36 weaker tones 10 dB down
+       were placed over 3/8 carrier off.
+     - high
+     - Partly fixed. The fine stage reads the residual, so a tone that
+       another slot already subtracts drops out. A weaker tone whose
+       fine stage ends before the stronger slot cancels can still be
+       misplaced. Open, listed.
+     - none yet
+   * - R28
+     - Two slots under about 8 carriers apart do not converge: equal
+       tones 1.17 and 7 carriers apart leave 4.5 and 2.8 dB more than
+       uncancelled.
+     - high
+     - Open, listed. The loops share the pilots between them. A rule of
+       one cancelling slot per channel within 8 carriers is the
+       proposed fix and is not built.
+     - none yet
+   * - R29
+     - Matching takes the first located carrier in list order within 8
+       carriers, not the nearest, so a slot can take its neighbour's
+       tone, the neighbour is released and the first tone gets a second
+       slot.
+     - high
+     - Open, listed. Matching in order of increasing distance is the
+       proposed fix and is not built.
+     - none yet
+   * - R30
+     - A matched slot is never placed again, and the loop moves only
+       3/8 carrier around its placement, so a tone that moves by 0.5 to
+       2 carriers keeps being subtracted at the wrong place (up to 7 dB
+       worse).
+     - medium
+     - Open, listed. Restarting the fine stage after several updates at
+       the limit is the proposed fix.
+     - none yet
+   * - R31
+     - A settled slot keeps subtracting after a PASS symbol, which
+       neither rotates it nor counts a frame, and after a GUARD change.
+       At 944.3 carriers one missed rotation gave 5.5 dB more than
+       uncancelled for a symbol.
+     - medium
+     - Partly fixed. A complete symbol without pilots in the window, or
+       with cancel clear, clears settle. PASS symbols and GUARD changes
+       are open, listed.
+     - protocol (early symbols), random
+   * - R32
+     - At the band edges a tone beyond the outermost pilot is placed
+       inside the band on the wrong side (11.6 dB worse at -1.3
+       carriers), and one at the top edge may never be placed.
+     - medium
+     - Fixed for subtraction. A tone placed on carrier 0 or the last
+       carrier is not near. A slot that never places keeps tracking
+       nothing and never subtracts.
+     - none yet
+   * - R33
+     - A frame closing symbol carries as many pilots as a P2 symbol, so
+       is_p2 rises a symbol early. T2 frames can hold up to about 276
+       symbols, beyond the 8-bit FRAME.
+     - medium
+     - Open, listed with FEF (R15). Frame closing symbols and frames
+       over 255 symbols are not handled.
+     - none
+   * - R34
+     - Derivation slips: the placement bound at u = 12 is 0.6, not 1.2
+       carrier, the loop's residual share depends on the gain fraction
+       mu, and the settling bound counted updates, not symbols.
+     - low
+     - Fixed in the specification, section Settling and cancellation.
+     - review of the text
+   * - R35
+     - The interface description gave the older update and locator
+       timing, the CSI bound of 1,400 cycles and a status image of 45 +
+       120 NUM_SLOTS bits, and several sentences could be read two ways
+       (an update at the placing end, assignment of a slot released at
+       the same window end, the read-back position during the fine
+       stage).
+     - low
+     - Fixed in the text. A slot placed at an end gets no update at
+       that end, a slot released in step b can be assigned in step c,
+       and the read-back follows X from assignment.
+     - ring (read-back), tracking
