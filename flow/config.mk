@@ -86,6 +86,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)fill.tcl
 
+# final report at each corner from one extraction, its capacitance scaled as sign-off scales it
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)final_report.tcl
+
 # a changed hook restarts its own stage
 FLOW_STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 $(FLOW_STAGE_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) $(FASTROUTE_TCL)
@@ -96,3 +99,4 @@ $(FLOW_STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(FLOW_STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(FLOW_STAGE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL)
 $(FLOW_STAGE_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(POST_FINAL_REPORT_TCL) $(FLOW_DIR)corner_spef.tcl

@@ -7,10 +7,14 @@ FLOW_RUN ?= $(FLOW_WORK)/reports/run
 FLOW_OPENROAD ?= openroad
 FLOW_KLAYOUT ?= klayout
 
+# sign-off extracts once and scales the wire capacitance by these at its corners
+FLOW_CAP_SCALE := slow 1.12 typ 1.0 fast 0.88
+
 # the synthesized netlist stands in for the flow's own synthesis
 FLOW_MAKE = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_LIBS=$(FLOW_LIBS) $(FLOW_TOOL_VARS) \
+	CORNER_CAP_SCALE="$(FLOW_CAP_SCALE)" \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # the sram views give their outputs a max_capacitance of 6.4e-14 in a library counted in pF, which
@@ -120,13 +124,18 @@ flow-cts-report: flow-cts
 	mkdir -p $(FLOW_RUN)
 	$(call flow_report,4_cts,cts,1)
 
-# routed timing at both corners, pictures of the layout and of the global route's congestion
+# final timing at each corner in a session of its own, as sign-off times it, pictures of the
+# layout and of the global route's congestion
+flow_route_report = FLOW_ROOT=$(FLOW_ROOT) FLOW_DB=$(FLOW_RESULTS)/6_final.odb FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	FLOW_SDC=$(FLOW_SDC) FLOW_REPORT=$(FLOW_RUN) FLOW_STAGE=final FLOW_CORNER=$(1) \
+	CORNER_CAP_SCALE="$(FLOW_CAP_SCALE)" \
+	SRAM_MASTER=RM_IHPSG13_1P_512x64_c2_bm_bist \
+	$(FLOW_PNR) -exit -no_init -threads 8 $(FLOW_ROOT)/flow/route_report.tcl \
+	> $(FLOW_RUN)/final_$(1)_report.log 2>&1 || (tail -20 $(FLOW_RUN)/final_$(1)_report.log; exit 1)
+
 flow-route-report: flow-final
 	mkdir -p $(FLOW_RUN)
-	FLOW_ROOT=$(FLOW_ROOT) FLOW_DB=$(FLOW_RESULTS)/6_final.odb FLOW_SDC=$(FLOW_SDC) FLOW_REPORT=$(FLOW_RUN) \
-		FLOW_STAGE=final SRAM_MASTER=RM_IHPSG13_1P_512x64_c2_bm_bist \
-		$(FLOW_PNR) -exit -no_init -threads 8 $(FLOW_ROOT)/flow/route_report.tcl \
-		> $(FLOW_RUN)/final_report.log 2>&1 || (tail -20 $(FLOW_RUN)/final_report.log; exit 1)
+	$(foreach corner,$(FLOW_CORNERS),$(call flow_route_report,$(corner)) && ) true
 	QT_QPA_PLATFORM=offscreen FLOW_GDS=$(FLOW_RESULTS)/6_final.gds FLOW_IMAGE=$(FLOW_RUN)/routed.png \
 		$(FLOW_KLAYOUT) -zz -r $(FLOW_ROOT)/flow/layout_image.py
 	$(call flow_def,5_1_grt)

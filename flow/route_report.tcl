@@ -1,29 +1,28 @@
+source $::env(FLOW_ROOT)/flow/corner_spef.tcl
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram $::env(SRAM_MASTER)
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $platform/lib/${sram}_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $platform/lib/${sram}_fast_1p32V_m55C.lib
+set corner $::env(FLOW_CORNER)
+set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set rams [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
+read_liberty $platform/lib/$::env(SRAM_MASTER)_$rams.lib
 read_db $::env(FLOW_DB)
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
 
-# routed wires, one extraction for both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# the final extraction with this corner's capacitance
 set reports $::env(FLOW_REPORT)
-set stage $::env(FLOW_STAGE)
+set stage ${::env(FLOW_STAGE)}_$corner
+corner_spef $::env(FLOW_SPEF) [dict get $::env(CORNER_CAP_SCALE) $corner] $reports/$stage.spef
+read_spef $reports/$stage.spef
+file delete $reports/$stage.spef
 
-# setup and hold by corner
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-foreach corner {slow fast} {
-  report_checks -path_delay min_max -scene $corner -group_path_count 1 -format end
-}
+# setup, hold and electrical limits
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -path_delay min_max -group_path_count 1 -format end
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 3 > $reports/${stage}_paths.rpt
 report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end > $reports/${stage}_ends.rpt
