@@ -37,9 +37,9 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/base
 FLOW_LAST_TARGET := flow-final
 FLOW_LAST_STAGE := final
 FLOW_PLACED_DEF := $(FLOW_RESULTS)/3_place.def
-IHP_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-IHP_DEF ?= $(FLOW_RESULTS)/6_final.def
-IHP_GDS ?= $(FLOW_RESULTS)/6_final.gds
+IHP_NETLIST ?= $(FLOW_ECO)/6_final.v
+IHP_DEF ?= $(FLOW_ECO)/6_final.def
+IHP_GDS ?= $(FLOW_ECO)/6_final.gds
 
 .PHONY: synth synth-sky130 bench early equiv ci signoff clean FORCE
 .PHONY: views gds lef liberty netlist spef sdc
@@ -236,7 +236,7 @@ ci: | build
 	after flow flow-reports $(MAKE) --no-print-directory flow-reports CHECKS_DIR=$(CI_DIR); \
 	after flow early $(MAKE) --no-print-directory early EARLY_INPUT=$(FLOW_PLACED_DEF) EARLY_OUT=$(CI_DIR)/early; \
 	after flow floorplan $(MAKE) --no-print-directory flow-check; \
-	after flow equivalence $(MAKE) --no-print-directory equiv-scan; \
+	after flow equivalence $(MAKE) --no-print-directory equiv-scan IHP_NETLIST=$(FLOW_RESULTS)/6_final.v; \
 	$(call close_steps,$(CI_DIR))
 
 # whole sign-off: every build, the command, and the project's own checks
@@ -249,8 +249,9 @@ signoff: | build
 	step synthesis $(MAKE) --no-print-directory synth; \
 	step sky130-synthesis $(MAKE) --no-print-directory synth-sky130; \
 	after synthesis flow $(MAKE) --no-print-directory $(FLOW_LAST_TARGET); \
-	after flow sign-off $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP); \
-	for check in $(PROJECT_CHECKS); do after flow $$check $(MAKE) --no-print-directory $$check; done; \
+	after flow eco $(MAKE) --no-print-directory flow-eco; \
+	after eco sign-off $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP); \
+	for check in $(PROJECT_CHECKS); do after eco $$check $(MAKE) --no-print-directory $$check; done; \
 	step cross-kit-rtl $(MAKE) --no-print-directory cross-kit-rtl; \
 	$(call close_steps,$(SIGNOFF_DIR))
 

@@ -89,6 +89,11 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)fill.tcl
 # final report at each corner from one extraction, its capacitance scaled as sign-off scales it
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)final_report.tcl
 
+# eco on the routed layout against that extraction, with margins for the nets that it routes again
+export ECO_CAP_MARGIN = 5
+export ECO_SLEW_MARGIN = 5
+export ECO_HOLD_MARGIN = 0.02
+
 # a changed hook restarts its own stage
 FLOW_STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 $(FLOW_STAGE_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) $(FASTROUTE_TCL)

@@ -42,7 +42,7 @@ flow_def = test $(FLOW_RESULTS)/$(1).def -nt $(FLOW_RESULTS)/$(1).odb || \
 	FLOW_DB=$(FLOW_RESULTS)/$(1).odb FLOW_DEF=$(FLOW_RESULTS)/$(1).def \
 	$(FLOW_PNR) -exit -no_init $(FLOW_ROOT)/flow/write_def.tcl > $(FLOW_WORK)/logs/$(1)_def.log
 
-.PHONY: flow-floorplan flow-place flow-place-report flow-cts flow-cts-report flow-grt flow-route flow-final flow-route-report flow-check flow-check-final flow-clean
+.PHONY: flow-floorplan flow-place flow-place-report flow-cts flow-cts-report flow-grt flow-route flow-final flow-eco flow-route-report flow-check flow-check-final flow-clean
 flow-floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_SRAM_LIBS)
 	$(FLOW_MAKE) floorplan
 	$(call flow_def,2_floorplan)
@@ -68,41 +68,60 @@ flow-final: flow-route
 	$(FLOW_MAKE) $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc
 	test $(FLOW_RESULTS)/6_final.gds -nt $(FLOW_RESULTS)/6_final.def || $(FLOW_MAKE) do-gds
 
+# eco on the routed layout, a variant of its own under the flow's final names, so that the
+# flow's final report and merge serve it; with nothing to repair, the routed layout is copied through
+FLOW_ECO := $(FLOW_WORK)/results/ihp-sg13g2/pyrite_aci/eco
+FLOW_ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco ECO_SOURCE=$(FLOW_RESULTS)
+
+flow-eco: flow-final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_ECO)/6_final.gds
+
+$(FLOW_ECO)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(FLOW_ROOT)/eco/repair.tcl $(FLOW_ROOT)/flow/corner_spef.tcl \
+		$(FLOW_ROOT)/flow/final_report.tcl $(FLOW_ROOT)/flow/config.mk
+	rm -rf $(FLOW_ECO)
+	$(FLOW_ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/eco/repair.tcl RUN_LOG_NAME_STEM=7_eco
+	if [ -e $(FLOW_ECO)/6_1_fill.odb ]; then \
+		cp $(FLOW_ECO)/6_1_fill.sdc $(FLOW_ECO)/6_final.sdc; \
+		$(FLOW_ECO_MAKE) do-6_report do-gds; \
+	else \
+		cp $(addprefix $(FLOW_RESULTS)/6_final,.odb .def .v .sdc .spef .gds) $(FLOW_ECO)/; \
+	fi
+
 # hand-off views from the final layout, each in a session of its own
 FLOW_VIEWS := $(FLOW_WORK)/views
 FLOW_CORNERS := slow typ fast
 FLOW_MODES := func shift
 FLOW_MODE_SDC_func := $(FLOW_ROOT)/constraints/pyrite_aci.sdc
 FLOW_MODE_SDC_shift := $(FLOW_ROOT)/constraints/pyrite_aci_shift.sdc
-flow_view = FLOW_DB=$(FLOW_RESULTS)/6_final.odb DESIGN_NAME=pyrite_aci SRAM_MASTER=RM_IHPSG13_1P_512x64_c2_bm_bist \
-	VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef $(2) $(FLOW_PNR) -exit -no_init $(FLOW_ROOT)/flow/$(1) \
+flow_view = FLOW_DB=$(FLOW_ECO)/6_final.odb DESIGN_NAME=pyrite_aci SRAM_MASTER=RM_IHPSG13_1P_512x64_c2_bm_bist \
+	VIEW_SPEF=$(FLOW_ECO)/6_final.spef $(2) $(FLOW_PNR) -exit -no_init $(FLOW_ROOT)/flow/$(1) \
 	> $(FLOW_VIEWS)/$(3).log 2>&1 || (tail -20 $(FLOW_VIEWS)/$(3).log; exit 1)
 
 .PHONY: flow-gds flow-lef flow-liberty flow-netlist flow-spef flow-sdc
-flow-gds: flow-final
+flow-gds: flow-eco
 	mkdir -p $(FLOW_VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/pyrite_aci.gds
+	cp $(FLOW_ECO)/6_final.gds $(FLOW_VIEWS)/pyrite_aci.gds
 
-flow-lef: flow-final
+flow-lef: flow-eco
 	mkdir -p $(FLOW_VIEWS)
 	$(call flow_view,view_lef.tcl,VIEW_OUT=$(FLOW_VIEWS)/pyrite_aci.lef,lef)
 
 # the port drivers are the integrator's, so the timing models are written without them
-flow-liberty: flow-final
+flow-liberty: flow-eco
 	mkdir -p $(FLOW_VIEWS)
 	sed -e '/^set_driving_cell/d' $(FLOW_MODE_SDC_func) > $(FLOW_VIEWS)/model.sdc
 	$(foreach corner,$(FLOW_CORNERS),$(call flow_view,view_liberty.tcl,VIEW_CORNER=$(corner) \
 		VIEW_SDC=$(FLOW_VIEWS)/model.sdc VIEW_OUT=$(FLOW_VIEWS)/pyrite_aci_$(corner).lib,liberty_$(corner)) && ) true
 
-flow-netlist: flow-final
+flow-netlist: flow-eco
 	mkdir -p $(FLOW_VIEWS)
-	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/pyrite_aci.v
+	cp $(FLOW_ECO)/6_final.v $(FLOW_VIEWS)/pyrite_aci.v
 
-flow-spef: flow-final
+flow-spef: flow-eco
 	mkdir -p $(FLOW_VIEWS)
-	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/pyrite_aci.spef
+	cp $(FLOW_ECO)/6_final.spef $(FLOW_VIEWS)/pyrite_aci.spef
 
-flow-sdc: flow-final
+flow-sdc: flow-eco
 	mkdir -p $(FLOW_VIEWS)
 	$(foreach mode,$(FLOW_MODES),$(call flow_view,view_sdc.tcl,VIEW_SDC=$(FLOW_MODE_SDC_$(mode)) \
 		VIEW_OUT=$(FLOW_VIEWS)/pyrite_aci_$(mode).sdc,sdc_$(mode)) && ) true
@@ -126,17 +145,17 @@ flow-cts-report: flow-cts
 
 # final timing at each corner in a session of its own, as sign-off times it, pictures of the
 # layout and of the global route's congestion
-flow_route_report = FLOW_ROOT=$(FLOW_ROOT) FLOW_DB=$(FLOW_RESULTS)/6_final.odb FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+flow_route_report = FLOW_ROOT=$(FLOW_ROOT) FLOW_DB=$(FLOW_ECO)/6_final.odb FLOW_SPEF=$(FLOW_ECO)/6_final.spef \
 	FLOW_SDC=$(FLOW_SDC) FLOW_REPORT=$(FLOW_RUN) FLOW_STAGE=final FLOW_CORNER=$(1) \
 	CORNER_CAP_SCALE="$(FLOW_CAP_SCALE)" \
 	SRAM_MASTER=RM_IHPSG13_1P_512x64_c2_bm_bist \
 	$(FLOW_PNR) -exit -no_init -threads 8 $(FLOW_ROOT)/flow/route_report.tcl \
 	> $(FLOW_RUN)/final_$(1)_report.log 2>&1 || (tail -20 $(FLOW_RUN)/final_$(1)_report.log; exit 1)
 
-flow-route-report: flow-final
+flow-route-report: flow-eco
 	mkdir -p $(FLOW_RUN)
 	$(foreach corner,$(FLOW_CORNERS),$(call flow_route_report,$(corner)) && ) true
-	QT_QPA_PLATFORM=offscreen FLOW_GDS=$(FLOW_RESULTS)/6_final.gds FLOW_IMAGE=$(FLOW_RUN)/routed.png \
+	QT_QPA_PLATFORM=offscreen FLOW_GDS=$(FLOW_ECO)/6_final.gds FLOW_IMAGE=$(FLOW_RUN)/routed.png \
 		$(FLOW_KLAYOUT) -zz -r $(FLOW_ROOT)/flow/layout_image.py
 	$(call flow_def,5_1_grt)
 	QT_QPA_PLATFORM=offscreen FLOW_ROOT=$(FLOW_ROOT) FLOW_DEF=$(FLOW_RESULTS)/5_1_grt.def FLOW_IMAGE=$(FLOW_RUN)/congestion.png \
@@ -152,12 +171,12 @@ flow-check:
 		$(FLOW_OPENROAD) -exit -no_init scripts/check_tm2_spacing.tcl
 
 # the same targets on the final layout, and the TopMetal2 spacing of its GDS
-flow-check-final: flow-final
-	cd $(FLOW_ROOT) && FLOOR_DEF=$(FLOW_RESULTS)/2_floorplan.def PLACED_DEF=$(FLOW_RESULTS)/6_final.def \
+flow-check-final: flow-eco
+	cd $(FLOW_ROOT) && FLOOR_DEF=$(FLOW_RESULTS)/2_floorplan.def PLACED_DEF=$(FLOW_ECO)/6_final.def \
 		$(FLOW_OPENROAD) -exit -no_init scripts/check_floorplan.tcl
-	cd $(FLOW_ROOT) && CHECK_DEF=$(FLOW_RESULTS)/6_final.def \
+	cd $(FLOW_ROOT) && CHECK_DEF=$(FLOW_ECO)/6_final.def \
 		$(FLOW_OPENROAD) -exit -no_init scripts/check_tm2_spacing.tcl
-	cd $(FLOW_ROOT) && CHECK_GDS=$(FLOW_RESULTS)/6_final.gds \
+	cd $(FLOW_ROOT) && CHECK_GDS=$(FLOW_ECO)/6_final.gds \
 		$(FLOW_KLAYOUT) -b -r scripts/check_tm2_spacing_gds.py
 
 flow-clean:

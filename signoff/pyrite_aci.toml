@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/pyrite_aci.v"
-def = "build/flow/results/ihp-sg13g2/pyrite_aci/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/pyrite_aci/base/6_final.gds"
+def = "build/flow/results/ihp-sg13g2/pyrite_aci/eco/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/pyrite_aci/eco/6_final.gds"
 
 [[mode]]
 name = "func"
