@@ -20,6 +20,8 @@ export FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 export DIE_UTILIZATION = 66
 export DIE_ASPECT_RATIO = 1.5
 export DIE_MARGIN = 30.24
+# outline frozen with the rtl at ab5885a: 530 rows of 3.78 um, 3,095.82 x 2,063.88 um
+export DIE_ROWS = 530
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)die.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
 export MAKE_TRACKS = $(FLOW_DIR)tracks.tcl

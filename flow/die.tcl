@@ -52,6 +52,12 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set rows [expr {round(($die_height_raw - 2.0 * $margin) / $row_height)}]
+
+# the outline is frozen once the rtl is: the row count then comes from the settings
+if {[info exists ::env(DIE_ROWS)] && $::env(DIE_ROWS) ne ""} {
+  puts "die: outline frozen at $::env(DIE_ROWS) rows, the netlist would take $rows"
+  set rows $::env(DIE_ROWS)
+}
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set die_width [expr {$aspect * $die_height}]
