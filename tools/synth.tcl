@@ -80,7 +80,9 @@ set include_options {}
 foreach dir $include_dirs {
     lappend include_options -include $dir
 }
-read_rtl -top $top {*}$include_options {*}$sources
+# bits of unpacked arrays are counted over the whole array, as sign-off reads the rtl. Named by
+# element, the one-bit array u_weight.error_q[2:8] takes names that sign-off gives to other bits
+read_rtl -top $top -arrays registers {*}$include_options {*}$sources
 link_design $top
 
 # clock gates stay even where their enable is constant

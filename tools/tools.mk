@@ -3,7 +3,7 @@ SYNTH := gatesyn
 SYNTH_THREADS := 8
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 synth_command = $(SYNTH) tools/synth.tcl $(1) $(2) $(SYNTH_THREADS) $(3)
-synth_ref_command = $(SYNTH) ref --top $(TOP) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(2)) \
+synth_ref_command = $(SYNTH) ref --top $(TOP) --names flat --threads $(EQUIV_THREADS) $(addprefix --lib ,$(2)) \
     $(addprefix --remove-port ,$(3)) --findings $(1).findings -o $(1) -f rtl/files_ihp.f
 
 # simulation
