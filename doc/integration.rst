@@ -6,11 +6,24 @@ Pyrite-ACI integration notes
 level with twelve 512x64 SRAMs inside. It sits between the shared FFT and
 the demapper of the four-channel demodulator, runs its cell path on
 ``core_clk`` at 128 MHz and its register ring on ``ring_clk`` at 20 MHz, and
-has one supply pair. The cell bus enters on the west edge and leaves on the
-east edge, and the ring, clock, reset and scan pins are on the south edge.
-The function and the port behaviour are given in the specification and the
-interface description. These notes give what the chip needs in order to
-place, connect, time and test the block.
+has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. The cell bus enters on
+the west edge and leaves on the east edge, and the ring, clock, reset and
+scan pins are on the south edge. The function and the port behaviour are
+given in the specification and the interface description. These notes give
+what the chip needs in order to place, connect, power, time and test the
+block.
+
+The figures in these notes come from the layout routed from the synthesized
+netlist of RTL commit ab5885a (110,233 cells, seven slots, ``RING_NODE``
+4'h3), unless a table names another run. The clock and port figures are
+measured on that layout by ``scripts/clock_report.tcl``, and the pins,
+TopMetal2 supply lines, scan chains and port slacks by
+``scripts/port_report.tcl``. ``make -f scripts/integration.mk
+integration-figures`` runs the first at each corner and the second in each
+mode at the slow and fast corners, and writes ``clock_CORNER.rpt`` and
+``port_MODE_CORNER.rpt`` to ``build/integration/``, so the tables can be
+refreshed when a new layout replaces this one (``INTEGRATION_RESULTS``
+names its result folder).
 
 The same RTL also synthesizes for sky130, where it serves only as a
 reference netlist. No sky130 view is handed off.
@@ -20,7 +33,8 @@ Hand-off views
 ==============
 
 The Makefile has one target per view, and each takes its view from the
-routed database of the layout flow.
+final layout, after the ECO stage of the layout flow. ``make views`` makes
+all six.
 
 .. list-table::
    :header-rows: 1
@@ -35,120 +49,267 @@ routed database of the layout flow.
        cells and of the SRAM
    * - LEF
      - ``make lef``
-     - abstract with the outline, signal pins, supply straps on TopMetal2
-       and routing obstructions
+     - abstract with the outline, signal pins, supply pins on TopMetal2,
+       and obstructions over the whole outline on Metal1 to TopMetal2
    * - Liberty
      - ``make liberty``
-     - timing model per corner: slow (1.08 V, 125 C) and fast (1.32 V,
-       with the kit's standard cells at -40 C and its SRAM at -55 C)
+     - timing model per corner: slow (1.08 V, 125 C), typical (1.2 V,
+       25 C) and fast (1.32 V, with the kit's standard cells at -40 C and
+       its SRAM at -55 C), written without the port drivers of the
+       constraints
    * - netlist
      - ``make netlist``
      - routed Verilog netlist, with the clock tree, the scan chains and the
        repair buffers
    * - SPEF
      - ``make spef``
-     - parasitics of the routed block
+     - parasitics of the routed block, one nominal extraction
    * - SDC
      - ``make sdc``
-     - constraints per mode, ``func`` and ``shift``
+     - constraints per mode, ``func`` and ``shift``, as read on the final
+       layout, with the reference register of each port budget resolved
 
-``make views`` stands for all six. Each target depends on a rule of the
-same name with the prefix ``flow-`` in the flow's make include
-(``flow/flow.mk``), which keeps the stage databases under
-``build/flow/results/ihp-sg13g2/pyrite_aci/base``. That include defines the
-stages up to the clock tree only, and no layout has been routed yet, so the
-view targets stop with an error today. The status of the layout is in the
-README, in its table of targets and measured results.
-
-Until a routed database exists, the synthesized netlist (``make synth``)
-and the two constraint files of the source tree (``constraints/``, one per
-mode) are the only views available. These constraint files refer the port
-budgets to the mean clock arrival through a procedure of the installed
-sign-off command, so they do not stand alone in a chip-level timing run.
+The constraint files of the source tree refer the port budgets to the mean
+clock arrival through a procedure of the installed sign-off command, so in
+a chip-level timing run the SDC view is used, not the source files.
 
 
 Outline and pins
 ================
 
-The outline is a rectangle of 1.5:1 (width to height). The floorplan sizes
-the core for 66% utilization after the scan swap, counted as standard cells
-and SRAMs over the core, and adds a margin of 30.24 um on every side for
-the power ring. The core is rounded to whole rows and sites, so the outline
-follows from each netlist. The last placed layout, of the six-slot netlist,
-measured 2,965.41 x 1,976.94 um. The seven-slot netlist that is now the
-default is larger, and its outline will be in the run records once it has
-been placed.
+The outline is a rectangle of 3,095.82 x 2,063.88 um (1.5:1). The core
+lies 30.24 um inside every edge, and the margin holds the power ring. The
+twelve SRAMs stand in three columns of four, with the two outer rows on the
+north and south core edges, so the west and east pins lie in the centre
+band between the inner SRAM rows (y = 532.92 to 1,530.96 um). The south
+pins lie in the gaps between the SRAM columns.
 
-The twelve SRAMs stand in three columns of four, with the two outer rows on
-the north and south core edges. The west and east columns stand 40 um in
-from the core edge. The gaps between the columns, seen from the south edge,
-take the pins that are not on the cell bus.
+Every signal pin is a 0.20 um wide, 0.72 um deep shape on the die edge, on
+Metal3 on the west and east edges and on Metal2 on the south edge. The
+positions below are pin centres from the routed DEF, counted from the
+south-west corner (y on the west and east edges, x on the south edge).
+Bits of a bus are not placed in numeric order, so each bit's position must
+be taken from the LEF.
 
-.. list-table:: Pin sides
+.. list-table:: Pins
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 12 16 16 26
 
    * - Pins
-     - Position
-   * - ``in_*``
-     - west edge, within the centre band between the inner SRAM rows
-   * - ``out_*``
-     - east edge, within the centre band between the inner SRAM rows
-   * - ``core_clk``, ``core_rst_n``, ``ring_*``
-     - south edge, in the gap between the west and middle SRAM columns
-   * - ``scan_*``
-     - south edge, in the gap between the middle and east SRAM columns
+     - Side, layer
+     - Position (um)
+     - Modes
+     - Budget in ``func``
+   * - ``in_valid``, ``in_pilot``, ``in_symbol_start``, ``in_channel[1:0]``
+     - west, Metal3
+     - 622.86 to 724.50
+     - ``func``
+     - input 3.5 ns, ``core_clk``
+   * - ``in_carrier[12:0]``
+     - west, Metal3
+     - 670.74 to 1,518.30
+     - ``func``
+     - input 3.5 ns, ``core_clk``
+   * - ``in_cell_re``, ``in_cell_im``, ``in_est_re``, ``in_est_im``
+       (``[11:0]`` each)
+     - west, Metal3
+     - 1,480.50 to 1,520.82
+     - ``func``
+     - input 3.5 ns, ``core_clk``
+   * - ``out_*`` (all ten buses)
+     - east, Metal3
+     - 1,459.50 to 1,520.82
+     - ``func``
+     - output 3.1 ns, ``core_clk``
+   * - ``core_clk``
+     - south, Metal2
+     - 999.84
+     - both
+     - clock, 7.8125 ns
+   * - ``ring_rst_n``
+     - south, Metal2
+     - 1,079.52
+     - both
+     - 7.8 ns to every flop
+   * - ``ring_out_valid``, ``ring_out_data[31:0]``
+     - south, Metal2
+     - 1,080.48 to 1,111.20
+     - ``func``
+     - output 20 ns, ``ring_clk``
+   * - ``ring_in_valid``, ``ring_in_data[31:0]``
+     - south, Metal2
+     - 1,112.16 to 1,142.88
+     - ``func``
+     - input 20 ns, ``ring_clk``
+   * - ``ring_clk``
+     - south, Metal2
+     - 1,143.84
+     - both
+     - clock, 50 ns
+   * - ``core_rst_n``
+     - south, Metal2
+     - 1,144.80
+     - both
+     - 7.8 ns to every flop
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - south, Metal2
+     - 1,950.24 to 2,230.56
+     - ``shift``
+     - input 3.5 ns, output 3.1 ns, ``core_clk``
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - south, Metal2
+     - 1,951.20, 1,962.72
+     - ``shift``
+     - input 3.5 ns, output 3.1 ns, ``ring_clk``
+   * - ``scan_mode``, ``scan_en``
+     - south, Metal2
+     - 1,960.80, 2,168.16
+     - low in ``func``, high in ``shift``
+     - held constant
 
-The pin positions and layers of a build are in its LEF. Signals inside the
-block use Metal1 to Metal5, and its grid uses TopMetal1 and TopMetal2, so
-the block leaves no layer free for chip signals across it.
+Signals inside the block use Metal1 to Metal5, and its grid uses TopMetal1
+and TopMetal2, so the block leaves no layer free for chip wiring across it.
 
 
-Power
-=====
+Port timing
+===========
 
-The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply
-is tied to ``VDD`` inside the block. The supply pins are the horizontal
-TopMetal2 straps of the block's grid.
+The constraints assume an ``sg13g2_buf_2`` driving every input, the clock
+pins included, and a load of 20 fF on every output. The budgets count from
+the clock edge as it reaches the block's registers, taken at the register
+whose insertion delay is nearest the mean of all registers of that clock
+(SRAMs left out), so they shift with the tree of each layout. With the
+edge at the clock pin at time 0 and that mean insertion delay *L* (section
+Clocks), a ``func`` input may arrive up to *L* + 3.5 ns and must not change
+before *L*, and an output does not change before *L* and is stable from
+*L* + 7.8125 - 3.1 ns on. Every minimum input and output delay is 0 ns,
+so the hold slack below is the margin that the block leaves beyond a chip
+path of zero delay. The Liberty views give the block's own setup and hold
+at each pin against its clock pin, insertion delay included, and carry no
+budget.
 
-.. list-table:: Grid
+In ``shift`` every input and output has 16 ns of the 40 ns period on its
+own clock, ``scan_en`` and ``scan_mode`` included. Both reset pins are
+bounded to 7.8 ns from the pin to every flop, without a hold check and
+with clock latency ignored, in both modes. ``scan_en`` and ``scan_mode``
+are held constant by case analysis in both modes, so no path from them is
+timed.
+
+The layout does not keep the port logic at the edges. The buffer behind an
+input pin stands up to 1.4 mm from it and the buffer in front of an output
+pin up to 2.1 mm (x and y distance added), so the wire at a pin is long. The load column gives the
+largest capacitance that the chip's driver sees at an input (pin and wire)
+and that the block's buffer drives at an output (wire and the 20 fF of the
+constraints), at the slow corner.
+
+.. list-table:: Port timing, layout of RTL ab5885a, flow's extraction (ns, load in fF)
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 10 12 12 12 12
 
-   * - Part
-     - Shape
-   * - ring
-     - ``VDD`` and ``VSS`` lines of 10 um, 6 um apart, on TopMetal1 and on
-       TopMetal2, 4 um outside the core. The ring fills the margin up to
-       0.24 um from the block edge.
-   * - TopMetal2 straps (pins)
-     - ``VDD`` and ``VSS`` pairs of 10 um lines, 6 um apart, at a pitch
-       near 90 um that divides the core height into equal steps, run out to
-       the ring
-   * - TopMetal1 straps
-     - ``VDD`` and ``VSS`` pairs of 6 um lines, 4 um apart, at a pitch of
-       60 um, run out to the ring
-   * - Metal1
-     - rails along the cell rows
-   * - over each SRAM
-     - Metal5 stripes of 4 um at a pitch of 40 um, down to the SRAM's
-       Metal4 supply pins
+   * - Pins
+     - Load
+     - Setup, slow, ``func``
+     - Setup, slow, ``shift``
+     - Hold, fast, ``func``
+     - Hold, fast, ``shift``
+   * - ``in_valid``, ``in_pilot``, ``in_symbol_start``, ``in_channel``
+     - 175.5
+     - 1.694
+     - 21.382
+     - 0.137
+     - 0.137
+   * - ``in_carrier``
+     - 205.0
+     - 2.043
+     - 21.731
+     - 0.109
+     - 0.109
+   * - ``in_cell_re``, ``in_cell_im``, ``in_est_re``, ``in_est_im``
+     - 294.0
+     - 1.988
+     - 21.676
+     - 0.114
+     - 0.114
+   * - ``out_*``
+     - 367.5
+     - 2.251
+     - 21.539
+     - 0.323
+     - 0.323
+   * - ``ring_in_valid``, ``ring_in_data``
+     - 111.8
+     - 20.195
+     - 14.195
+     - 0.147
+     - 0.147
+   * - ``ring_out_valid``, ``ring_out_data``
+     - 184.9
+     - 28.135
+     - 22.135
+     - 0.143
+     - 0.143
+   * - ``scan_in[14:0]``
+     - 255.0
+     - 2.225
+     - 21.912
+     - 0.113
+     - 0.113
+   * - ``scan_in[15]``
+     - 255.0
+     - 44.868
+     - 22.368
+     - 0.268
+     - 0.268
+   * - ``scan_out[14:0]``
+     - 295.5
+     - 2.220
+     - 21.508
+     - 0.182
+     - 0.182
+   * - ``scan_out[15]``
+     - 295.5
+     - 45.363
+     - 22.463
+     - 0.396
+     - 0.396
+   * - ``core_rst_n``
+     - 13.6
+     - 6.505
+     - 0.636
+     - not checked
+     - not checked
+   * - ``ring_rst_n``
+     - 12.0
+     - 6.887
+     - 0.992
+     - not checked
+     - not checked
+   * - ``scan_en``
+     - 366.9
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+   * - ``scan_mode``
+     - 44.6
+     - not timed
+     - not timed
+     - not timed
+     - not timed
 
-Static IR drop is checked within the block against 3% of the supply on each
-rail, measured from the TopMetal2 pins. In the chip the drop of the chip
-grid up to these pins adds to the drop inside the block, so the
-specification's limit of 3% must be shared between the two levels. The
-share of the block must be agreed with the chip before sign-off. Until then
-the block is checked against the whole 3%.
-
-TopMetal2 lines wider than 5 um keep 5 um from a parallel neighbour that
-runs beside them for more than 50 um (the kit's rule TM2.bR). The block
-keeps 6 um between its own TopMetal2 lines, and chip straps that run beside
-the block's ring or straps must keep the same rule.
+For ``scan_in`` and ``scan_out`` the load is the largest of the whole bus.
+The clock pins load their driver with 38.2 fF (``core_clk``) and 20.0 fF
+(``ring_clk``). The worst hold slack at a port is 0.109 ns at the fast
+corner, on ``in_carrier[9]``. The flow's extraction gives about 30% less
+wire resistance than the sign-off's, and the same script on the sign-off's
+fast-corner extraction reads 0.083 ns there, and 0.085 ns on
+``scan_in[13]``. The chip should therefore count on about 80 ps of hold
+margin at the inputs, and keep its own clock skew to the block's mean
+insertion delay below that.
 
 
-Clocks and resets
-=================
+Clocks
+======
 
 .. list-table:: Clocks
    :header-rows: 1
@@ -161,7 +322,7 @@ Clocks and resets
    * - ``core_clk``
      - 7.8125 ns (128 MHz)
      - 40 ns (25 MHz)
-     - cell path, units, status sender, scan chains 0 to 14
+     - cell path, units, status sender, SRAMs, scan chains 0 to 14
    * - ``ring_clk``
      - 50 ns (20 MHz)
      - 40 ns (25 MHz)
@@ -174,104 +335,348 @@ with clock gates behind it. The times that the interface description gives
 in microseconds (the 2 us rule for register writes and read-back) assume
 both clocks at their ``func`` frequencies.
 
-``core_rst_n`` and ``ring_rst_n`` are active low and asserted
-asynchronously. Each is released inside the block through a three-stage
-synchronizer of its own domain, so the chip may release them at any time.
+The insertion delay of a sink is the clock's arrival at its clock pin from
+the edge at the block's clock pin, taken midway between the early and the
+late arrival, which the symmetric 5% derates make the figure without
+derates. It includes the ``sg13g2_buf_2`` that the constraints place at
+the clock pin. Skew is the largest minus the smallest insertion delay. Each corner was
+timed in a session of its own with the flow's nominal extraction, because
+the flow wrote no extraction per corner for this layout. The mean that
+sign-off reported on its own extraction (the run record Whole sign-off of
+the final layout) is given beside it. At the slow and fast corners the
+script reproduces those means to the picosecond when it reads the
+sign-off's parasitics, so the difference is the extraction alone, and the
+chip should plan with the sign-off figures.
+
+.. list-table:: ``core_clk`` insertion delay, layout of RTL ab5885a (ns)
+   :header-rows: 1
+   :widths: 10 10 10 10 10 10 10 10 10 10
+
+   * - Corner
+     - Registers, min
+     - Registers, mean
+     - Registers, max
+     - SRAMs, min
+     - SRAMs, mean
+     - SRAMs, max
+     - Skew, registers
+     - Skew, all sinks
+     - Registers, mean at sign-off
+   * - slow
+     - 1.875
+     - 2.032
+     - 2.204
+     - 1.759
+     - 1.935
+     - 2.059
+     - 0.328
+     - 0.445
+     - 2.187
+   * - typical
+     - 1.235
+     - 1.316
+     - 1.428
+     - 1.157
+     - 1.259
+     - 1.346
+     - 0.193
+     - 0.270
+     - 1.402
+   * - fast
+     - 0.855
+     - 0.897
+     - 0.971
+     - 0.802
+     - 0.864
+     - 0.927
+     - 0.116
+     - 0.169
+     - 0.950
+
+``core_clk`` reaches 18,139 flops and the 12 SRAMs, and the SRAMs take
+their clock 33 to 97 ps before the registers' mean.
+
+.. list-table:: ``ring_clk`` insertion delay, layout of RTL ab5885a (ns)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14
+
+   * - Corner
+     - Min
+     - Mean
+     - Max
+     - Skew
+     - Mean at sign-off
+   * - slow
+     - 1.408
+     - 1.446
+     - 1.473
+     - 0.065
+     - 1.565
+   * - typical
+     - 0.913
+     - 0.939
+     - 0.955
+     - 0.042
+     - 1.021
+   * - fast
+     - 0.632
+     - 0.647
+     - 0.657
+     - 0.025
+     - 0.707
+
+``ring_clk`` reaches 1,197 flops and no SRAM.
+
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released inside the
+block through a three-stage synchronizer of their own domain, so the chip
+may release them at any time. While a domain is in reset, including the
+three release cycles, its ports accept nothing.
 
 .. list-table:: Resets
    :header-rows: 1
-   :widths: 18 26 56
+   :widths: 18 22 60
 
    * - Reset
      - Minimum assertion
      - At the ports
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles
-     - ``out_*`` are 0 from the assertion. The first cell accepted is the
-       one at the fourth ``core_clk`` edge after the release.
+     - ``out_*`` are 0 from the assertion, and cells in flight are lost.
+       Cells are ignored up to and including the third ``core_clk`` edge
+       after the release, and the cell at the fourth edge is the first
+       accepted. The ring keeps serving frames throughout.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - ``ring_out_*`` are 0 from the assertion, and frames are dropped, not
-       forwarded, until the fourth ``ring_clk`` edge after the release.
+     - ``ring_out_valid`` and ``ring_out_data`` are 0 from the assertion.
+       Frames are dropped, neither served nor forwarded, up to and
+       including the third ``ring_clk`` edge after the release, and the
+       frame at the fourth edge is the first accepted. The cell stream
+       continues with the core's last configuration.
 
-The resets may be asserted alone or together, in any order. A reset of one
-domain does not reset any flop of the other. Note that the block breaks the
-register ring while ``ring_rst_n`` is asserted and for three cycles after
-it, so frames meant for other nodes are lost then.
+The minimum lengths count cycles of a running clock, because they must
+clear the synchronizers and the handshakes between the clocks. The resets
+may be asserted alone or together, in any order and at any phase of the two
+clocks, and a reset of one domain resets no flop of the other. After the
+later of the two releases the core applies the ring's configuration within
+2 us, and the core sends no status word for 64 ``core_clk`` cycles after
+its own reset. While ``ring_rst_n`` is asserted and for three cycles after
+it, the block breaks the register ring, so frames meant for other nodes
+are lost then.
 
-``scan_mode`` high bypasses both reset synchronizers, so that the reset pins
-reach every flop directly while shifting. ``scan_en`` high opens every
-clock gate and switches the flops to their scan inputs. Both must be held
-low in functional operation.
+A start-up sequence that meets these rules is:
+
+#. Start both clocks with both resets asserted.
+#. Keep both asserted for at least 4 cycles of each clock.
+#. Release them, in either order.
+#. Send cells from the fourth ``core_clk`` edge after the release of
+   ``core_rst_n`` on, and write the configuration over the ring from the
+   fourth ``ring_clk`` edge after the release of ``ring_rst_n`` on.
+
+With ``scan_mode`` high both synchronizers are bypassed and each reset pin
+clears its domain's flops directly, so both resets must be held released
+while shifting.
 
 
-Port timing
-===========
+Power
+=====
 
-The constraints assume a ``sg13g2_buf_2`` driving every input and a load of
-20 fF on every output. The budgets below are counted from the clock edge as
-it arrives at the block's registers, taken as the mean insertion delay of
-the block's own tree. The chip must therefore time its side against the
-insertion delay given in the block's Liberty view. Every minimum input and
-output delay is 0 ns.
+The block has one supply pair. The SRAM array supply is tied to ``VDD``
+inside the block. The supply pins are horizontal TopMetal2 lines, 10 um
+wide, running from x = 0.24 to 3,095.28 um, and every one of them must be
+fed.
 
-.. list-table:: Port budgets in ``func``
+.. list-table:: Supply pins on TopMetal2
    :header-rows: 1
-   :widths: 44 16 20 20
+   :widths: 12 44 44
 
-   * - Ports
+   * - Net
+     - Straps (lower edge, y in um)
+     - Ring lines (lower edge, y in um)
+   * - ``VDD``
+     - 22, from 73.77 to 1,986.03 every 91.06
+     - 0.24 and 2,053.64, each over the full width
+   * - ``VSS``
+     - 22, each 16 um below a ``VDD`` strap (57.77 to 1,970.03)
+     - 16.24 and 2,037.64, from x = 16.24 to 3,079.28 um
+
+.. list-table:: Rest of the grid
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Shape
+   * - ring
+     - ``VDD`` outside and ``VSS`` inside, lines of 10 um, 6 um apart, 4 um
+       outside the core. The horizontal sides are the TopMetal2 lines
+       above, and the vertical sides are on TopMetal1.
+   * - TopMetal1 straps
+     - vertical ``VDD`` and ``VSS`` pairs of 6 um lines, 4 um apart, at a
+       pitch of 60 um, run out to the ring
+   * - Metal1
+     - rails along the cell rows
+   * - over each SRAM
+     - Metal5 stripes of 4 um at a pitch of 40 um, down to the SRAM's
+       Metal4 supply pins
+
+The block's own static IR drop was analysed in the run record Whole
+sign-off of the final layout, at the workload's average power of 61.9 mW
+(51.6 mA at 1.2 V), with every TopMetal2 line of each net held at the
+supply over its whole length.
+
+.. list-table:: Static IR drop of the block, sign-off of the layout of RTL ab5885a
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Rail
+     - Worst drop
+     - Share of 1.2 V
+     - Left for the chip of the 3% (36 mV)
+   * - ``VDD``
+     - 0.533 mV
+     - 0.044%
+     - 35.5 mV (2.956%)
+   * - ``VSS``
+     - 0.480 mV
+     - 0.040%
+     - 35.5 mV (2.960%)
+
+The specification's limit of 3% per rail covers both levels, so the chip's
+grid, from its supply up to the block's TopMetal2 lines, may drop the
+remaining 2.95% on each rail. That share includes the drop along the
+block's own TopMetal2 lines, which the analysis above holds ideal. By an
+estimate from the line's sheet resistance (0.0145 ohm per square, as in
+sign-off) and the block's current shared evenly over its 24 lines, one
+line is 4.5 ohm end to end and drops about 1.2 mV at its middle when fed at
+both ends, or about 4.8 mV at its far end when fed at one end. Nothing can
+cross the block, so each line is fed from its west and east ends.
+
+
+TopMetal2 spacing at the edge
+=============================
+
+TopMetal2 lines must keep 5 um between them where one of them is wider
+than 5 um and they run side by side for more than 50 um (the kit's rule
+TM2.bR). Otherwise the kit's ordinary TopMetal2 spacing of 2 um applies
+(TM2.b). Inside the block the closest parallel TopMetal2 lines are 6 um
+apart (the run record Layout checks, section TopMetal2 spacing), and every
+line of the block is 10 um wide.
+
+The block's TopMetal2 reaches to 0.24 um from the west, south and north
+edges and to 0.54 um from the east edge. Along the north and south edges
+the outermost line is a 10 um ``VDD`` ring line over the full width, so the
+chip must keep the following:
+
+- A chip TopMetal2 line that runs beside the north or south edge for more
+  than 50 um stays at least 4.76 um outside the outline.
+- A chip TopMetal2 line of another net that faces the strap ends on the
+  west or east edge stays 1.76 um (west) or 1.46 um (east) outside the
+  outline.
+- A chip line that feeds a strap continues it on the same net. Extensions
+  of neighbouring ``VDD`` and ``VSS`` straps keep at least 5 um between
+  them where they run side by side for more than 50 um. The block's own 10
+  um width and 6 um gap meet this.
+- No chip TopMetal2 crosses the block.
+
+The block's own check measures only the block's shapes, so the rule must
+be checked again by the kit's DRC on the assembled chip.
+
+
+Metal fill
+==========
+
+The block contains no metal fill on any layer, and the density of its
+layers was not checked. The chip's fill must cover the block's area, and
+the kit's density rules must be met on the assembled chip. The timing
+figures and the SPEF view were extracted without fill. The standard-cell
+rows hold filler cells only, without decoupling capacitors.
+
+
+Scan
+====
+
+The block is full scan with 16 chains, each from ``scan_in[i]`` to
+``scan_out[i]`` without inversion. Chains 0 to 14 hold the ``core_clk``
+flops and chain 15 the ``ring_clk`` flops, so no chain mixes clocks. The
+chains are stitched in the layout, so only the routed netlist carries them.
+The stages of each synchronizer stand next to each other in their chain,
+first to last, and no chain ends on one.
+
+.. list-table:: Chain lengths, stitched layout of RTL ab5885a
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Chains
      - Clock
-     - Input delay
-     - Output delay
-   * - ``in_*``
+     - Flops each
+   * - 0, 3, 7, 11
      - ``core_clk``
-     - 3.5 ns
-     -
-   * - ``out_*``
+     - 1,210
+   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
      - ``core_clk``
-     -
-     - 3.1 ns
-   * - ``ring_in_valid``, ``ring_in_data``
+     - 1,209
+   * - 15
      - ``ring_clk``
-     - 20 ns
-     -
-   * - ``ring_out_valid``, ``ring_out_data``
-     - ``ring_clk``
-     -
-     - 20 ns
-   * - ``scan_in[14:0]``, ``scan_en``, ``scan_mode``
-     - ``core_clk``
-     - 3.5 ns
-     -
-   * - ``scan_out[14:0]``
-     - ``core_clk``
-     -
-     - 3.1 ns
-   * - ``scan_in[15]``
-     - ``ring_clk``
-     - 3.5 ns
-     -
-   * - ``scan_out[15]``
-     - ``ring_clk``
-     -
-     - 3.1 ns
+     - 1,197
 
-In ``shift`` every input and output has 16 ns of the 40 ns period on its
-own clock. Both reset pins are constrained to 7.8 ns from the pin to every
-flop, without a hold check, in both modes.
+The chains hold 19,336 flops in all. Shifting runs both clocks at 25 MHz
+with ``scan_en`` and ``scan_mode`` high, and the tester must clock
+``ring_clk`` as well as ``core_clk`` to shift chain 15. ``scan_en`` high
+opens every clock gate and switches the flops to their scan inputs.
+``scan_mode`` high bypasses both reset synchronizers. Capture cycles, with
+``scan_en`` low and ``scan_mode`` high, are not constrained. ``scan_en``
+drives a buffer tree to every scan flop, and since no mode times it, the
+time it needs to settle after a change is not known from the layout.
 
-The cell inputs are captured by registers at the west edge and the outputs
-are launched by registers at the east edge, so the paths on the block's
-side of these budgets are short and do not depend on the slot count.
+In ``func`` both ``scan_en`` and ``scan_mode`` must be held low and
+``scan_in`` must be driven or tied. ``scan_out[i]`` then follows the last
+flop of chain i and toggles with the function, so it should be left
+unloaded or ignored.
+
+
+SRAM test pins
+==============
+
+Each SRAM is an ``RM_IHPSG13_1P_512x64_c2_bm_bist`` behind the wrapper
+``aci_sram_512x64``, which parks its BIST port and fixes its mode pins.
+
+.. list-table:: Tied SRAM pins
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Pins
+     - Value
+     - Reason
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+       ``A_BIST_REN``
+     - 0
+     - BIST port off, functional port selected
+   * - ``A_BIST_ADDR[8:0]``, ``A_BIST_DIN[63:0]``, ``A_BIST_BM[63:0]``
+     - 0
+     - unused inputs of the BIST port
+   * - ``A_BM[63:0]``
+     - 1
+     - every bit of a word is written
+   * - ``A_DLY``
+     - 1
+     - read delay as the SRAM's datasheet asks
+
+``A_REN`` is driven as ``A_MEN`` and not ``A_WEN``. In the layout every
+tied pin has a tie cell of its own beside the SRAM, 65 ``sg13g2_tiehi`` and
+142 ``sg13g2_tielo`` per SRAM (2,484 in all). No pin of the block reaches
+the BIST port, so the chip cannot run the SRAMs' built-in test, and the
+scan chains do not cover the arrays.
 
 
 Cell bus obligations of the FFT
 ===============================
 
 The block has no ready signal and never stalls, so the FFT must keep the
-rules below. A cell that breaks them is still passed through after 12
-cycles, and the interface description, section Protocol errors, gives what
-it carries.
+rules below. A cell that breaks them is still output after 12 cycles, and
+the interface description, section Protocol errors, gives what it carries.
 
 - At most one cell per ``core_clk`` cycle, qualified by ``in_valid``. The
   block takes one cell per clock for a whole symbol. The four channels
@@ -297,31 +702,14 @@ over the ring to match the FFT's carrier mode and the T2 frame structure
 Register ring
 =============
 
-The block is one node of the register ring. Its node number is the
-parameter ``RING_NODE`` (4 bits, 4'h3 by default), set where the block is
-instantiated in the chip netlist, and it must differ from the number of
-every other node on the same ring. A frame addressed to ``RING_NODE`` with
-the response bit clear is answered in place. Every other frame is
-forwarded unchanged. Either way the frame leaves one ``ring_clk`` cycle
-after it entered, and the frame order is kept. Idle cycles drive
-``ring_out_valid`` and ``ring_out_data`` to 0. The frame format and the
-registers are in the interface description.
-
-
-Scan
-====
-
-The block is full scan with 16 chains, each from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 14 hold the ``core_clk`` flops and chain 15
-the ``ring_clk`` flops, so no chain mixes clocks. Each chain holds at most
-2,000 flops, and the measured lengths are in the run records. The chains
-are stitched in the layout, so ``scan_out`` is tied to 0 in the RTL and in
-the synthesized netlist, and only the routed netlist carries the chains.
-
-Shifting runs both clocks at 25 MHz with ``scan_en`` and ``scan_mode``
-high. The tester must clock ``ring_clk`` as well as ``core_clk`` to shift
-chain 15. Only the ``func`` and ``shift`` modes are constrained, so capture
-cycles, with ``scan_en`` low and ``scan_mode`` high, are not timed.
+The block is one node of the register ring and answers node 3, the value
+of ``RING_NODE`` in the routed netlist. Another node number needs a new
+layout. The number must differ from that of every other node on the same
+ring. A frame addressed to node 3 with the response bit clear is answered
+in place, and every other frame is forwarded unchanged. Either way the
+frame leaves one ``ring_clk`` cycle after it entered, and the frame order
+is kept. Idle cycles drive ``ring_out_valid`` and ``ring_out_data`` to 0.
+The frame format and the registers are in the interface description.
 
 
 Open items
@@ -329,4 +717,14 @@ Open items
 
 The block is not signed off. The README lists, in its table of targets and
 measured results, which targets are met and which are still open, and the
-run records give the layout's progress and the cause of each miss.
+run records give the layout's progress and the cause of each miss. For
+integration the following stay open:
+
+- The clock and port figures above rest on the flow's nominal extraction.
+  Sign-off's extraction gives insertion delays 6% to 9% larger and port
+  hold slack up to 26 ps smaller.
+- The share of the 3% IR-drop limit left to the chip assumes every
+  TopMetal2 line fed at both ends, and the block's drop was analysed at the
+  workload's average power only.
+- ``scan_en`` and the capture cycles are not timed.
+- Density and metal fill are left to the chip.
