@@ -75,7 +75,9 @@ module aci_input
     output logic [15:0]          e_guard,
 
     output logic [CHANNELS-1:0]  proto_error,
-    output logic [CHANNELS-1:0]  early_seen
+    output logic [CHANNELS-1:0]  early_seen,
+
+    output logic [CHANNELS*CFG_LAST_W-1:0] last_all
 );
 
     localparam int GAP_W = $clog2(G_MIN);
@@ -344,6 +346,7 @@ module aci_input
 
         assign window_max[ch] = max_q;
         assign last_field[ch] = last_q;
+        assign last_all[CFG_LAST_W*ch +: CFG_LAST_W] = last_q;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin

@@ -13,7 +13,6 @@ module aci_locator #(
     input  logic                      e_scan,
     input  logic [7:0]                e_threshold,
     input  logic [NUM_SLOTS-1:0]      e_slot_enable,
-    input  logic [15:0]               e_guard,
     input  logic [NUM_SLOTS*4-1:0]    ctx_active_all,
     input  logic [NUM_SLOTS*4*19-1:0] ctx_x_all,
     output logic                      lw_valid,
@@ -22,7 +21,6 @@ module aci_locator #(
     output logic                      lw_release,
     output logic                      lw_assign,
     output logic [18:0]               lw_x,
-    output logic [15:0]               lw_omega,
     output logic                      cw_en,
     output logic                      cw_we,
     output logic [2:0]                cw_bank,
@@ -69,8 +67,7 @@ module aci_locator #(
     // scan configuration, and the wait for the slots' own update
     logic [7:0]           threshold;
     logic [NUM_SLOTS-1:0] slot_enable;
-    logic [15:0]          guard;
-    logic [7:0]           settle;
+    logic [8:0]           settle;
     logic                 config_clk;
 
     aci_clock_gate u_gate_config (
@@ -84,11 +81,9 @@ module aci_locator #(
         if (!rst_n) begin
             threshold   <= '0;
             slot_enable <= '0;
-            guard       <= '0;
         end else begin
             threshold   <= e_threshold;
             slot_enable <= e_slot_enable;
-            guard       <= e_guard;
         end
     end
 
@@ -97,8 +92,8 @@ module aci_locator #(
             settle <= '0;
         end else if (e_scan) begin
             settle <= '0;
-        end else if (~settle[7]) begin
-            settle <= settle + 8'd1;
+        end else if (~settle[8]) begin
+            settle <= settle + 9'd1;
         end
     end
 
@@ -277,13 +272,12 @@ module aci_locator #(
         .rst_n          (rst_n),
         .scan_en        (scan_en),
         .start          (table_start),
-        .write_allowed  (settle[7]),
+        .write_allowed  (settle[8]),
         .channel        (channel),
         .located        (located),
         .position       (held_position),
         .level          (level),
         .slot_enable    (slot_enable),
-        .guard          (guard),
         .ctx_active_all (ctx_active_all),
         .ctx_x_all      (ctx_x_all),
         .done           (match_done),
@@ -293,7 +287,6 @@ module aci_locator #(
         .lw_release     (lw_release),
         .lw_assign      (lw_assign),
         .lw_x           (lw_x),
-        .lw_omega       (lw_omega),
         .slot_class_all (slot_class_all),
         .slot_power_all (slot_power_all)
     );

@@ -11,7 +11,6 @@ module aci_locator_match #(
     input  logic [16*19-1:0]          position,
     input  logic [16*8-1:0]           level,
     input  logic [NUM_SLOTS-1:0]      slot_enable,
-    input  logic [15:0]               guard,
     input  logic [NUM_SLOTS*4-1:0]    ctx_active_all,
     input  logic [NUM_SLOTS*4*19-1:0] ctx_x_all,
     output logic                      done,
@@ -21,7 +20,6 @@ module aci_locator_match #(
     output logic                      lw_release,
     output logic                      lw_assign,
     output logic [18:0]               lw_x,
-    output logic [15:0]               lw_omega,
     output logic [NUM_SLOTS*4*2-1:0]  slot_class_all,
     output logic [NUM_SLOTS*4*8-1:0]  slot_power_all
 );
@@ -40,7 +38,6 @@ module aci_locator_match #(
         DECIDE,
         ASSIGN_READ,
         ASSIGN_CHECK,
-        MULTIPLY,
         ASSIGN_WRITE,
         FINISH
     } state_t;
@@ -60,9 +57,6 @@ module aci_locator_match #(
     logic [3:0]             m1_index;
     logic [18:0]            m1_position;
     logic [7:0]             m1_level;
-    logic [21:0]            product;
-    logic [16:0]            multiplier;
-    logic [4:0]             steps;
     logic [SLOT_BITS-1:0]   free_slot;
     logic                   free_any;
     logic [NUM_SLOTS-1:0]   free;
@@ -171,9 +165,6 @@ module aci_locator_match #(
             m1_index    <= '0;
             m1_position <= '0;
             m1_level    <= '0;
-            product     <= '0;
-            multiplier  <= '0;
-            steps       <= '0;
             done        <= 1'b0;
             lw_valid    <= 1'b0;
             lw_channel  <= '0;
@@ -181,7 +172,6 @@ module aci_locator_match #(
             lw_release  <= 1'b0;
             lw_assign   <= 1'b0;
             lw_x        <= '0;
-            lw_omega    <= '0;
         end else begin
             done       <= 1'b0;
             lw_valid   <= 1'b0;
@@ -285,20 +275,7 @@ module aci_locator_match #(
                         index <= index + 5'd1;
                         state <= (index == 5'd15) ? FINISH : ASSIGN_READ;
                     end else begin
-                        product    <= '0;
-                        multiplier <= {1'b1, guard};
-                        steps      <= 5'd16;
-                        index      <= index + 5'd1;
-                        state      <= MULTIPLY;
-                    end
-                end
-
-                // omega = ((x * (65536 + guard)) >> 6) mod 65536, one multiplier bit per cycle
-                MULTIPLY: begin
-                    product    <= {product[20:0], 1'b0} + (multiplier[16] ? {3'd0, m1_position} : 22'd0);
-                    multiplier <= {multiplier[15:0], 1'b0};
-                    steps      <= steps - 5'd1;
-                    if (steps == 5'd0) begin
+                        index <= index + 5'd1;
                         state <= ASSIGN_WRITE;
                     end
                 end
@@ -309,7 +286,6 @@ module aci_locator_match #(
                     lw_channel        <= channel;
                     lw_slot           <= 3'(free_slot);
                     lw_x              <= m1_position;
-                    lw_omega          <= product[21:6];
                     active[free_slot] <= 1'b1;
                     state             <= (index == 5'd16) ? FINISH : ASSIGN_READ;
                 end

@@ -248,7 +248,8 @@ module aci_ring
                 };
                 assign slot_frac_word[8*ch + s] = {
                     status_ring[B + ST_SLOT_POWER +: 8],
-                    2'b00,
+                    status_ring[B + ST_SLOT_CANCELLING],
+                    status_ring[B + ST_SLOT_TRACKING],
                     position[5:0]
                 };
             end else begin : g_absent

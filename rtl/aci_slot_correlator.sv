@@ -13,6 +13,10 @@ module aci_slot_correlator (
     input  logic               r_valid,
     input  logic signed [12:0] r_re,
     input  logic signed [12:0] r_im,
+    input  logic [10:0]        r_power,
+
+    output logic [25:0]        residual,
+    output logic [10:0]        residual_power,
 
     output logic               snap_valid,
     output logic [1:0]         snap_channel,
@@ -78,6 +82,13 @@ module aci_slot_correlator (
             residual_im <= r_im;
         end
     end
+
+    // the power comes three cycles after its residual and holds until the next
+    always_ff @(posedge clk) begin
+        residual_power <= r_power;
+    end
+
+    assign residual = {residual_im, residual_re};
 
     // products at pilots, two stages each
     logic               product_valid;

@@ -5,6 +5,7 @@ module aci_slot_kernel (
 
     input  logic               c_valid,
     input  logic               c_correct,
+    input  logic               c_pilot,
     input  logic               c_first,
     input  logic [12:0]        c_carrier,
     input  logic [1:0]         c_channel,
@@ -12,9 +13,16 @@ module aci_slot_kernel (
     input  logic               cur_enable,
 
     input  logic [3:0]         ctx_active,
+    input  logic [3:0]         ctx_tracking,
+    input  logic [3:0]         ctx_cancelling,
     input  logic [4*19-1:0]    ctx_x,
     input  logic [4*16-1:0]    ctx_a_re,
     input  logic [4*16-1:0]    ctx_a_im,
+
+    output logic               cell_first,
+    output logic               candidate,
+    output logic               candidate_left,
+    output logic [5:0]         candidate_distance,
 
     output logic signed [11:0] h,
     output logic               h_first,
@@ -305,13 +313,16 @@ module aci_slot_kernel (
     // context of the symbol, taken from the store at its first cell
     logic        first;
     logic        use_active;
+    logic        use_tracking;
     logic [18:0] use_x;
     logic        copy_active;
+    logic        copy_tracking;
     logic [18:0] copy_x;
     logic        copy_clk;
 
     assign first = c_valid & c_first;
     assign use_active = first ? ctx_active[c_channel] : copy_active;
+    assign use_tracking = first ? ctx_tracking[c_channel] : copy_tracking;
     assign use_x = first ? ctx_x[19*c_channel +: 19] : copy_x;
 
     aci_clock_gate u_copy_gate (
@@ -323,6 +334,7 @@ module aci_slot_kernel (
 
     always_ff @(posedge copy_clk) begin
         copy_active <= use_active;
+        copy_tracking <= use_tracking;
         copy_x <= use_x;
     end
 
@@ -341,6 +353,15 @@ module aci_slot_kernel (
     assign distance = signed'({1'b0, c_carrier}) - signed'({1'b0, use_m});
     assign distance_less = signed'({1'b0, c_carrier}) + signed'({1'b1, ~use_m});
     assign in_window = (distance >= -14'sd32) && (distance <= 14'sd32);
+
+    // fine-stage candidate: a pilot in the window of a slot that has not placed its tone
+    logic go;
+
+    assign go = c_valid & c_correct & use_active & cur_enable & cur_cancel & in_window;
+    assign cell_first = first;
+    assign candidate = go & c_pilot & ~use_tracking;
+    assign candidate_left = distance_less[13];
+    assign candidate_distance = distance_less[13] ? ~distance_less[5:0] : distance[5:0];
 
     // kind 0 at the carrier, 1 next above it, 2 further above, 3 below
     always_comb begin
@@ -379,7 +400,7 @@ module aci_slot_kernel (
             go_2 <= 1'b0;
             first_2 <= 1'b0;
         end else begin
-            go_2 <= c_valid & c_correct & use_active & cur_enable & cur_cancel & in_window;
+            go_2 <= go;
             first_2 <= first;
         end
     end
@@ -503,9 +524,14 @@ module aci_slot_kernel (
     // The amplitude is taken from the store when the first cell reaches the kernel register,
     // three cycles after the rest of the context. The minimum gap keeps updates and locator
     // writes of a channel away from its own symbols, so the store holds still meanwhile.
+    // A slot that is not cancelling takes a zero amplitude, so its leakage is zero while h
+    // still feeds the correlator.
     logic               amplitude_clk;
+    logic               cancelling;
     logic signed [15:0] amplitude_re;
     logic signed [15:0] amplitude_im;
+
+    assign cancelling = ctx_cancelling[channel_4];
 
     aci_clock_gate u_amplitude_gate (
         .clk         (clk),
@@ -518,9 +544,12 @@ module aci_slot_kernel (
         if (!rst_n) begin
             amplitude_re <= 16'sd0;
             amplitude_im <= 16'sd0;
-        end else begin
+        end else if (cancelling) begin
             amplitude_re <= ctx_a_re[16*channel_4 +: 16];
             amplitude_im <= ctx_a_im[16*channel_4 +: 16];
+        end else begin
+            amplitude_re <= 16'sd0;
+            amplitude_im <= 16'sd0;
         end
     end
 

@@ -33,8 +33,25 @@ module aci_sum_subtract #(
 
     output logic                      r_valid,
     output logic signed [12:0]        r_re,
-    output logic signed [12:0]        r_im
+    output logic signed [12:0]        r_im,
+    output logic [10:0]               r_power
 );
+
+    // bin float of a residual power below 2^25
+    function automatic logic [10:0] power_float(input logic [24:0] value);
+        logic [4:0] top;
+        top = 5'd0;
+        for (int i = 1; i < 25; i++) begin
+            if (value[i]) begin
+                top = 5'(i);
+            end
+        end
+        if (top < 5'd6) begin
+            power_float = {5'd0, value[5:0]};
+        end else begin
+            power_float = {top - 5'd5, 6'((value << (5'd24 - top)) >> 18)};
+        end
+    endfunction
 
     // cell valid along the pipeline, index = edge offset from the input registers
     logic [12:2] valid;
@@ -249,6 +266,57 @@ module aci_sum_subtract #(
     always_ff @(posedge residual_clk) begin
         r_re <= 13'(corrected_re) - 13'(est_re_11);
         r_im <= 13'(corrected_im) - 13'(est_im_11);
+    end
+
+    // the residual's power follows it three cycles later, a component is at most 4095
+    logic [23:0] square_re;
+    logic [23:0] square_im;
+    logic [24:0] square_sum;
+    logic [1:0]  power_valid;
+    logic        square_clk;
+    logic        sum_clk;
+    logic        power_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            power_valid <= '0;
+        end else begin
+            power_valid <= {power_valid[0], r_valid};
+        end
+    end
+
+    aci_clock_gate u_square_gate (
+        .clk         (clk),
+        .enable      (r_valid),
+        .test_enable (scan_en),
+        .gated_clk   (square_clk)
+    );
+
+    always_ff @(posedge square_clk) begin
+        square_re <= r_re * r_re;
+        square_im <= r_im * r_im;
+    end
+
+    aci_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (power_valid[0]),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+        square_sum <= 25'(square_re) + 25'(square_im);
+    end
+
+    aci_clock_gate u_power_gate (
+        .clk         (clk),
+        .enable      (power_valid[1]),
+        .test_enable (scan_en),
+        .gated_clk   (power_clk)
+    );
+
+    always_ff @(posedge power_clk) begin
+        r_power <= power_float(square_sum);
     end
 
 endmodule

@@ -5,6 +5,7 @@ rtl/aci_input.sv
 rtl/aci_slot_multiply.sv
 rtl/aci_slot_kernel.sv
 rtl/aci_slot_correlator.sv
+rtl/aci_slot_fine.sv
 rtl/aci_slot_update.sv
 rtl/aci_slot.sv
 rtl/aci_sum_subtract.sv

@@ -137,16 +137,22 @@ module pyrite_aci
     logic [CHANNELS-1:0] proto_error;
     logic [CHANNELS-1:0] early_seen;
 
+    // last carrier field of each channel's current window
+    logic [CHANNELS*CFG_LAST_W-1:0] last_all;
+
     // slot outputs
     logic [NUM_SLOTS*16-1:0]     leak_re_all;
     logic [NUM_SLOTS*16-1:0]     leak_im_all;
     logic [SLOT_CHANNELS-1:0]    ctx_active_all;
+    logic [SLOT_CHANNELS-1:0]    ctx_tracking_all;
+    logic [SLOT_CHANNELS-1:0]    ctx_cancelling_all;
     logic [SLOT_CHANNELS*X_W-1:0] ctx_x_all;
 
     // residual at pilots
     logic        r_valid;
     logic [12:0] r_re;
     logic [12:0] r_im;
+    logic [10:0] r_power;
 
     // bin stream and scan end
     logic                 b_valid;
@@ -163,7 +169,6 @@ module pyrite_aci
     logic                 lw_release;
     logic                 lw_assign;
     logic [X_W-1:0]       lw_x;
-    logic [15:0]          lw_omega;
 
     logic        cw_en;
     logic        cw_we;
@@ -245,7 +250,8 @@ module pyrite_aci
         .e_threshold          (e_threshold),
         .e_guard              (e_guard),
         .proto_error          (proto_error),
-        .early_seen           (early_seen)
+        .early_seen           (early_seen),
+        .last_all             (last_all)
     );
 
     // interferer slots, two to a copy of the cell bus
@@ -253,6 +259,8 @@ module pyrite_aci
         localparam int C = s / 2;
 
         logic [CHANNELS-1:0]     ctx_active;
+        logic [CHANNELS-1:0]     ctx_tracking;
+        logic [CHANNELS-1:0]     ctx_cancelling;
         logic [CHANNELS*X_W-1:0] ctx_x;
 
         aci_slot #(
@@ -272,6 +280,7 @@ module pyrite_aci
             .r_valid            (r_valid),
             .r_re               (r_re),
             .r_im               (r_im),
+            .r_power            (r_power),
             .e_end              (e_end),
             .e_channel          (e_channel),
             .e_correct          (e_correct),
@@ -279,16 +288,20 @@ module pyrite_aci
             .e_frame_next_first (e_frame_next_first),
             .e_kp               (e_kp),
             .e_kf               (e_kf),
+            .e_guard            (e_guard),
+            .noise_all          (noise_all),
+            .last_all           (last_all),
             .lw_valid           (lw_valid),
             .lw_slot            (lw_slot),
             .lw_channel         (lw_channel),
             .lw_release         (lw_release),
             .lw_assign          (lw_assign),
             .lw_x               (lw_x),
-            .lw_omega           (lw_omega),
             .leak_re            (leak_re_all[s*16 +: 16]),
             .leak_im            (leak_im_all[s*16 +: 16]),
             .ctx_active         (ctx_active),
+            .ctx_tracking       (ctx_tracking),
+            .ctx_cancelling     (ctx_cancelling),
             .ctx_x              (ctx_x)
         );
 
@@ -297,6 +310,8 @@ module pyrite_aci
             localparam int I = ch * NUM_SLOTS + s;
 
             assign ctx_active_all[I] = ctx_active[ch];
+            assign ctx_tracking_all[I] = ctx_tracking[ch];
+            assign ctx_cancelling_all[I] = ctx_cancelling[ch];
             assign ctx_x_all[I*X_W +: X_W] = ctx_x[ch*X_W +: X_W];
         end
     end
@@ -333,7 +348,8 @@ module pyrite_aci
         .out_weight       (out_weight),
         .r_valid          (r_valid),
         .r_re             (r_re),
-        .r_im             (r_im)
+        .r_im             (r_im),
+        .r_power          (r_power)
     );
 
     // pilot errors and bin memories
@@ -381,7 +397,6 @@ module pyrite_aci
         .e_scan         (e_scan),
         .e_threshold    (e_threshold),
         .e_slot_enable  (e_slot_enable),
-        .e_guard        (e_guard),
         .ctx_active_all (ctx_active_all),
         .ctx_x_all      (ctx_x_all),
         .lw_valid       (lw_valid),
@@ -390,7 +405,6 @@ module pyrite_aci
         .lw_release     (lw_release),
         .lw_assign      (lw_assign),
         .lw_x           (lw_x),
-        .lw_omega       (lw_omega),
         .cw_en          (cw_en),
         .cw_we          (cw_we),
         .cw_bank        (cw_bank),
@@ -437,6 +451,8 @@ module pyrite_aci
         assign status_core[B + ST_SLOT_CLASS +: 2]  = slot_class_all[i*2 +: 2];
         assign status_core[B + ST_SLOT_X +: X_W]    = ctx_x_all[i*X_W +: X_W];
         assign status_core[B + ST_SLOT_POWER +: 8]  = slot_power_all[i*8 +: 8];
+        assign status_core[B + ST_SLOT_TRACKING]    = ctx_tracking_all[i];
+        assign status_core[B + ST_SLOT_CANCELLING]  = ctx_cancelling_all[i];
     end
 
     // register ring
