@@ -2,6 +2,7 @@ class aci_tb_scenario;
 
     string name;
     int    symbols;
+    int    short_symbols;
     int    channels[$];
     int    last_carrier[4];
     int    window[4];
@@ -37,6 +38,7 @@ class aci_tb_scenario;
     function new();
         name = "";
         symbols = 1;
+        short_symbols = 4;
         noise = 4.0;
         guard = 0.25;
         drop = 0.0;
@@ -83,6 +85,8 @@ class aci_tb_scenario;
             end
             if (key == "symbols") begin
                 count = $sscanf(line, "%s %d", key, symbols);
+            end else if (key == "short_symbols") begin
+                count = $sscanf(line, "%s %d", key, short_symbols);
             end else if (key == "channels") begin
                 first = -1;
                 second = -1;

@@ -7,7 +7,7 @@ module pyrite_aci_tb;
 
     localparam logic [3:0] RING_NODE = 4'h3;
     localparam int         G_MIN = 1536;
-    localparam int         LOCATOR_CYCLES = 1400;
+    localparam int         LOCATOR_CYCLES = 1500;
     localparam real        SETTLE_NS = 2500.0;
     localparam real        RING_PERIOD = 50.006;
     localparam real        RING_OFFSET = 13.321;
@@ -215,12 +215,26 @@ module pyrite_aci_tb;
     int last_output_edge = -1;
 
     // residual interference around chosen tones
-    int  residual_tone[$];
-    real residual_before[$];
-    real residual_after[$];
-    int  residual_cells[$];
-    int  residual_symbol[4] = '{0, 0, 0, 0};
-    int  residual_span = 16;
+    localparam int  WINDOW_REACH = 31;
+    localparam real CANCEL_GOAL_DB = 15.0;
+    localparam real ADDED_LIMIT_DB = 1.0;
+
+    typedef enum int {TONE_CANCELLED, TONE_TRACKED, TONE_OPEN, TONE_ON_CARRIER} tone_kind_t;
+
+    int         residual_tone[$];
+    tone_kind_t residual_kind[$];
+    real        residual_before[$];
+    real        residual_after[$];
+    int         residual_cells[$];
+    bit         residual_pilot[$];
+    int         residual_count[$];
+    int         residual_first[$];
+    real        settled_before[$];
+    real        settled_after[$];
+    int         settled_cells[$];
+    int         settled_symbols[$];
+    int         residual_symbol[4] = '{0, 0, 0, 0};
+    int         residual_span = 16;
 
     function automatic void report_field(string field, longint dut_value, longint model_value);
         $display("  %s: dut %0d, model %0d", field, dut_value, model_value);
@@ -271,6 +285,170 @@ module pyrite_aci_tb;
         return power > 1.0e-9 ? 10.0 * $log10(power) : -90.0;
     endfunction
 
+    // carriers that hold a pilot in some symbol of the channel's pattern, band edges aside
+    function automatic bit pattern_pilot(int channel, int carrier);
+        if (carrier <= 0 || carrier >= scenario.last_carrier[channel]) begin
+            return 0;
+        end
+        return source.continual[carrier] || carrier % scenario.pilot_dx[channel] == 0;
+    endfunction
+
+    function automatic bit continual_within(int channel, real position, real reach);
+        for (int k = $rtoi($ceil(position - reach)); k <= $rtoi($floor(position + reach)); k++) begin
+            if (k > 0 && k < scenario.last_carrier[channel] && source.continual[k]) begin
+                return 1;
+            end
+        end
+        return 0;
+    endfunction
+
+    function automatic int pilot_below(int channel, real position);
+        for (int k = $rtoi($floor(position)); k > 0; k--) begin
+            if (pattern_pilot(channel, k)) begin
+                return k;
+            end
+        end
+        return -1;
+    endfunction
+
+    function automatic int pilot_above(int channel, real position);
+        for (int k = $rtoi($floor(position)) + 1; k < scenario.last_carrier[channel]; k++) begin
+            if (pattern_pilot(channel, k)) begin
+                return k;
+            end
+        end
+        return -1;
+    endfunction
+
+    // the rows of the specification's table of cancellation by pilot pattern
+    function automatic tone_kind_t tone_kind(int tone);
+        int  channel;
+        real position;
+        real offset;
+        channel = scenario.tone_channel[tone];
+        position = scenario.tone_position[tone];
+        offset = position - $floor(position);
+        if (offset <= 1.0 / 64.0 || offset >= 63.0 / 64.0
+            || pilot_below(channel, position) < 0 || pilot_above(channel, position) < 0) begin
+            return TONE_ON_CARRIER;
+        end
+        if (scenario.pilot_dx[channel] == 3 || continual_within(channel, position, 2.0)) begin
+            return TONE_CANCELLED;
+        end
+        if (scenario.pilot_dx[channel] * scenario.pilot_dy[channel] > 64 && !continual_within(channel, position, 32.0)) begin
+            return TONE_TRACKED;
+        end
+        return TONE_OPEN;
+    endfunction
+
+    function automatic string kind_name(tone_kind_t kind);
+        case (kind)
+            TONE_CANCELLED: return "cancelled";
+            TONE_TRACKED: return "tracked, not subtracted";
+            TONE_OPEN: return "outside the table";
+            default: return "on a carrier";
+        endcase
+    endfunction
+
+    // the two nearest pilots around the tone share a symbol, so that the fine stage's sign
+    // test forms: one of them is continual, or P2 symbols carry both under a dense pattern
+    function automatic bit tone_votes(int tone);
+        int  channel;
+        real position;
+        int  below;
+        int  above;
+        channel = scenario.tone_channel[tone];
+        position = scenario.tone_position[tone];
+        below = pilot_below(channel, position);
+        above = pilot_above(channel, position);
+        if (below < 0 || above < 0) begin
+            return 0;
+        end
+        if (source.continual[below] || source.continual[above]) begin
+            return 1;
+        end
+        return scenario.frame_length[channel] > 0 && scenario.pilot_dx[channel] == 3;
+    endfunction
+
+    // the first symbol of the channel to use the tone's slot: the one after the scan of the first
+    // window that the tone fills completely, windows starting at the channel's first symbol
+    function automatic int settle_start(int tone);
+        int window;
+        int appear;
+        window = scenario.window[scenario.tone_channel[tone]];
+        window = window < 2 ? 2 : window;
+        appear = scenario.tone_amplitude[tone] != 0.0 ? 0 : -1;
+        foreach (scenario.step_tone[i]) begin
+            if (scenario.step_tone[i] == tone && scenario.step_amplitude[i] != 0.0
+                && (appear < 0 || scenario.step_symbol[i] < appear)) begin
+                appear = scenario.step_symbol[i];
+            end
+        end
+        appear = appear < 0 ? 0 : appear;
+        return ((appear + window - 1) / window + 1) * window + 1;
+    endfunction
+
+    // two fine-stage passes (2 Dy symbols each with the sign test, 4 Dy without) and 12 symbols
+    // of loop updates, counted in symbols with a pilot in the slot's window
+    function automatic int settle_length(int tone);
+        return (tone_votes(tone) ? 4 : 8) * scenario.pilot_dy[scenario.tone_channel[tone]] + 12;
+    endfunction
+
+    // tones that cannot settle within the run are only reported, which saves their measurement
+    function automatic void residual_setup(int run_symbols[4]);
+        int channel;
+        int settled;
+        foreach (scenario.tone_position[t]) begin
+            channel = scenario.tone_channel[t];
+            settled = settle_start(t) + settle_length(t);
+            if (settled >= run_symbols[channel]) begin
+                $display("cancellation channel %0d tone at %0.3f, %s: settles from symbol %0d at the earliest, beyond the run's %0d symbols",
+                         channel, scenario.tone_position[t], kind_name(tone_kind(t)), settled, run_symbols[channel]);
+                continue;
+            end
+            residual_tone.push_back(t);
+            residual_kind.push_back(tone_kind(t));
+            residual_before.push_back(0.0);
+            residual_after.push_back(0.0);
+            residual_cells.push_back(0);
+            residual_pilot.push_back(0);
+            residual_count.push_back(0);
+            residual_first.push_back(-1);
+            settled_before.push_back(0.0);
+            settled_after.push_back(0.0);
+            settled_cells.push_back(0);
+            settled_symbols.push_back(0);
+        end
+    endfunction
+
+    function automatic void residual_symbol_end(int i, int symbol);
+        int tone;
+        bit measured;
+        tone = residual_tone[i];
+        measured = residual_first[i] >= 0 && symbol >= residual_first[i];
+        if (residual_cells[i] > 0) begin
+            $display("residual channel %0d symbol %0d tone at %0.3f: %0.1f dB before, %0.1f dB after (cell LSB squared)%s",
+                     scenario.tone_channel[tone], symbol, scenario.tone_position[tone],
+                     decibels(residual_before[i] / residual_cells[i]), decibels(residual_after[i] / residual_cells[i]),
+                     measured ? ", settled" : "");
+        end
+        if (measured) begin
+            settled_before[i] += residual_before[i];
+            settled_after[i] += residual_after[i];
+            settled_cells[i] += residual_cells[i];
+            settled_symbols[i]++;
+        end else if (symbol >= settle_start(tone) && residual_pilot[i]) begin
+            residual_count[i]++;
+            if (residual_count[i] == settle_length(tone)) begin
+                residual_first[i] = symbol + 1;
+            end
+        end
+        residual_before[i] = 0.0;
+        residual_after[i] = 0.0;
+        residual_cells[i] = 0;
+        residual_pilot[i] = 0;
+    endfunction
+
     function automatic void measure_residual();
         int channel;
         int carrier;
@@ -291,7 +469,13 @@ module pyrite_aci_tb;
                 continue;
             end
             distance = carrier - scenario.tone_position[tone];
-            if (distance > residual_span || distance < -residual_span || source.pilot[channel][carrier]) begin
+            if (source.pilot[channel][carrier]) begin
+                if (distance <= WINDOW_REACH && distance >= -WINDOW_REACH) begin
+                    residual_pilot[i] = 1;
+                end
+                continue;
+            end
+            if (distance > residual_span || distance < -residual_span) begin
                 continue;
             end
             before_re = source.cell_re[channel][carrier] - source.clean_re[channel][carrier];
@@ -304,17 +488,55 @@ module pyrite_aci_tb;
         end
         if (carrier == source.last[channel]) begin
             foreach (residual_tone[i]) begin
-                if (scenario.tone_channel[residual_tone[i]] != channel || residual_cells[i] == 0) begin
-                    continue;
+                if (scenario.tone_channel[residual_tone[i]] == channel) begin
+                    residual_symbol_end(i, residual_symbol[channel]);
                 end
-                $display("residual channel %0d symbol %0d tone at %0.3f: %0.1f dB before, %0.1f dB after (cell LSB squared)",
-                         channel, residual_symbol[channel], scenario.tone_position[residual_tone[i]],
-                         decibels(residual_before[i] / residual_cells[i]), decibels(residual_after[i] / residual_cells[i]));
-                residual_before[i] = 0.0;
-                residual_after[i] = 0.0;
-                residual_cells[i] = 0;
             end
             residual_symbol[channel]++;
+        end
+    endfunction
+
+    // residual over the settled symbols against the same cells uncancelled, for every tone
+    function automatic void report_cancellation(bit required);
+        int  tone;
+        int  counted;
+        real before_db;
+        real after_db;
+        real worst;
+        worst = 1.0e9;
+        counted = 0;
+        foreach (residual_tone[i]) begin
+            tone = residual_tone[i];
+            if (settled_cells[i] == 0) begin
+                $display("cancellation channel %0d tone at %0.3f, %s: not settled within the run",
+                         scenario.tone_channel[tone], scenario.tone_position[tone], kind_name(residual_kind[i]));
+                continue;
+            end
+            before_db = decibels(settled_before[i] / settled_cells[i]);
+            after_db = decibels(settled_after[i] / settled_cells[i]);
+            $display("cancellation channel %0d tone at %0.3f, %s: symbols %0d to %0d, %0.1f dB before, %0.1f dB after, %0.1f dB down",
+                     scenario.tone_channel[tone], scenario.tone_position[tone], kind_name(residual_kind[i]),
+                     residual_first[i], residual_first[i] + settled_symbols[i] - 1, before_db, after_db,
+                     before_db - after_db);
+            if (residual_kind[i] == TONE_CANCELLED) begin
+                counted++;
+                if (before_db - after_db < worst) begin
+                    worst = before_db - after_db;
+                end
+                if (before_db - after_db < CANCEL_GOAL_DB) begin
+                    fail($sformatf("tone at %0.3f of channel %0d cancelled by %0.1f dB, under %0.1f dB",
+                                   scenario.tone_position[tone], scenario.tone_channel[tone], before_db - after_db,
+                                   CANCEL_GOAL_DB));
+                end
+            end else if (after_db - before_db > ADDED_LIMIT_DB) begin
+                fail($sformatf("tone at %0.3f of channel %0d is not cancelled, but its residual rose by %0.1f dB",
+                               scenario.tone_position[tone], scenario.tone_channel[tone], after_db - before_db));
+            end
+        end
+        if (counted > 0) begin
+            $display("FIGURE cancellation_db %0.1f", worst);
+        end else if (required) begin
+            fail("no cancelled tone settled within the run");
         end
     endfunction
 
@@ -932,6 +1154,18 @@ module pyrite_aci_tb;
         return position[15];
     endfunction
 
+    function automatic bit slot_tracking(int channel, int slot);
+        logic [15:0] fraction;
+        fraction = readback['h60 + 8 * channel + slot];
+        return fraction[6];
+    endfunction
+
+    function automatic bit slot_cancelling(int channel, int slot);
+        logic [15:0] fraction;
+        fraction = readback['h60 + 8 * channel + slot];
+        return fraction[7];
+    endfunction
+
     function automatic void print_slots(int channel);
         logic [15:0] position;
         logic [15:0] fraction;
@@ -941,8 +1175,8 @@ module pyrite_aci_tb;
             position = readback['h40 + 8 * channel + s];
             fraction = readback['h60 + 8 * channel + s];
             if (position[15]) begin
-                $display("  slot %0d active, class %0d, position %0.4f, power %0d", s, position[14:13],
-                         slot_position(channel, s), fraction[15:8]);
+                $display("  slot %0d active, class %0d, position %0.4f, power %0d, tracking %0d, cancelling %0d", s,
+                         position[14:13], slot_position(channel, s), fraction[15:8], fraction[6], fraction[7]);
             end
         end
     endfunction
@@ -995,33 +1229,82 @@ module pyrite_aci_tb;
         end
     endfunction
 
-    // the tracked tone must keep its slot and position once assigned
+    // the tracked tone must keep its slot once assigned, and once placed its position may move
+    // only inside the loop's range of 3/8 carrier around the placement
+    localparam real LOOP_RANGE = 0.375;
+
     int  tracked_tone = -1;
     int  tracked_slot = -1;
+    bit  tracked_placed = 0;
     real tracked_position = 0.0;
     int  tracked_checks = 0;
 
     function automatic void check_tracking();
-        int slot;
+        int  channel;
+        int  slot;
+        real position;
+        real moved;
         if (tracked_tone < 0) begin
             return;
         end
-        slot = nearest_slot(tracked_tone);
+        channel = scenario.tone_channel[tracked_tone];
         if (tracked_slot < 0) begin
+            slot = nearest_slot(tracked_tone);
             if (slot >= 0) begin
                 tracked_slot = slot;
-                tracked_position = slot_position(scenario.tone_channel[tracked_tone], slot);
                 $display("tracked tone at %0.4f assigned to slot %0d at %0.4f", scenario.tone_position[tracked_tone],
-                         slot, tracked_position);
+                         slot, slot_position(channel, slot));
             end
             return;
         end
         tracked_checks++;
-        if (!slot_active(scenario.tone_channel[tracked_tone], tracked_slot)
-            || slot_position(scenario.tone_channel[tracked_tone], tracked_slot) != tracked_position) begin
-            fail($sformatf("tracked tone left slot %0d (active %0d, position %0.4f)", tracked_slot,
-                           slot_active(scenario.tone_channel[tracked_tone], tracked_slot),
-                           slot_position(scenario.tone_channel[tracked_tone], tracked_slot)));
+        position = slot_position(channel, tracked_slot);
+        if (!slot_active(channel, tracked_slot)) begin
+            fail($sformatf("tracked tone left slot %0d (position %0.4f)", tracked_slot, position));
+        end else if (slot_tracking(channel, tracked_slot)) begin
+            if (!tracked_placed) begin
+                tracked_placed = 1;
+                tracked_position = position;
+                $display("tracked tone at %0.4f placed by slot %0d at %0.4f", scenario.tone_position[tracked_tone],
+                         tracked_slot, position);
+            end else begin
+                moved = position - tracked_position;
+                if (moved > 2.0 * LOOP_RANGE + 1.0 / 64.0 || moved < -2.0 * LOOP_RANGE - 1.0 / 64.0) begin
+                    fail($sformatf("tracked tone moved from %0.4f to %0.4f in slot %0d, beyond the loop's range",
+                                   tracked_position, position, tracked_slot));
+                end
+            end
+        end else if (tracked_placed) begin
+            fail($sformatf("slot %0d of the tracked tone left tracking", tracked_slot));
+        end
+    endfunction
+
+    // tracking and cancelling as the specification gives them for each settled tone
+    function automatic void check_slot_flags();
+        int channel;
+        int tone;
+        int slot;
+        bit expected;
+        foreach (residual_tone[i]) begin
+            tone = residual_tone[i];
+            channel = scenario.tone_channel[tone];
+            if ((residual_kind[i] != TONE_CANCELLED && residual_kind[i] != TONE_TRACKED) || settled_symbols[i] == 0) begin
+                continue;
+            end
+            slot = nearest_slot(tone);
+            if (slot < 0) begin
+                fail($sformatf("tone at %0.3f of channel %0d has no slot at the end", scenario.tone_position[tone], channel));
+                continue;
+            end
+            expected = residual_kind[i] == TONE_CANCELLED;
+            $display("tone channel %0d at %0.3f, %s: slot %0d tracking %0d, cancelling %0d", channel,
+                     scenario.tone_position[tone], kind_name(residual_kind[i]), slot, slot_tracking(channel, slot),
+                     slot_cancelling(channel, slot));
+            if (!slot_tracking(channel, slot) || slot_cancelling(channel, slot) != expected) begin
+                fail($sformatf("slot %0d of the tone at %0.3f of channel %0d reads tracking %0d and cancelling %0d, 1 and %0d expected",
+                               slot, scenario.tone_position[tone], channel, slot_tracking(channel, slot),
+                               slot_cancelling(channel, slot), expected));
+            end
         end
     endfunction
 
@@ -1082,6 +1365,7 @@ module pyrite_aci_tb;
         startup();
         configure();
         monitor_enabled = 1;
+        residual_setup('{scenario.symbols, scenario.symbols, scenario.symbols, scenario.symbols});
         send_idle(32);
         measuring = 1;
         run_rounds(scenario.symbols);
@@ -1098,6 +1382,7 @@ module pyrite_aci_tb;
         $display("FIGURE latency_cycles %0d", latency_max);
         $display("FIGURE cells_per_clock %0.4f", rate);
         final_checks();
+        report_cancellation(0);
     endtask
 
     // located carriers after window ends, read back over the ring
@@ -1106,11 +1391,16 @@ module pyrite_aci_tb;
         startup();
         configure();
         monitor_enabled = 1;
+        residual_setup('{scenario.symbols, scenario.symbols, scenario.symbols, scenario.symbols});
         run_rounds(scenario.symbols);
         if (test_name == "window_ends") begin
             send_symbol(scenario.channels[0]);
         end
         final_checks();
+        report_cancellation(test_name == "fractions");
+        if (test_name == "fractions") begin
+            check_slot_flags();
+        end
         if (test_name == "window_ends") begin
             status = read_status();
             foreach (scenario.channels[i]) begin
@@ -1121,22 +1411,29 @@ module pyrite_aci_tb;
         end
     endtask
 
-    // a window of 16 on one channel, with a window of 2 on the other in four of its gaps
+    // a window of 16 on one channel, with a window of 2 on the other in its gaps from the second on
     task automatic test_pilots();
         int long_window;
         int short_window;
+        int run_symbols[4];
         short_window = scenario.channels[0];
         long_window = scenario.channels[1];
         startup();
         configure();
         monitor_enabled = 1;
+        run_symbols = '{0, 0, 0, 0};
+        run_symbols[long_window] = scenario.symbols;
+        run_symbols[short_window] = scenario.short_symbols < scenario.symbols - 1 ? scenario.short_symbols
+                                                                               : scenario.symbols - 1;
+        residual_setup(run_symbols);
         for (int s = 0; s < scenario.symbols; s++) begin
             send_symbol(long_window);
-            if (s >= 1 && s <= 4) begin
+            if (s >= 1 && s <= scenario.short_symbols) begin
                 send_symbol(short_window);
             end
         end
         final_checks();
+        report_cancellation(0);
     endtask
 
     task automatic test_protocol();
@@ -1521,17 +1818,14 @@ module pyrite_aci_tb;
         monitor_enabled = 1;
         tracked_tone = 0;
         tracking_enabled = 1;
-        foreach (scenario.tone_position[t]) begin
-            residual_tone.push_back(t);
-            residual_before.push_back(0.0);
-            residual_after.push_back(0.0);
-            residual_cells.push_back(0);
-        end
+        residual_setup('{scenario.symbols, scenario.symbols, scenario.symbols, scenario.symbols});
         for (int s = 0; s < scenario.symbols; s++) begin
             send_symbol(scenario.channels[0]);
         end
         final_checks();
         check_tracking();
+        report_cancellation(1);
+        check_slot_flags();
         if (tracked_checks < 2) begin
             fail($sformatf("the tracked tone was seen in %0d read-backs only", tracked_checks));
         end
