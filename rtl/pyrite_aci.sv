@@ -1,7 +1,7 @@
 module pyrite_aci
     import aci_pkg::*;
 #(
-    parameter int         NUM_SLOTS = 7,
+    parameter int         NUM_SLOTS = 5,
     parameter logic [3:0] RING_NODE = 4'h3
 ) (
     input  logic        core_clk,
