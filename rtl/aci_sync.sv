@@ -8,18 +8,14 @@ module aci_sync #(
     output logic [WIDTH-1:0] sync_out
 );
 
-    logic [WIDTH-1:0] stage [STAGES];
+    // one packed word per stage, so that every tool names stage i alike
+    logic [STAGES-1:0][WIDTH-1:0] stage;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int i = 0; i < STAGES; i++) begin
-                stage[i] <= '0;
-            end
+            stage <= '0;
         end else begin
-            stage[0] <= async_in;
-            for (int i = 1; i < STAGES; i++) begin
-                stage[i] <= stage[i-1];
-            end
+            stage <= {stage[STAGES-2:0], async_in};
         end
     end
 
