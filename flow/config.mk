@@ -54,6 +54,8 @@ export SCAN_MAX_LENGTH = 2000
 export SCAN_CORE_CLOCK = core_clk
 export SCAN_RING_CLOCK = ring_clk
 export SCAN_SYNC_PATTERN = ^(.*sync[^./]*[./])stage\\?\[([0-9]+)\\?\](\\?\[[0-9]+\\?\])?
+# synthesis names a synchronizer's last stage after the output it drives
+export SCAN_SYNC_LAST_PATTERN = ^(.*sync[^./]*[./])sync_out(\\?\[[0-9]+\\?\])?
 export SCAN_ENABLE_FANOUT = 8
 export SCAN_ENABLE_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 

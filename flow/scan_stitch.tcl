@@ -57,10 +57,17 @@ foreach inst [$block getInsts] {
 
 # synchronizer stages by name, checked against their wiring
 set stages [dict create]
+set last_stages [dict create]
 foreach inst $flops {
   if {[regexp $::env(SCAN_SYNC_PATTERN) [$inst getName] -> prefix stage bit]} {
     dict set stages "$prefix|$bit" $stage $inst
+  } elseif {[regexp $::env(SCAN_SYNC_LAST_PATTERN) [$inst getName] -> prefix bit]} {
+    dict set last_stages "$prefix|$bit" $inst
   }
+}
+dict for {key inst} $last_stages {
+  set count [expr {[dict exists $stages $key] ? [dict size [dict get $stages $key]] : 0}]
+  dict set stages $key $count $inst
 }
 set in_sync [dict create]
 set sync_units {}

@@ -564,11 +564,18 @@ if {$reached != $all_flops} {
 
 # synchronizers: stages consecutive, first to last, never at a chain end
 set stages [dict create]
+set last_stages [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} continue
   if {[regexp [setting SCAN_SYNC_PATTERN] [$inst getName] -> prefix stage bit]} {
     dict set stages "$prefix$bit" $stage $inst
+  } elseif {[regexp [setting SCAN_SYNC_LAST_PATTERN] [$inst getName] -> prefix bit]} {
+    dict set last_stages "$prefix$bit" $inst
   }
+}
+dict for {key inst} $last_stages {
+  set count [expr {[dict exists $stages $key] ? [dict size [dict get $stages $key]] : 0}]
+  dict set stages $key $count $inst
 }
 set synchronizers 0
 dict for {key members} $stages {
