@@ -74,7 +74,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference", help="stream stem of the reference run (STEM_core.txt, STEM_ring.txt)")
     parser.add_argument("candidate", help="stream stem of the candidate run")
-    parser.add_argument("--cycles", type=int, default=50000, help="core_clk cycles expected")
+    parser.add_argument("--cycles", type=int, default=200000, help="core_clk cycles expected")
     args = parser.parse_args()
     failures = compare(args.reference, args.candidate, args.cycles)
     for failure in failures:

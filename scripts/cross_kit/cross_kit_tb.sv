@@ -56,7 +56,7 @@ module cross_kit_tb;
     end
 
     // output streams, sampled mid-cycle where the registered outputs are stable
-    int cycles = 50000;
+    int cycles = 200000;
     int core_cycle = 0;
     int ring_cycle = 0;
     int core_file;
@@ -79,13 +79,36 @@ module cross_kit_tb;
         end
     end
 
-    // what the workload reached: a table is valid only after a window end and its table
-    // writes, and a slot's amplitude leaves 0 only through a loop update
+    // what the workload reached, as seen at the ports: a cell differs from its input only
+    // through a cancelling slot, and the slot state is the ring's read-back
+    localparam int TABLE_VALID = 0;
+    localparam int ASSIGNED = 1;
+    localparam int TRACKING = 2;
+    localparam int CANCELLING = 3;
+
     int sent_re[4][8192];
     int sent_im[4][8192];
     int corrected[4] = '{0, 0, 0, 0};
     logic [3:0] table_valid_seen = '0;
-    int active_slots_seen[4] = '{0, 0, 0, 0};
+    logic [3:0] protocol_error_seen = '0;
+    bit slot_active[4][8];
+    int slots_assigned[4] = '{0, 0, 0, 0};
+    int slots_released[4] = '{0, 0, 0, 0};
+    logic [7:0] tracking_seen[4] = '{default: '0};
+    logic [7:0] cancelling_seen[4] = '{default: '0};
+    int cancelling_reads[4] = '{0, 0, 0, 0};
+    int first_seen[4][4] = '{default: -1};
+    int first_slot_cancelling[4][8] = '{default: -1};
+    int ring_writes = 0;
+    int ring_reads = 0;
+    int ring_forwarded = 0;
+    logic [15:0] readback[256];
+
+    function automatic void seen(int event_kind, int channel);
+        if (first_seen[event_kind][channel] < 0) begin
+            first_seen[event_kind][channel] = core_cycle;
+        end
+    endfunction
 
     always @(negedge core_clk) begin
         if (out_valid === 1'b1 && ^{out_channel, out_carrier} !== 1'bx) begin
@@ -97,12 +120,57 @@ module cross_kit_tb;
     end
 
     always @(negedge ring_clk) begin
-        if (ring_out_valid === 1'b1 && ring_out_data[31:28] === NODE && ring_out_data[26] === 1'b1) begin
-            if (ring_out_data[23:16] === 8'h20 && ^ring_out_data[5:2] !== 1'bx) begin
-                table_valid_seen |= ring_out_data[5:2];
+        logic [7:0] address;
+        int channel;
+        int slot;
+        address = ring_out_data[23:16];
+        channel = address[4:3];
+        slot = address[2:0];
+        if (ring_out_valid === 1'b1 && (ring_out_data[31:28] !== NODE || ring_out_data[26] !== 1'b1)) begin
+            ring_forwarded++;
+        end else if (ring_out_valid === 1'b1) begin
+            if (ring_out_data[27] === 1'b1) begin
+                ring_writes++;
+            end else begin
+                ring_reads++;
             end
-            if (ring_out_data[23:21] === 3'b010 && ring_out_data[15] === 1'b1) begin
-                active_slots_seen[ring_out_data[20:19]]++;
+            readback[address] = ring_out_data[15:0];
+
+            // status
+            if (address === 8'h20 && ^ring_out_data[9:2] !== 1'bx) begin
+                table_valid_seen |= ring_out_data[5:2];
+                protocol_error_seen |= ring_out_data[9:6];
+                for (int ch = 0; ch < 4; ch++) begin
+                    if (ring_out_data[2 + ch]) begin
+                        seen(TABLE_VALID, ch);
+                    end
+                end
+            end
+
+            // slot positions
+            if (address[7:5] === 3'b010 && ^ring_out_data[15] !== 1'bx) begin
+                if (ring_out_data[15] && !slot_active[channel][slot]) begin
+                    slots_assigned[channel]++;
+                    seen(ASSIGNED, channel);
+                end
+                if (!ring_out_data[15] && slot_active[channel][slot]) begin
+                    slots_released[channel]++;
+                end
+                slot_active[channel][slot] = ring_out_data[15];
+            end
+
+            // slot fractions
+            if (address[7:5] === 3'b011 && ring_out_data[6] === 1'b1) begin
+                tracking_seen[channel][slot] = 1'b1;
+                seen(TRACKING, channel);
+            end
+            if (address[7:5] === 3'b011 && ring_out_data[7] === 1'b1) begin
+                cancelling_seen[channel][slot] = 1'b1;
+                cancelling_reads[channel]++;
+                seen(CANCELLING, channel);
+                if (first_slot_cancelling[channel][slot] < 0) begin
+                    first_slot_cancelling[channel][slot] = core_cycle;
+                end
             end
         end
     end
@@ -113,22 +181,36 @@ module cross_kit_tb;
         real position;
         real amplitude;
         real phase;
-        real phase_step;
     } tone_t;
 
     tone_t tones[$];
 
-    // a tone advances by its position times 1.25 cycles per symbol (guard interval 1/4)
+    // continual pilots of every symbol, one beside each tone that is to be cancelled: a
+    // tone whose two nearest pilots share a symbol is placed in about 2 Dy symbols
+    int continual_carriers[5] = '{100, 900, 1701, 2501, 4072};
+    bit continual[8192];
+
+    // the tone at 3000.7 has scattered pilots alone beside it, which never share a symbol,
+    // so it settles later and still reads tracking without cancelling at the end of the run
     initial begin
-        tones.push_back('{0, 100.3, 300.0, 0.10, 0.375});
-        tones.push_back('{0, 4072.3, 120.0, 0.40, 0.375});
-        tones.push_back('{1, 2500.7, 260.0, 0.00, 0.875});
-        tones.push_back('{2, 1234.5, 200.0, 0.25, 0.125});
-        tones.push_back('{3, 3000.0, 200.0, 0.75, 0.0});
+        tones.push_back('{0, 100.3, 300.0, 0.10});
+        tones.push_back('{0, 1700.55, 250.0, 0.60});
+        tones.push_back('{0, 3000.7, 200.0, 0.35});
+        tones.push_back('{0, 4072.3, 120.0, 0.40});
+        tones.push_back('{1, 2500.7, 260.0, 0.00});
+        tones.push_back('{1, 900.45, 220.0, 0.80});
+        tones.push_back('{2, 1234.5, 200.0, 0.25});
+        tones.push_back('{3, 3000.0, 200.0, 0.75});
+        foreach (continual_carriers[i]) begin
+            continual[continual_carriers[i]] = 1'b1;
+        end
     end
 
     int channel_gain[4] = '{450, 420, 380, 400};
     int symbol_index[4] = '{0, 0, 0, 0};
+    int window_length[4] = '{4, 4, 2, 2};
+    int window_count[4] = '{0, 0, 0, 0};
+    int window_ends[4] = '{0, 0, 0, 0};
 
     // fixed pseudo-random sequence, the same in every run
     int unsigned random_state = 32'h2545_f491;
@@ -151,7 +233,7 @@ module cross_kit_tb;
     endfunction
 
     function automatic bit is_pilot(int carrier, int index);
-        return carrier == 0 || carrier == LAST_CARRIER || carrier % 12 == 3 * (index % 4);
+        return carrier == 0 || carrier == LAST_CARRIER || continual[carrier] || carrier % 12 == 3 * (index % 4);
     endfunction
 
     function automatic real pilot_sign(int carrier);
@@ -160,7 +242,8 @@ module cross_kit_tb;
         return hash[16] ? -1.0 : 1.0;
     endfunction
 
-    // leakage of the channel's tones into one carrier (the tone's DFT kernel, 64 carriers each way)
+    // leakage of the channel's tones into one carrier (the tone's DFT kernel, 64 carriers each way);
+    // a tone turns by its position times 1.25 cycles per symbol (guard interval 1/4)
     task automatic leakage(int channel, int index, int carrier, output real leak_re, output real leak_im);
         leak_re = 0.0;
         leak_im = 0.0;
@@ -168,6 +251,7 @@ module cross_kit_tb;
             real offset;
             real magnitude;
             real angle;
+            real step;
             if (tones[t].channel != channel) begin
                 continue;
             end
@@ -175,7 +259,8 @@ module cross_kit_tb;
             if (offset > 64.0 || offset < -64.0) begin
                 continue;
             end
-            angle = 2.0 * PI * (tones[t].phase + index * tones[t].phase_step) + PI * offset;
+            step = tones[t].position * 1.25 - $floor(tones[t].position * 1.25);
+            angle = 2.0 * PI * (tones[t].phase + index * step) + PI * offset;
             if (offset < 1.0e-9 && offset > -1.0e-9) begin
                 magnitude = tones[t].amplitude;
             end else begin
@@ -242,6 +327,11 @@ module cross_kit_tb;
             end
         end
         symbol_index[channel]++;
+        window_count[channel] = bad_cell ? 0 : window_count[channel] + 1;
+        if (window_count[channel] == window_length[channel]) begin
+            window_count[channel] = 0;
+            window_ends[channel]++;
+        end
         core_idle(4);
     endtask
 
@@ -260,16 +350,21 @@ module cross_kit_tb;
         ring_in_data = '0;
     endtask
 
-    // read-back of status, noise and the slots of every channel, with forwarded frames,
-    // idle cycles and writes of unchanged values among them
+    // read-back of status, noise and the slots of channels 0 and 1 (of all four in every
+    // fourth poll), with forwarded frames, idle cycles and writes among them; every 32nd poll
+    // changes the weight reference, the others write unchanged values
+    int poll_count = 0;
+
     task automatic ring_poll();
+        int channels;
+        channels = poll_count % 4 == 3 ? 4 : 2;
         ring_frame(NODE, 1'b0, 8'h20, 16'h0000);
         for (int channel = 0; channel < 4; channel++) begin
             ring_frame(NODE, 1'b0, 8'h21 + 8'(channel), 16'h0000);
         end
         ring_idle();
         for (int slot = 0; slot < 8; slot++) begin
-            for (int channel = 0; channel < 2; channel++) begin
+            for (int channel = 0; channel < channels; channel++) begin
                 ring_frame(NODE, 1'b0, 8'h40 + 8'(8 * channel + slot), 16'h0000);
                 ring_frame(NODE, 1'b0, 8'h60 + 8'(8 * channel + slot), 16'h0000);
             end
@@ -281,10 +376,14 @@ module cross_kit_tb;
         ring_frame(NODE, 1'b1, 8'h02, 16'h0040);
         ring_frame(4'h5, 1'b1, 8'h01, 16'(next_random()));
         ring_frame(NODE, 1'b1, 8'h26, 16'hbeef);
+        if (poll_count % 32 == 31) begin
+            ring_frame(NODE, 1'b1, 8'h06, poll_count % 64 == 31 ? 16'h0048 : 16'h0040);
+        end
         ring_frame({NODE[3:1], ~NODE[0]}, 1'b0, 8'h00, 16'h0000);
         ring_frame(NODE, 1'b0, 8'h01, 16'h0000);
         ring_idle();
         ring_idle();
+        poll_count++;
     endtask
 
     initial begin
@@ -301,13 +400,14 @@ module cross_kit_tb;
         $fdisplay(ring_file, "cycle ring_out_valid ring_out_data");
     end
 
-    // ring: short windows and the shortest symbols, then polling until the end
+    // ring: windows of 4 symbols (Dy) on channels 0 and 1 and of 2 on the others, the
+    // shortest symbols, then polling until the end
     initial begin
         repeat (4) @(posedge ring_clk);
         #(RING_DRIVE);
         ring_rst_n = 1'b1;
         repeat (6) @(posedge ring_clk);
-        ring_frame(NODE, 1'b1, 8'h01, 16'h1111);
+        ring_frame(NODE, 1'b1, 8'h01, 16'h1133);
         for (int channel = 0; channel < 4; channel++) begin
             ring_frame(NODE, 1'b1, 8'h10 + 8'(channel), 16'h0000);
         end
@@ -318,8 +418,15 @@ module cross_kit_tb;
         end
     end
 
-    // cells: symbols of channels 0 and 1 in rotation, one each of channels 2 and 3
+    // cells: channels 0 and 1 in turn, each symbol the other channel's gap, so that both
+    // reach a window end and a slot assignment within the first 50,000 cycles, with one symbol
+    // each of channels 2 and 3 among them; the last symbol ends early enough for its slot
+    // updates and a poll of them to come out
+    localparam int SYMBOL_CYCLES = LAST_CARRIER + 1 + 12;
+    localparam int TAIL_CYCLES = 1500;
+
     initial begin
+        int channel;
         repeat (10) @(posedge core_clk);
         #(CORE_DRIVE);
         core_rst_n = 1'b1;
@@ -327,18 +434,19 @@ module cross_kit_tb;
         // the ring's writes are taken by symbols that start at least 2 us later
         core_idle(410);
 
-        send_symbol(0, 1'b0);
-        send_symbol(1, 1'b0);
+        repeat (4) begin
+            send_symbol(0, 1'b0);
+            send_symbol(1, 1'b0);
+        end
         send_symbol(2, 1'b1);
         send_symbol(0, 1'b0);
         send_symbol(1, 1'b0);
         send_symbol(3, 1'b0);
-        send_symbol(0, 1'b0);
-        send_symbol(1, 1'b0);
-        send_symbol(0, 1'b0);
-        send_symbol(1, 1'b0);
-        send_symbol(0, 1'b0);
-        send_symbol(1, 1'b0);
+        channel = 0;
+        while (core_cycle + SYMBOL_CYCLES + TAIL_CYCLES < cycles) begin
+            send_symbol(channel, 1'b0);
+            channel = 1 - channel;
+        end
         core_idle(1);
     end
 
@@ -347,13 +455,51 @@ module cross_kit_tb;
         $fclose(core_file);
         $fclose(ring_file);
         $display("core cycles recorded %0d, ring cycles recorded %0d", cycles, ring_cycle);
-        $display("symbols sent per channel %0d %0d %0d %0d",
+        $display("WORKLOAD symbols_sent %0d %0d %0d %0d",
                  symbol_index[0], symbol_index[1], symbol_index[2], symbol_index[3]);
+        $display("WORKLOAD window_ends %0d %0d %0d %0d",
+                 window_ends[0], window_ends[1], window_ends[2], window_ends[3]);
         $display("WORKLOAD table_valid_seen %b", table_valid_seen);
-        $display("WORKLOAD active_slot_reads %0d %0d %0d %0d",
-                 active_slots_seen[0], active_slots_seen[1], active_slots_seen[2], active_slots_seen[3]);
+        $display("WORKLOAD protocol_error_seen %b", protocol_error_seen);
+        $display("WORKLOAD slots_assigned %0d %0d %0d %0d",
+                 slots_assigned[0], slots_assigned[1], slots_assigned[2], slots_assigned[3]);
+        $display("WORKLOAD slots_released %0d %0d %0d %0d",
+                 slots_released[0], slots_released[1], slots_released[2], slots_released[3]);
+        $display("WORKLOAD slots_tracking %0d %0d %0d %0d", $countones(tracking_seen[0]),
+                 $countones(tracking_seen[1]), $countones(tracking_seen[2]), $countones(tracking_seen[3]));
+        $display("WORKLOAD slots_cancelling %0d %0d %0d %0d", $countones(cancelling_seen[0]),
+                 $countones(cancelling_seen[1]), $countones(cancelling_seen[2]), $countones(cancelling_seen[3]));
+        $display("WORKLOAD cancelling_reads %0d %0d %0d %0d",
+                 cancelling_reads[0], cancelling_reads[1], cancelling_reads[2], cancelling_reads[3]);
+        $display("WORKLOAD first_table_valid %0d %0d %0d %0d", first_seen[TABLE_VALID][0],
+                 first_seen[TABLE_VALID][1], first_seen[TABLE_VALID][2], first_seen[TABLE_VALID][3]);
+        $display("WORKLOAD first_assigned %0d %0d %0d %0d", first_seen[ASSIGNED][0],
+                 first_seen[ASSIGNED][1], first_seen[ASSIGNED][2], first_seen[ASSIGNED][3]);
+        $display("WORKLOAD first_tracking %0d %0d %0d %0d", first_seen[TRACKING][0],
+                 first_seen[TRACKING][1], first_seen[TRACKING][2], first_seen[TRACKING][3]);
+        $display("WORKLOAD first_cancelling %0d %0d %0d %0d", first_seen[CANCELLING][0],
+                 first_seen[CANCELLING][1], first_seen[CANCELLING][2], first_seen[CANCELLING][3]);
         $display("WORKLOAD corrected_cells %0d %0d %0d %0d",
                  corrected[0], corrected[1], corrected[2], corrected[3]);
+        $display("WORKLOAD ring_frames %0d %0d %0d", ring_writes, ring_reads, ring_forwarded);
+        foreach (tones[t]) begin
+            $display("tone channel %0d at %0.2f, amplitude %0.0f", tones[t].channel, tones[t].position,
+                     tones[t].amplitude);
+        end
+        for (int channel = 0; channel < 4; channel++) begin
+            for (int slot = 0; slot < 8; slot++) begin
+                logic [15:0] position;
+                logic [15:0] fraction;
+                position = readback[8'h40 + 8 * channel + slot];
+                fraction = readback[8'h60 + 8 * channel + slot];
+                if (position[15] === 1'b1) begin
+                    $display("last read-back: channel %0d slot %0d at %0.3f, class %0d, power %0d, %s", channel, slot,
+                             position[12:0] + fraction[5:0] / 64.0, position[14:13], fraction[15:8],
+                             $sformatf("tracking %b, cancelling %b, first cancelling at core cycle %0d", fraction[6],
+                                       fraction[7], first_slot_cancelling[channel][slot]));
+                end
+            end
+        end
         $finish;
     end
 

@@ -35,6 +35,10 @@ KIT_MODELS = {
     ],
 }
 
+# the requirement's workload, and the run that holds it and goes on until slots subtract
+WORKLOAD_CYCLES = 50000
+RUN_CYCLES = 200000
+
 # the sky130 memory model reports every access
 MEMORY_TRACE = re.compile(r"^\s*\d+\s+(Reading|Writing)\s")
 
@@ -105,21 +109,76 @@ def workload(log_path):
     return found
 
 
+# what the reference run reached, four values (channels 0 to 3) each but the ring's
+REACH = (
+    ("symbols_sent", "symbols sent"),
+    ("window_ends", "window ends"),
+    ("table_valid_seen", "table valid (STATUS)"),
+    ("protocol_error_seen", "protocol error seen (STATUS)"),
+    ("slots_assigned", "slots assigned"),
+    ("slots_released", "slots released"),
+    ("slots_tracking", "slots tracking"),
+    ("slots_cancelling", "slots cancelling"),
+    ("cancelling_reads", "read-backs with cancelling 1"),
+    ("corrected_cells", "output cells changed by subtraction"),
+    ("first_table_valid", "first table valid, core cycle"),
+    ("first_assigned", "first slot active, core cycle"),
+    ("first_tracking", "first slot tracking, core cycle"),
+    ("first_cancelling", "first slot cancelling, core cycle"),
+    ("ring_frames", "ring writes, reads, forwarded frames"),
+)
+
+# channels 0 and 1 run until their slots subtract, 2 and 3 have one symbol each
+SETTLING_CHANNELS = (0, 1)
+BROKEN_CHANNEL = 2
+
+
+def channel_bits(word):
+    return [word[-1 - channel] for channel in range(len(word))]
+
+
+def reach_lines(found):
+    lines = []
+    for key, text in REACH:
+        values = found.get(key, ["missing"])
+        if key.endswith("_seen") and values:
+            values = channel_bits(values[0])
+        lines.append(f"  {text:40s} {' '.join(values)}")
+    return lines
+
+
 def workload_failures(found):
-    failures = []
     try:
+        counts = {key: [int(value) for value in found[key]] for key, _ in REACH if not key.endswith("_seen")}
         table_valid = int(found["table_valid_seen"][0], 2)
-        active = [int(value) for value in found["active_slot_reads"]]
-        corrected = [int(value) for value in found["corrected_cells"]]
+        protocol_error = int(found["protocol_error_seen"][0], 2)
     except (KeyError, IndexError, ValueError):
         return ["the reference run reported no workload figures"]
-    for channel in (0, 1):
+    if any(len(values) != (3 if key == "ring_frames" else 4) for key, values in counts.items()):
+        return ["the reference run reported workload figures of the wrong length"]
+
+    failures = []
+    needed = (
+        ("window_ends", "no window end"),
+        ("slots_assigned", "no slot read back as active"),
+        ("slots_tracking", "no slot read back as tracking"),
+        ("slots_cancelling", "no slot read back as cancelling"),
+        ("corrected_cells", "no output cell changed, so no slot subtracted"),
+    )
+    for channel in SETTLING_CHANNELS:
         if not table_valid >> channel & 1:
             failures.append(f"channel {channel}: no window end reached a table write")
-        if active[channel] == 0:
-            failures.append(f"channel {channel}: no slot read back as active")
-        if corrected[channel] == 0:
-            failures.append(f"channel {channel}: no cell corrected, so no slot loop update took effect")
+        for key, text in needed:
+            if counts[key][channel] == 0:
+                failures.append(f"channel {channel}: {text}")
+        for key, text in (("first_table_valid", "table valid"), ("first_assigned", "slot assignment")):
+            if not 0 <= counts[key][channel] <= WORKLOAD_CYCLES:
+                failures.append(f"channel {channel}: no {text} read back within the first {WORKLOAD_CYCLES} cycles")
+    if not protocol_error >> BROKEN_CHANNEL & 1:
+        failures.append(f"channel {BROKEN_CHANNEL}: the out-of-order cell set no protocol error flag")
+    writes, reads, _ = counts["ring_frames"]
+    if writes == 0 or reads == 0:
+        failures.append("no ring write or no ring read-back was answered")
     return failures
 
 
@@ -138,7 +197,7 @@ def main():
     parser.add_argument("--reference", type=side, required=True,
                         help="KIT=NETLIST, or KIT=FILES.f for the RTL with that kit's wrappers")
     parser.add_argument("--candidate", type=side, required=True, help="as --reference")
-    parser.add_argument("--cycles", type=int, default=50000, help="core_clk cycles")
+    parser.add_argument("--cycles", type=int, default=RUN_CYCLES, help="core_clk cycles")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds per simulation")
     args = parser.parse_args()
 
@@ -166,9 +225,17 @@ def main():
             failures.append(f"{role}: simulation failed (exit {status}), see {log_path}")
 
     if "reference" in figures:
-        for name, values in figures["reference"].items():
-            print(f"reference workload: {name} {' '.join(values)}")
+        print("reached on the reference run, channels 0 to 3:")
+        print("\n".join(reach_lines(figures["reference"])))
         failures += workload_failures(figures["reference"])
+        if "candidate" in figures and figures["candidate"] != figures["reference"]:
+            failures.append("the two runs report different workload figures")
+    print(f"run length: {args.cycles} core_clk cycles. The port deliverable names a workload of "
+          f"{WORKLOAD_CYCLES} cycles, and within its first {WORKLOAD_CYCLES} cycles this run reaches window "
+          f"ends, table writes and slot assignments on channels 0 and 1 and its symbols of channels 2 and 3. "
+          f"It goes on because a slot subtracts only once its fine stage has placed the tone and its loop "
+          f"has settled, 13 symbols of its channel after the assignment in this run, and every symbol takes "
+          f"at least 4,109 cycles.")
     if len(stems) == 2:
         failures += compare(stems["reference"], stems["candidate"], args.cycles)
     else:
