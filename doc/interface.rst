@@ -21,7 +21,7 @@ Parameters
      - Default
      - Meaning
    * - ``NUM_SLOTS``
-     - 7
+     - 5
      - interferer slots, 3 to 8
    * - ``RING_NODE``
      - 4'h3
@@ -324,7 +324,7 @@ answered with the register's value.
      - ``SLOT_ENABLE``
      - [NUM_SLOTS-1:0]
      - one enable per slot
-     - all ones (0x007F at seven slots)
+     - all ones (0x001F at five slots)
      - RW
    * - 0x05
      - ``GUARD``
