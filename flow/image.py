@@ -32,7 +32,7 @@ for instance in top.each_inst():
     master = design.cell(instance.cell_index).name
     if master.startswith("RM_IHPSG13"):
         canvas.shapes(srams).insert(instance.bbox())
-    elif master.startswith("sg13g2_"):
+    elif master.startswith("sg13g2_") and "fill" not in master and "decap" not in master:
         canvas.shapes(cells).insert(instance.bbox())
 for index in design.layer_indexes():
     if design.get_info(index).name in ("Metal2.PIN", "Metal3.PIN"):
