@@ -41,7 +41,7 @@ IHP_NETLIST ?= $(FLOW_ECO)/6_final.v
 IHP_DEF ?= $(FLOW_ECO)/6_final.def
 IHP_GDS ?= $(FLOW_ECO)/6_final.gds
 
-.PHONY: synth synth-sky130 bench early equiv ci signoff clean FORCE
+.PHONY: synth synth-sky130 bench early equiv ci signoff signoff-release clean FORCE
 .PHONY: views gds lef liberty netlist spef sdc
 
 # build/ is normally a link to a cache; a fresh checkout gets a plain folder
@@ -168,6 +168,7 @@ equiv: $(NETLIST) $(SYNTH_DIR)/$(TOP).v
 # the routed netlist with its scan chains against the rtl
 EQUIV_SCAN_NETLIST := $(IHP_NETLIST)
 include tools/equiv_scan.mk
+include scripts/integration.mk
 
 # the project's own checks
 CHECKS_DIR := build/checks
@@ -241,7 +242,9 @@ ci: | build
 
 # whole sign-off: every build, the command, and the project's own checks
 SIGNOFF_DIR := build/signoff
-PROJECT_CHECKS := flow-reports flow-check scan-sim equiv-scan reset-sim cross-kit port-record
+PROJECT_CHECKS := flow-reports flow-check scan-sim equiv-scan reset-sim cross-kit port-record views integration-figures
+# a release run records its figures in runs/signoff.csv: make signoff SIGNOFF_RECORD=--record
+SIGNOFF_RECORD ?=
 
 signoff: | build
 	@mkdir -p $(SIGNOFF_DIR)
@@ -250,10 +253,20 @@ signoff: | build
 	step sky130-synthesis $(MAKE) --no-print-directory synth-sky130; \
 	after synthesis flow $(MAKE) --no-print-directory $(FLOW_LAST_TARGET); \
 	after flow eco $(MAKE) --no-print-directory flow-eco; \
-	after eco sign-off $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP); \
+	after eco sign-off $(SIGNOFF) run $(CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP); \
 	for check in $(PROJECT_CHECKS); do after eco $$check $(MAKE) --no-print-directory $$check; done; \
 	step cross-kit-rtl $(MAKE) --no-print-directory cross-kit-rtl; \
+	after sign-off release $(MAKE) --no-print-directory signoff-release; \
 	$(call close_steps,$(SIGNOFF_DIR))
+
+# the release bars, run only when the whole sign-off left nothing open
+signoff-release: | build
+	@verdict=$$(python3 -c 'import json; print(json.load(open("$(SIGNOFF_DIR)/$(TOP)/report.json"))["verdict"])'); \
+	if [ "$$verdict" = "PASS" ]; then \
+	    $(SIGNOFF) run $(CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/release; \
+	else \
+	    echo "release not run: the whole sign-off ended $$verdict"; exit 1; \
+	fi
 
 # hand-off views, built by the flow
 views: gds lef liberty netlist spef sdc

@@ -17,7 +17,7 @@ if {![dict exists $libraries $corner]} {
   error "INTEGRATION_CORNER is '$corner', not one of [dict keys $libraries]"
 }
 lassign [dict get $libraries $corner] cell_corner sram_corner
-set results [setting INTEGRATION_RESULTS /var/cache/pyrite_aci/build/flow/results/ihp-sg13g2/pyrite_aci/base]
+set results [setting INTEGRATION_RESULTS build/flow/results/ihp-sg13g2/pyrite_aci/eco]
 set def [setting INTEGRATION_DEF $results/6_final.def]
 set sdc [setting INTEGRATION_SDC $root/constraints/pyrite_aci.sdc]
 set platform [setting INTEGRATION_PLATFORM $::env(FLOW_HOME)/platforms/ihp-sg13g2]

@@ -1,7 +1,7 @@
 INTEGRATION_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 integration_goal := $(.DEFAULT_GOAL)
 INTEGRATION_OUT ?= $(INTEGRATION_ROOT)/build/integration
-INTEGRATION_RESULTS ?= /var/cache/pyrite_aci/build/flow/results/ihp-sg13g2/pyrite_aci/base
+INTEGRATION_RESULTS ?= $(INTEGRATION_ROOT)/build/flow/results/ihp-sg13g2/pyrite_aci/eco
 INTEGRATION_OPENROAD ?= openroad
 INTEGRATION_THREADS ?= 4
 

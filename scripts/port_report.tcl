@@ -23,7 +23,7 @@ if {![dict exists $constraints $mode]} {
   error "INTEGRATION_MODE is '$mode', not one of [dict keys $constraints]"
 }
 set sdc [setting INTEGRATION_SDC $root/constraints/[dict get $constraints $mode]]
-set results [setting INTEGRATION_RESULTS /var/cache/pyrite_aci/build/flow/results/ihp-sg13g2/pyrite_aci/base]
+set results [setting INTEGRATION_RESULTS build/flow/results/ihp-sg13g2/pyrite_aci/eco]
 set def [setting INTEGRATION_DEF $results/6_final.def]
 set platform [setting INTEGRATION_PLATFORM $::env(FLOW_HOME)/platforms/ihp-sg13g2]
 set sram [setting SRAM_MASTER RM_IHPSG13_1P_512x64_c2_bm_bist]
