@@ -1453,6 +1453,11 @@ module pyrite_aci_tb;
             send_symbol(0, -1, 0, 1, 0.02);
         end
 
+        // An early symbol as late as it can come after the first scan. The locator has raised the
+        // noise from 0 by then, and the early cells must still weigh with the 0 of the scan's start.
+        wait_gap(0, G_MIN - 1);
+        send_symbol(0, 100, 0, 0);
+
         // a symbol left open and cut by its own channel's next start after the gap
         send_symbol(0, 2000);
         send_symbol(0);
@@ -1545,9 +1550,11 @@ module pyrite_aci_tb;
             send_symbol(1);
         end
 
-        // in the middle of channel 1's scan symbol, cells go on through the reset
+        // In the middle of channel 1's scan symbol, cells go on through the reset. It comes while
+        // the locator steps through the bins of one word, and the next scan must still begin at
+        // bin 0, where channel 0 has a tone.
         send_symbol(0);
-        send_symbol(1, -1, 0, 1, -1.0, 2000, 4);
+        send_symbol(1, -1, 0, 1, -1.0, 2008, 4);
 
         // right after channel 1's last carrier, so that channel 2's start cell is lost
         send_symbol(0);
@@ -1723,6 +1730,33 @@ module pyrite_aci_tb;
         expect_sync_bits();
     endtask
 
+    // Residuals on slot 0's two nearest pilots, carriers m and m + 1, while it is in its fine stage.
+    // The first symbol votes for a tone between them on the imaginary parts alone. The second
+    // gives residuals at right angles, whose dot product is exactly 0 although each of its two
+    // products is odd. That is no sign change, so the vote falls back to 0 and the stage waits
+    // for four samples on each side instead of placing the tone.
+    task automatic send_crossed_symbol(int channel, int symbol);
+        int last;
+        int m;
+        int error_re[2][2] = '{'{0, 15}, '{21, 13}};
+        int error_im[2][2] = '{'{25, -20}, '{13, -21}};
+        last = symbol_last[channel];
+        wait_gap(channel);
+        if (!model.slot_active[channel][0] || model.slot_tracking[channel][0]) begin
+            fail($sformatf("slot 0 of channel %0d is not in its fine stage", channel));
+        end
+        m = model.slot_position(channel, 0) >> 6;
+        source.build(channel, last);
+        for (int i = 0; i < 2; i++) begin
+            source.pilot[channel][m + i] = 1;
+            source.cell_re[channel][m + i] = source.est_re[channel][m + i] + error_re[symbol][i];
+            source.cell_im[channel][m + i] = source.est_im[channel][m + i] + error_im[symbol][i];
+        end
+        for (int k = 0; k <= last; k++) begin
+            send_buffer_cell(channel, k, k == 0, k == last);
+        end
+    endtask
+
     task automatic test_ring();
         logic [15:0] value;
         logic [31:0] frame;
@@ -1730,9 +1764,13 @@ module pyrite_aci_tb;
         startup();
         wait_settled();
 
-        // reset values of every address
+        // reset values of every address, in consecutive frames
         for (int address = 0; address < 256; address++) begin
-            ring_read(address, value);
+            id = ring_push(request(0, address, 16'(ring_random.next32())));
+        end
+        ring_wait(id);
+        for (int address = 0; address < 256; address++) begin
+            value = readback[address];
             if (config_index(address) >= 0 && value !== config_reset[config_index(address)]) begin
                 fail($sformatf("register %02h resets to %04h", address, value));
             end
@@ -1796,7 +1834,9 @@ module pyrite_aci_tb;
                 ring_write('h01, 16'h7722);
             end
         join_none
-        send_symbol(0);
+
+        // channel 0's last two symbols also hold exact residuals for slot 0's sign test
+        send_crossed_symbol(0, 0);
         send_symbol(1);
         fork
             begin
@@ -1807,7 +1847,7 @@ module pyrite_aci_tb;
                 ring_write('h00, 16'h0000);
             end
         join_none
-        send_symbol(0);
+        send_crossed_symbol(0, 1);
         send_symbol(1);
         final_checks();
     endtask
