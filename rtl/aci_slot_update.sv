@@ -871,8 +871,9 @@ module aci_slot_update (
             a_im <= ctx_a_im[16*select +: 16];
         end
 
-        // loop: sums, shifts and the fit of the amplitude to E
-        if (!fine && step == 5'd0) begin
+        // loop: sums, shifts and the fit of the amplitude to E; an idle engine also sits at step 0,
+        // so the start of a fine-stage job must not run this step over its loaded residuals
+        if (busy && !fine && step == 5'd0) begin
             shift_gradient <= 6'(e_msb) + 6'(kp) + 6'd13;
             shift_turn <= {1'b0, a_msb, 1'b0} + 6'(kf) + 6'd4;
             gradient <= complete_bank[channel] && (e_sum != 17'd0);
