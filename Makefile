@@ -24,7 +24,7 @@ IHP_SIM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_
 
 SIGNOFF := signoff
 SIGNOFF_JOBS := 4
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 include tools/tools.mk
 include tools/checks_tools.mk
