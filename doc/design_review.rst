@@ -328,3 +328,15 @@ Runs are those of the specification, section Verification.
        that end, a slot released in step b can be assigned in step c,
        and the read-back follows X from assignment.
      - ring (read-back), tracking
+   * - R36
+     - A fine-stage job that starts while the slot's update engine sits
+       idle at step 0 (after a start with no work, or after reset) took
+       the energy sum of the previous channel as the first operand of
+       the sign test. A crafted symbol in the ring run read back a slot
+       at 1670.0 where the model placed it at 1671.5.
+     - medium
+     - Fixed in the RTL. The loop's step 0 runs only while the engine
+       is busy.
+     - ring (the crafted symbol now sets that pilot's real residual to
+       zero, so the run no longer shows the case; the fix was checked
+       with the bench and the model, listed as a gap in the tests)
