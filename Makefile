@@ -24,6 +24,7 @@ IHP_SIM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_
 
 SIGNOFF := signoff
 SIGNOFF_JOBS := 4
+PYTHON_EXE ?= python3
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 include tools/tools.mk
@@ -268,8 +269,14 @@ signoff-release: | build
 	    echo "release not run: the whole sign-off ended $$verdict"; exit 1; \
 	fi
 
-# hand-off views, built by the flow
+# hand-off views, built by the flow, and read back by OpenROAD and KLayout
 views: gds lef liberty netlist spef sdc
+	VIEWS_DIR=$(FLOW_VIEWS) openroad -exit -no_init -threads 4 scripts/views_readback.tcl > $(FLOW_VIEWS)/readback.log 2>&1 \
+		|| { grep '^views' $(FLOW_VIEWS)/readback.log; exit 1; }
+	grep '^views' $(FLOW_VIEWS)/readback.log
+	$(PYTHON_EXE) -c 'import klayout.db as db; layout = db.Layout(); layout.read("$(FLOW_VIEWS)/pyrite_aci.gds"); \
+		top = layout.top_cell(); print("views: GDS top cell", top.name, "of", layout.cells(), "cells,", top.bbox().width() * layout.dbu, "x", top.bbox().height() * layout.dbu, "um")' \
+		| tee -a $(FLOW_VIEWS)/readback.log
 gds: flow-gds
 lef: flow-lef
 liberty: flow-liberty

@@ -111,15 +111,19 @@ flow-liberty: flow-eco
 	mkdir -p $(FLOW_VIEWS)
 	sed -e '/^set_driving_cell/d' $(FLOW_MODE_SDC_func) > $(FLOW_VIEWS)/model.sdc
 	$(foreach corner,$(FLOW_CORNERS),$(call flow_view,view_liberty.tcl,VIEW_CORNER=$(corner) \
+		VIEW_SPEF=$$(test -f $(FLOW_ECO)/6_final_$(corner).spef && echo $(FLOW_ECO)/6_final_$(corner).spef || echo $(FLOW_ECO)/6_final.spef) \
 		VIEW_SDC=$(FLOW_VIEWS)/model.sdc VIEW_OUT=$(FLOW_VIEWS)/pyrite_aci_$(corner).lib,liberty_$(corner)) && ) true
 
 flow-netlist: flow-eco
 	mkdir -p $(FLOW_VIEWS)
 	cp $(FLOW_ECO)/6_final.v $(FLOW_VIEWS)/pyrite_aci.v
 
+# the typical corner takes the nominal extraction, slow and fast their scaled ones
 flow-spef: flow-eco
 	mkdir -p $(FLOW_VIEWS)
-	cp $(FLOW_ECO)/6_final.spef $(FLOW_VIEWS)/pyrite_aci.spef
+	cp $(FLOW_ECO)/6_final.spef $(FLOW_VIEWS)/pyrite_aci_typ.spef
+	cp $(FLOW_ECO)/6_final_slow.spef $(FLOW_VIEWS)/pyrite_aci_slow.spef
+	cp $(FLOW_ECO)/6_final_fast.spef $(FLOW_VIEWS)/pyrite_aci_fast.spef
 
 flow-sdc: flow-eco
 	mkdir -p $(FLOW_VIEWS)
