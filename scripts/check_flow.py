@@ -96,7 +96,7 @@ def drc_items(args):
     detail = ", ".join([f"{sum(kinds.values())} markers"] + [f"{count} {kind}" for kind, count in sorted(kinds.items())])
 
     # the router's own count after its last pass must agree with the report
-    metrics_path = args.logs / "5_2_route.json"
+    metrics_path = (args.route_logs or args.logs) / "5_2_route.json"
     try:
         counted = int(json.loads(metrics_path.read_text())["detailedroute__route__drc_errors"])
     except (OSError, ValueError, KeyError) as error:
@@ -112,6 +112,7 @@ def main():
     parser.add_argument("--results", type=Path, required=True, help="the flow's results folder")
     parser.add_argument("--reports", type=Path, required=True, help="the flow's reports folder")
     parser.add_argument("--logs", type=Path, required=True, help="the flow's logs folder")
+    parser.add_argument("--route-logs", type=Path, help="the detailed route's logs, when a later stage such as the ECO wrote the rest")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--out", type=Path, required=True)
