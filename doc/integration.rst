@@ -13,9 +13,12 @@ given in the specification and the interface description. These notes give
 what the chip needs in order to place, connect, power, time and test the
 block.
 
-The figures in these notes come from the layout routed from the synthesized
-netlist of RTL commit ab5885a (110,233 cells, seven slots, ``RING_NODE``
-4'h3), unless a table names another run. The clock and port figures are
+The clock, IR drop and scan chain figures in these notes come from the
+release run (commit ba63c80, five slots, 112,759 cells at synthesis,
+``RING_NODE`` 4'h3). The port timing table still comes from the layout of
+RTL commit ab5885a (seven slots). The release run's port reports, in the
+same format, give a worst input hold of 0.107 ns at the fast corner
+(``in_cell_im[9]``), against 0.109 ns in that table. The clock and port figures are
 measured on that layout by ``scripts/clock_report.tcl``, and the pins,
 TopMetal2 supply lines, scan chains and port slacks by
 ``scripts/port_report.tcl``. ``make -f scripts/integration.mk
@@ -340,15 +343,15 @@ the edge at the block's clock pin, taken midway between the early and the
 late arrival, which the symmetric 5% derates make the figure without
 derates. It includes the ``sg13g2_buf_2`` that the constraints place at
 the clock pin. Skew is the largest minus the smallest insertion delay. Each corner was
-timed in a session of its own with the flow's nominal extraction, because
-the flow wrote no extraction per corner for this layout. The mean that
+timed in a session of its own, slow and fast with the flow's extraction
+scaled for that corner and typical with the nominal one. The mean that
 sign-off reported on its own extraction (the run record Whole sign-off of
 the final layout) is given beside it. At the slow and fast corners the
 script reproduces those means to the picosecond when it reads the
 sign-off's parasitics, so the difference is the extraction alone, and the
 chip should plan with the sign-off figures.
 
-.. list-table:: ``core_clk`` insertion delay, layout of RTL ab5885a (ns)
+.. list-table:: ``core_clk`` insertion delay, layout of the release run (ns)
    :header-rows: 1
    :widths: 10 10 10 10 10 10 10 10 10 10
 
@@ -363,40 +366,40 @@ chip should plan with the sign-off figures.
      - Skew, all sinks
      - Registers, mean at sign-off
    * - slow
-     - 1.875
-     - 2.032
-     - 2.204
-     - 1.759
-     - 1.935
-     - 2.059
-     - 0.328
-     - 0.445
-     - 2.187
+     - 1.985
+     - 2.106
+     - 2.232
+     - 1.943
+     - 2.036
+     - 2.107
+     - 0.247
+     - 0.289
+     - 2.215
    * - typical
-     - 1.235
-     - 1.316
-     - 1.428
-     - 1.157
-     - 1.259
-     - 1.346
-     - 0.193
-     - 0.270
-     - 1.402
+     - 1.231
+     - 1.311
+     - 1.386
+     - 1.211
+     - 1.275
+     - 1.319
+     - 0.155
+     - 0.176
+     - 1.434
    * - fast
-     - 0.855
-     - 0.897
-     - 0.971
-     - 0.802
+     - 0.803
      - 0.864
-     - 0.927
-     - 0.116
-     - 0.169
-     - 0.950
+     - 0.915
+     - 0.801
+     - 0.851
+     - 0.884
+     - 0.112
+     - 0.114
+     - 0.988
 
-``core_clk`` reaches 18,139 flops and the 12 SRAMs, and the SRAMs take
-their clock 33 to 97 ps before the registers' mean.
+``core_clk`` reaches 18,821 flops and the 12 SRAMs, and the SRAMs take
+their clock 13 to 70 ps before the registers' mean.
 
-.. list-table:: ``ring_clk`` insertion delay, layout of RTL ab5885a (ns)
+.. list-table:: ``ring_clk`` insertion delay, layout of the release run (ns)
    :header-rows: 1
    :widths: 16 14 14 14 14 14
 
@@ -407,25 +410,25 @@ their clock 33 to 97 ps before the registers' mean.
      - Skew
      - Mean at sign-off
    * - slow
-     - 1.408
-     - 1.446
-     - 1.473
-     - 0.065
-     - 1.565
+     - 1.342
+     - 1.363
+     - 1.423
+     - 0.081
+     - 1.452
    * - typical
-     - 0.913
-     - 0.939
-     - 0.955
-     - 0.042
-     - 1.021
+     - 0.850
+     - 0.872
+     - 0.900
+     - 0.050
+     - 0.966
    * - fast
-     - 0.632
-     - 0.647
-     - 0.657
-     - 0.025
-     - 0.707
+     - 0.574
+     - 0.594
+     - 0.611
+     - 0.038
+     - 0.686
 
-``ring_clk`` reaches 1,197 flops and no SRAM.
+``ring_clk`` reaches 995 flops and no SRAM.
 
 
 Resets
@@ -522,27 +525,12 @@ fed.
      - Metal5 stripes of 4 um at a pitch of 40 um, down to the SRAM's
        Metal4 supply pins
 
-The block's own static IR drop was analysed in the run record Whole
-sign-off of the final layout, at the workload's average power of 61.9 mW
-(51.6 mA at 1.2 V), with every TopMetal2 line of each net held at the
-supply over its whole length.
-
-.. list-table:: Static IR drop of the block, sign-off of the layout of RTL ab5885a
-   :header-rows: 1
-   :widths: 20 20 20 40
-
-   * - Rail
-     - Worst drop
-     - Share of 1.2 V
-     - Left for the chip of the 3% (36 mV)
-   * - ``VDD``
-     - 0.533 mV
-     - 0.044%
-     - 35.5 mV (2.956%)
-   * - ``VSS``
-     - 0.480 mV
-     - 0.040%
-     - 35.5 mV (2.960%)
+The block's own static IR drop was analysed by the release run's
+sign-off (run record Release 1.0), at the workload's average power of
+56.7 mW (47.3 mA at 1.2 V), with every TopMetal2 line of each net held at
+the supply over its whole length. The worst drop of the two rails was
+0.378 mV (0.032% of 1.2 V), which leaves 35.6 mV (2.97%) of the 3% per
+rail for the chip's grid.
 
 The specification's limit of 3% per rail covers both levels, so the chip's
 grid, from its supply up to the block's TopMetal2 lines, may drop the
@@ -605,24 +593,24 @@ chains are stitched in the layout, so only the routed netlist carries them.
 The stages of each synchronizer stand next to each other in their chain,
 first to last, and no chain ends on one.
 
-.. list-table:: Chain lengths, stitched layout of RTL ab5885a
+.. list-table:: Chain lengths, stitched layout of the release run (commit ba63c80)
    :header-rows: 1
    :widths: 40 20 40
 
    * - Chains
      - Clock
      - Flops each
-   * - 0, 3, 7, 11
+   * - 3, 7, 11, 14
      - ``core_clk``
-     - 1,210
-   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
+     - 1,254
+   * - 0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13
      - ``core_clk``
-     - 1,209
+     - 1,255
    * - 15
      - ``ring_clk``
-     - 1,197
+     - 995
 
-The chains hold 19,336 flops in all. Shifting runs both clocks at 25 MHz
+The chains hold 19,816 flops in all. Shifting runs both clocks at 25 MHz
 with ``scan_en`` and ``scan_mode`` high, and the tester must clock
 ``ring_clk`` as well as ``core_clk`` to shift chain 15. ``scan_en`` high
 opens every clock gate and switches the flops to their scan inputs.
