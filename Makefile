@@ -35,7 +35,9 @@ include flow/flow.mk
 # the routed layout, which the checks and sign-off read
 FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/base
-FLOW_LAST_TARGET := flow-final
+# the layout that sign-off reads is the ECO stage's, with the detailed route's counts from the base run
+FLOW_ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/eco
+FLOW_LAST_TARGET := flow-eco
 FLOW_LAST_STAGE := final
 FLOW_PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 IHP_NETLIST ?= $(FLOW_ECO)/6_final.v
@@ -201,8 +203,9 @@ scan-sim: $(IHP_NETLIST) | build
 
 # the flow's last layout and reports: constraints, placement, macros, supplies, routing and slack
 flow-reports: | build
-	python3 scripts/check_flow.py --stage $(FLOW_LAST_STAGE) --results $(FLOW_RESULTS) --reports $(FLOW_REPORTS) \
-	    --logs $(FLOW_LOGS) --sdc $(FLOW_SDC) --openroad $(FLOW_OPENROAD) --out $(CHECKS_DIR)/flow_reports
+	python3 scripts/check_flow.py --stage $(FLOW_LAST_STAGE) --results $(FLOW_ECO) --reports $(FLOW_REPORTS) \
+	    --logs $(FLOW_ECO_LOGS) --route-logs $(FLOW_LOGS) --sdc $(FLOW_SDC) --openroad $(FLOW_OPENROAD) \
+	    --out $(CHECKS_DIR)/flow_reports
 
 # steps go on after a failure; one whose input step failed is counted as failed and not run
 define steps
