@@ -172,8 +172,43 @@ was run.
      - 2,264,140
      - 66.9 %
 
-The last row gives the sign-off figures of the whole run (worst of every
-mode and corner) rather than the flow's own; its overflow was not read.
+   * - ECO stage on the ab5885a layout, margin 5% on cap and slew
+     - 110,233 cells
+     - GDS
+     - +0.205
+     - 0.00
+     - +0.073
+     - not read
+     - 0
+     - not recorded
+     - 66.9 %
+   * - redesigned slots, five, frozen outline, ECO stage
+     - 112,759 cells
+     - GDS
+     - +0.145
+     - 0.00
+     - +0.018
+     - not read
+     - 0
+     - 2,317,600
+     - 67.7 %
+   * - release run, clean checkout of ba63c80
+     - 112,188 cells
+     - GDS
+     - +0.134
+     - 0.00
+     - +0.044
+     - not read
+     - 0
+     - 2,314,293
+     - 67.7 %
+
+The last three rows give sign-off figures (worst of every mode and
+corner) rather than the flow's own; their overflow was not read. The
+release run's netlist is that of the redesign row with the fix of R36 in
+the slot update, 571 cells fewer. Utilization in those rows is sign-off's,
+cells and SRAMs over the core after the tree and repairs; after the scan
+swap it was 66.43 %.
 
 Utilization counts standard cells and SRAMs over the core. Right after the scan
 swap it was 66.06 % for the 93,915-cell netlist and 66.00 % for the
@@ -188,6 +223,11 @@ swap it was 66.06 % for the 93,915-cell netlist and 66.00 % for the
 * ``signoff_first.rst``: the whole sign-off of the routed layout.
 * ``signoff_final.rst``: the whole sign-off of the layout from the final RTL.
 * ``checks.rst``: the project's own layout checks, each seen to fail once.
+* ``hold_compare.rst``: hold at the fast corner, the flow against sign-off, and the repair margins.
+* ``cancellation.rst``: the redesign of location and tracking, and the cancellation per tone.
+* ``slot_count.rst``: cells by unit after the redesign, and the choice of five slots.
+* ``drc_extra.rst``: the kit's extra and density rules, density open for lack of fill.
+* ``release_1_0.rst``: the clean-checkout release run and its figures.
 
-``placed.png`` shows the last placement, ``routed.png`` the routed layout and
+``floorplan.png`` shows the release layout's cells and SRAMs, ``placed.png`` an earlier placement, ``routed.png`` the routed layout and
 ``congestion.png`` the global route's congestion over it.
