@@ -191,7 +191,7 @@ was run.
      - not read
      - 0
      - 2,317,600
-     - 67.7 %
+     - not read
    * - release run, clean checkout of ba63c80
      - 112,188 cells
      - GDS
