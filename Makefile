@@ -257,7 +257,8 @@ signoff: | build
 	step sky130-synthesis $(MAKE) --no-print-directory synth-sky130; \
 	after synthesis flow $(MAKE) --no-print-directory $(FLOW_LAST_TARGET); \
 	after flow eco $(MAKE) --no-print-directory flow-eco; \
-	after eco sign-off $(SIGNOFF) run $(CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP); \
+	after eco fill $(MAKE) --no-print-directory flow-fill; \
+	after fill sign-off $(SIGNOFF) run $(CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP); \
 	for check in $(PROJECT_CHECKS); do after eco $$check $(MAKE) --no-print-directory $$check; done; \
 	step cross-kit-rtl $(MAKE) --no-print-directory cross-kit-rtl; \
 	after sign-off release $(MAKE) --no-print-directory signoff-release; \

@@ -87,6 +87,19 @@ $(FLOW_ECO)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(FLOW_ROOT)/eco/repair.tcl
 		cp $(addprefix $(FLOW_RESULTS)/6_final,.odb .def .v .sdc .spef .gds) $(FLOW_ECO)/; \
 	fi
 
+# fill for the kit's density rules, added to the final GDS alone, in its top cell
+FLOW_FILL_GDS := $(FLOW_ECO)/6_final_fill.gds
+
+.PHONY: flow-fill
+flow-fill: flow-eco
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_FILL_GDS)
+
+$(FLOW_FILL_GDS): $(FLOW_ECO)/6_final.gds $(FLOW_ROOT)/flow/density_fill.py
+	FILL_INPUT=$< FILL_OUTPUT=$(FLOW_ECO)/6_final_fill.tmp.gds $(FLOW_KLAYOUT) -b -r $(FLOW_ROOT)/flow/density_fill.py \
+		> $(FLOW_ECO)/fill.log 2>&1 || (tail -20 $(FLOW_ECO)/fill.log; exit 1)
+	mv $(FLOW_ECO)/6_final_fill.tmp.gds $@
+	grep '^density_fill' $(FLOW_ECO)/fill.log
+
 # hand-off views from the final layout, each in a session of its own
 FLOW_VIEWS := $(FLOW_WORK)/views
 FLOW_CORNERS := slow typ fast
@@ -98,9 +111,9 @@ flow_view = FLOW_DB=$(FLOW_ECO)/6_final.odb DESIGN_NAME=pyrite_aci SRAM_MASTER=R
 	> $(FLOW_VIEWS)/$(3).log 2>&1 || (tail -20 $(FLOW_VIEWS)/$(3).log; exit 1)
 
 .PHONY: flow-gds flow-lef flow-liberty flow-netlist flow-spef flow-sdc
-flow-gds: flow-eco
+flow-gds: flow-fill
 	mkdir -p $(FLOW_VIEWS)
-	cp $(FLOW_ECO)/6_final.gds $(FLOW_VIEWS)/pyrite_aci.gds
+	cp $(FLOW_FILL_GDS) $(FLOW_VIEWS)/pyrite_aci.gds
 
 flow-lef: flow-eco
 	mkdir -p $(FLOW_VIEWS)
@@ -174,13 +187,13 @@ flow-check:
 	cd $(FLOW_ROOT) && CHECK_DEF=$(FLOW_RESULTS)/2_floorplan.def \
 		$(FLOW_OPENROAD) -exit -no_init scripts/check_tm2_spacing.tcl
 
-# the same targets on the final layout, and the TopMetal2 spacing of its GDS
-flow-check-final: flow-eco
+# the same targets on the final layout, and the TopMetal2 spacing of its filled GDS
+flow-check-final: flow-fill
 	cd $(FLOW_ROOT) && FLOOR_DEF=$(FLOW_RESULTS)/2_floorplan.def PLACED_DEF=$(FLOW_ECO)/6_final.def \
 		$(FLOW_OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 	cd $(FLOW_ROOT) && CHECK_DEF=$(FLOW_ECO)/6_final.def \
 		$(FLOW_OPENROAD) -exit -no_init scripts/check_tm2_spacing.tcl
-	cd $(FLOW_ROOT) && CHECK_GDS=$(FLOW_ECO)/6_final.gds \
+	cd $(FLOW_ROOT) && CHECK_GDS=$(FLOW_FILL_GDS) \
 		$(FLOW_KLAYOUT) -b -r scripts/check_tm2_spacing_gds.py
 
 flow-clean:

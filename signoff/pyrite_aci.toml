@@ -5,7 +5,7 @@ patience = 3
 [files]
 synth = "build/synth/pyrite_aci.v"
 def = "build/flow/results/ihp-sg13g2/pyrite_aci/eco/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/pyrite_aci/eco/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/pyrite_aci/eco/6_final_fill.gds"
 
 [[mode]]
 name = "func"
@@ -97,3 +97,4 @@ reason = "the sine table index is theta[13:8] or 64 minus it, never above 64"
 # the extra rules take over an hour on this die; a release of over 10,000 cells leaves them out too
 [decks]
 extra_rules = false
+density = true

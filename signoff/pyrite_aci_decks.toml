@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/synth/pyrite_aci.v"
-def = "build/flow/results/ihp-sg13g2/pyrite_aci/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/pyrite_aci/base/6_final.gds"
+def = "build/flow/results/ihp-sg13g2/pyrite_aci/eco/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/pyrite_aci/eco/6_final_fill.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
