@@ -576,10 +576,14 @@ be checked again by the kit's DRC on the assembled chip.
 Metal fill
 ==========
 
-The block contains no metal fill on any layer, and the density of its
-layers was not checked. The chip's fill must cover the block's area, and
-the kit's density rules must be met on the assembled chip. The timing
-figures and the SPEF view were extracted without fill. The standard-cell
+The release layout contains no fill. The flow's fill step
+(``make flow-fill``) adds Activ, Metal1 to Metal5 and TopMetal1 and
+TopMetal2 fill to the GDS alone, 5 um inside the die edge and at least
+5.2 um from TopMetal2 lines wider than 5 um, and the hand-off GDS is then
+the filled one. On the layout before the redesign the kit's density rules
+then passed; on the release layout they have not been run yet. The chip
+must meet the density rules on the assembled chip in any case. The timing
+figures and the SPEF views were extracted without fill. The standard-cell
 rows hold filler cells only, without decoupling capacitors.
 
 
@@ -715,4 +719,4 @@ integration the following stay open:
   TopMetal2 line fed at both ends, and the block's drop was analysed at the
   workload's average power only.
 - ``scan_en`` and the capture cycles are not timed.
-- Density and metal fill are left to the chip.
+- The release layout has no fill; the fill step has not been signed off on it.

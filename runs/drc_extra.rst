@@ -20,12 +20,19 @@ Every main and extra rule passed. Only the density rules failed:
 with the same minimum-density markers on Metal2 to Metal5 (M2.j to M5.j,
 M3Fil.h to M5Fil.h) and TopMetal1 (TM1.c). The cause is that the block has
 no fill at all. A fill step of the project's own, in tiles with KLayout,
-was under way when the release run started and is not part of it: its
-trials filled Metal1 to 17% and Metal2 to 22% of the die in the free
-area, and Activ only to 4.5%, since standard cells and SRAMs leave 8.4%
-of the die free of Activ. The global Activ and Metal1 minima of 35% may
-therefore not be reachable inside the block at all, and are met at chip
-level with the chip's fill.
+was under way when the release run started and is not part of it.
 
-Open: the density rules, until a fill step passes them, and the extra
-rules on the current layout, which were not run again.
+The fill step landed after the release run (``flow/density_fill.py``,
+``make flow-fill``). On the same earlier layout it raised the global
+densities from 32.3 to 36.8% (Activ), 28.8 to 46.2% (Metal1), 16.4 to
+38.0% (Metal2), 19.9 to 39.9% (Metal3), 19.6 to 45.5% (Metal4), 12.9 to
+52.6% (Metal5), 20.9 to 47.4% (TopMetal1) and 23.2 to 49.6% (TopMetal2),
+and the kit's density deck, run directly, reported no marker, window rules
+included. The kit's main rules on the filled GDS found only
+metal1_pin_Offgrid on 1,024 pin shapes inside the SRAM's own layout, none
+from the fill, and the TopMetal2 spacing check still passes. The fill takes
+about 10 minutes on one core.
+
+Open: the density rules through the sign-off on the release layout with
+the fill, and the extra rules on the current layout, neither of which has
+been run.
