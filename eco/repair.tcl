@@ -38,6 +38,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_PATH)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)cut_resistance.tcl
 
 # extracted wires, each corner's capacitance scaled as sign-off scales it
 define_process_corner -ext_model_index 0 X

@@ -90,7 +90,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)fill.tcl
 
-# final report at each corner from one extraction, its capacitance scaled as sign-off scales it
+# final report at each corner from one extraction, with the LEF's via resistance and each
+# corner's capacitance scaled as sign-off scales it
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)cut_resistance.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)final_report.tcl
 
 # eco on the routed layout against that extraction, with margins for the nets that it routes again
@@ -108,4 +110,4 @@ $(FLOW_STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(FLOW_STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(FLOW_STAGE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL)
 $(FLOW_STAGE_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)
-$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(POST_FINAL_REPORT_TCL) $(FLOW_DIR)corner_spef.tcl
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(PRE_FINAL_REPORT_TCL) $(POST_FINAL_REPORT_TCL) $(FLOW_DIR)corner_spef.tcl

@@ -77,7 +77,7 @@ flow-eco: flow-final
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_ECO)/6_final.gds
 
 $(FLOW_ECO)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(FLOW_ROOT)/eco/repair.tcl $(FLOW_ROOT)/flow/corner_spef.tcl \
-		$(FLOW_ROOT)/flow/final_report.tcl $(FLOW_ROOT)/flow/config.mk
+		$(FLOW_ROOT)/flow/cut_resistance.tcl $(FLOW_ROOT)/flow/final_report.tcl $(FLOW_ROOT)/flow/config.mk
 	rm -rf $(FLOW_ECO)
 	$(FLOW_ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/eco/repair.tcl RUN_LOG_NAME_STEM=7_eco
 	if [ -e $(FLOW_ECO)/6_1_fill.odb ]; then \
