@@ -160,3 +160,63 @@ cell-bus clock gate, where the wire resistance weighs most. The ECO layout was
 judged by sign-off for slack and electrical limits only; its DRC, LVS and
 antenna checks have not been run. The hand-off timing views still read one
 SPEF at every corner.
+
+Via resistance in the flow's extraction
+---------------------------------------
+
+On the release layout the two drifted apart again. The flow's final report
+read +0.086 ns of hold at the fast corner and sign-off +0.044 ns, on a
+scan-data input in slot 0's correlator
+(``u_correlator.u_term_im.part_high[8]``, fed straight from
+``h_delay[55]``). With the flow's fast-corner SPEF the clock reached the
+launching flop at 0.829 ns and the capturing one at 0.935 ns, while sign-off
+put them at 0.940 and 1.102 ns. The skew that sign-off saw was 57 ps larger,
+and the wires of the clock tree were the whole difference.
+
+The platform's RC settings are sourced when the flow loads a design, and
+they set each via layer's resistance to ``2.0E-3`` (TopVia2 ``0.22E-3``).
+Extraction reads the same field of the technology, so the flow extracted
+every cut at 0.002 ohm, where the technology LEF gives 20 ohm (Cont 22,
+TopVia1 4, TopVia2 2.2). Sign-off extracts with the LEF's figures. The flow
+now sets the cuts back to the LEF's resistance before the final report's
+extraction and before the ECO stage's (``flow/cut_resistance.tcl``).
+
+A fresh build with the fix, worst slack in ns, functional mode. Sign-off ran
+``--only slack,electrical`` on the ECO layout of that build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Figure
+     - Flow
+     - Sign-off
+   * - release, vias at 0.002 ohm in the flow
+     - hold, fast
+     - +0.086
+     - +0.044
+   * - release, vias at 0.002 ohm in the flow
+     - setup, slow
+     - +0.095
+     - +0.134
+   * - fresh build, LEF via resistance
+     - hold, fast
+     - +0.064
+     - +0.060
+   * - fresh build, LEF via resistance
+     - setup, slow
+     - +0.034
+     - +0.134
+
+The clock arrivals at the two flops now agree within 1 ps (0.939 and
+1.102 ns in the flow). Before the ECO the base layout reads -0.055 ns of
+hold at the fast corner, so the ECO stage's hold repair added 432 buffers
+instead of 103.
+
+Setup is now 100 ps more pessimistic in the flow than at sign-off. The same
+timer, given each extraction in turn, gave +0.034 ns with the flow's and
++0.134 ns with sign-off's on the worst endpoint
+(``g_slot[0].u_slot.u_update.u_multiply.part_high[22]``). The router's own
+extraction gives each net of that path 2 to 6% more load than sign-off's
+(37.6 against 35.8 fF on ``_080128_``), which adds up to 102 ps over its 36
+stages. That errs on the safe side and was left as it is.
