@@ -1,4 +1,4 @@
-# the platform's wire estimates set each via layer to a thousandth of its resistance, and
+# the platform's wire estimates set each via layer to a ten-thousandth of its resistance, and
 # extraction reads the same field, so the cuts take the technology LEF's figure again before
 # any extraction (sign-off extracts with the LEF's figures)
 set tech [ord::get_db_tech]

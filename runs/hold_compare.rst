@@ -174,10 +174,11 @@ put them at 0.940 and 1.102 ns. The skew that sign-off saw was 57 ps larger,
 and the wires of the clock tree were the whole difference.
 
 The platform's RC settings are sourced when the flow loads a design, and
-they set each via layer's resistance to ``2.0E-3`` (TopVia2 ``0.22E-3``).
-Extraction reads the same field of the technology, so the flow extracted
-every cut at 0.002 ohm, where the technology LEF gives 20 ohm (Cont 22,
-TopVia1 4, TopVia2 2.2). Sign-off extracts with the LEF's figures. The flow
+they set the resistance of Via1 to Via4 to ``2.0E-3`` and of TopVia1 and
+TopVia2 to a like fraction. Extraction reads the same field of the
+technology, so the flow extracted those cuts at a ten-thousandth of the
+technology LEF's resistance (0.002 ohm against 20 for Via1 to Via4, 4 ohm
+for TopVia1, 2.2 ohm for TopVia2). Sign-off extracts with the LEF's figures. The flow
 now sets the cuts back to the LEF's resistance before the final report's
 extraction and before the ECO stage's (``flow/cut_resistance.tcl``).
 
