@@ -18,7 +18,7 @@ integration_report = mkdir -p $(INTEGRATION_OUT) && \
 	> $@.log 2>&1 || { tail -20 $@.log; exit 1; }; \
 	sed -n '/^layout /,$$p' $@.log > $@
 
-.PHONY: integration-figures integration-clean
+.PHONY: integration-figures integration-table integration-clean
 integration-figures: $(INTEGRATION_CLOCK_REPORTS) $(INTEGRATION_PORT_REPORTS)
 
 $(INTEGRATION_OUT)/clock_%.rpt: $(INTEGRATION_ROOT)/scripts/clock_report.tcl $(INTEGRATION_INPUTS)
@@ -26,6 +26,12 @@ $(INTEGRATION_OUT)/clock_%.rpt: $(INTEGRATION_ROOT)/scripts/clock_report.tcl $(I
 
 $(INTEGRATION_OUT)/port_%.rpt: $(INTEGRATION_ROOT)/scripts/port_report.tcl $(INTEGRATION_INPUTS)
 	$(call integration_report,INTEGRATION_MODE=$(word 1,$(subst _, ,$*)) INTEGRATION_CORNER=$(word 2,$(subst _, ,$*)),port_report.tcl)
+
+# the port timing table of the integration notes, from the port reports
+INTEGRATION_RUN ?= the layout in $(INTEGRATION_RESULTS)
+integration-table: $(INTEGRATION_PORT_REPORTS)
+	python3 $(INTEGRATION_ROOT)/scripts/port_table.py --reports $(INTEGRATION_OUT) --run "$(INTEGRATION_RUN)" \
+		--out $(INTEGRATION_ROOT)/doc/port_timing.inc
 
 integration-clean:
 	rm -rf $(INTEGRATION_OUT)
