@@ -31,7 +31,7 @@ $(INTEGRATION_OUT)/port_%.rpt: $(INTEGRATION_ROOT)/scripts/port_report.tcl $(INT
 INTEGRATION_RUN ?= the layout in $(INTEGRATION_RESULTS)
 integration-table: $(INTEGRATION_PORT_REPORTS)
 	python3 $(INTEGRATION_ROOT)/scripts/port_table.py --reports $(INTEGRATION_OUT) --run "$(INTEGRATION_RUN)" \
-		--out $(INTEGRATION_ROOT)/doc/port_timing.inc
+		--out $(INTEGRATION_ROOT)/doc/port_timing.inc --pins-out $(INTEGRATION_ROOT)/doc/pin_table.inc
 
 integration-clean:
 	rm -rf $(INTEGRATION_OUT)
