@@ -27,11 +27,14 @@ $(INTEGRATION_OUT)/clock_%.rpt: $(INTEGRATION_ROOT)/scripts/clock_report.tcl $(I
 $(INTEGRATION_OUT)/port_%.rpt: $(INTEGRATION_ROOT)/scripts/port_report.tcl $(INTEGRATION_INPUTS)
 	$(call integration_report,INTEGRATION_MODE=$(word 1,$(subst _, ,$*)) INTEGRATION_CORNER=$(word 2,$(subst _, ,$*)),port_report.tcl)
 
-# the port timing table of the integration notes, from the port reports
+# the tables of the integration notes, from those reports and sign-off's report of the same layout
 INTEGRATION_RUN ?= the layout in $(INTEGRATION_RESULTS)
-integration-table: $(INTEGRATION_PORT_REPORTS)
-	python3 $(INTEGRATION_ROOT)/scripts/port_table.py --reports $(INTEGRATION_OUT) --run "$(INTEGRATION_RUN)" \
-		--out $(INTEGRATION_ROOT)/doc/port_timing.inc --pins-out $(INTEGRATION_ROOT)/doc/pin_table.inc
+INTEGRATION_SIGNOFF ?= $(INTEGRATION_ROOT)/build/signoff/pyrite_aci/report.json
+integration-table: $(INTEGRATION_CLOCK_REPORTS) $(INTEGRATION_PORT_REPORTS)
+	python3 $(INTEGRATION_ROOT)/scripts/integration_tables.py --reports $(INTEGRATION_OUT) --run "$(INTEGRATION_RUN)" \
+		--signoff-report $(INTEGRATION_SIGNOFF) --out $(INTEGRATION_ROOT)/doc/port_timing.inc \
+		--pins-out $(INTEGRATION_ROOT)/doc/pin_table.inc --clocks-out $(INTEGRATION_ROOT)/doc/clock_table.inc \
+		--chains-out $(INTEGRATION_ROOT)/doc/chain_table.inc
 
 integration-clean:
 	rm -rf $(INTEGRATION_OUT)
