@@ -13,20 +13,17 @@ given in the specification and the interface description. These notes give
 what the chip needs in order to place, connect, power, time and test the
 block.
 
-The clock, IR drop and scan chain figures in these notes come from the
-release run (commit ba63c80, five slots, 112,759 cells at synthesis,
-``RING_NODE`` 4'h3). The port timing table still comes from the layout of
-RTL commit ab5885a (seven slots). The release run's port reports, in the
-same format, give a worst input hold of 0.107 ns at the fast corner
-(``in_cell_im[9]``), against 0.109 ns in that table. The clock and port figures are
-measured on that layout by ``scripts/clock_report.tcl``, and the pins,
-TopMetal2 supply lines, scan chains and port slacks by
-``scripts/port_report.tcl``. ``make -f scripts/integration.mk
-integration-figures`` runs the first at each corner and the second in each
-mode at the slow and fast corners, and writes ``clock_CORNER.rpt`` and
-``port_MODE_CORNER.rpt`` to ``build/integration/``, so the tables can be
-refreshed when a new layout replaces this one (``INTEGRATION_RESULTS``
-names its result folder).
+Every figure in these notes comes from the release run (commit 497ea21,
+five slots, 112,188 cells at synthesis, ``RING_NODE`` 4'h3) unless it says
+otherwise. The pin, port timing, clock and scan chain tables are written by
+``scripts/integration_tables.py`` from the reports of
+``scripts/clock_report.tcl``, run at each corner, and of
+``scripts/port_report.tcl``, run in each mode at the slow and fast
+corners, on the final layout with the flow's extraction for that corner,
+and from sign-off's report of the same layout. ``make -f
+scripts/integration.mk integration-figures`` writes the reports to
+``build/integration/``, and ``integration-table`` writes the tables again
+for a new layout (``INTEGRATION_RESULTS`` names its result folder).
 
 The same RTL also synthesizes for sky130, where it serves only as a
 reference netlist. No sky130 view is handed off.
@@ -49,7 +46,7 @@ all six.
    * - GDS
      - ``make gds``
      - the block's layout merged with the layouts of the kit's standard
-       cells and of the SRAM
+       cells and of the SRAM, with the density fill
    * - LEF
      - ``make lef``
      - abstract with the outline, signal pins, supply pins on TopMetal2,
@@ -66,7 +63,9 @@ all six.
        repair buffers
    * - SPEF
      - ``make spef``
-     - parasitics of the routed block, one nominal extraction
+     - parasitics of the routed block at each corner, from one extraction
+       with its capacitance scaled by 1.12 (slow) and 0.88 (fast), as
+       sign-off scales it
    * - SDC
      - ``make sdc``
      - constraints per mode, ``func`` and ``shift``, as read on the final
@@ -89,84 +88,45 @@ pins lie in the gaps between the SRAM columns.
 
 Every signal pin is a 0.20 um wide, 0.72 um deep shape on the die edge, on
 Metal3 on the west and east edges and on Metal2 on the south edge. The
-positions below are pin centres from the routed DEF, counted from the
-south-west corner (y on the west and east edges, x on the south edge).
-Bits of a bus are not placed in numeric order, so each bit's position must
-be taken from the LEF.
+positions are pin centres from the routed DEF, counted from the south-west
+corner (y on the west and east edges, x on the south edge). Bits of a bus
+are not placed in numeric order, so each bit's position must be taken from
+the LEF.
 
-.. list-table:: Pins
+.. include:: pin_table.inc
+
+.. list-table:: Modes and budgets
    :header-rows: 1
-   :widths: 30 12 16 16 26
+   :widths: 40 20 40
 
    * - Pins
-     - Side, layer
-     - Position (um)
      - Modes
      - Budget in ``func``
-   * - ``in_valid``, ``in_pilot``, ``in_symbol_start``, ``in_channel[1:0]``
-     - west, Metal3
-     - 622.86 to 724.50
+   * - ``in_*``
      - ``func``
      - input 3.5 ns, ``core_clk``
-   * - ``in_carrier[12:0]``
-     - west, Metal3
-     - 670.74 to 1,518.30
-     - ``func``
-     - input 3.5 ns, ``core_clk``
-   * - ``in_cell_re``, ``in_cell_im``, ``in_est_re``, ``in_est_im``
-       (``[11:0]`` each)
-     - west, Metal3
-     - 1,480.50 to 1,520.82
-     - ``func``
-     - input 3.5 ns, ``core_clk``
-   * - ``out_*`` (all ten buses)
-     - east, Metal3
-     - 1,459.50 to 1,520.82
+   * - ``out_*``
      - ``func``
      - output 3.1 ns, ``core_clk``
-   * - ``core_clk``
-     - south, Metal2
-     - 999.84
-     - both
-     - clock, 7.8125 ns
-   * - ``ring_rst_n``
-     - south, Metal2
-     - 1,079.52
-     - both
-     - 7.8 ns to every flop
-   * - ``ring_out_valid``, ``ring_out_data[31:0]``
-     - south, Metal2
-     - 1,080.48 to 1,111.20
-     - ``func``
-     - output 20 ns, ``ring_clk``
-   * - ``ring_in_valid``, ``ring_in_data[31:0]``
-     - south, Metal2
-     - 1,112.16 to 1,142.88
+   * - ``ring_in_*``
      - ``func``
      - input 20 ns, ``ring_clk``
-   * - ``ring_clk``
-     - south, Metal2
-     - 1,143.84
+   * - ``ring_out_*``
+     - ``func``
+     - output 20 ns, ``ring_clk``
+   * - ``core_clk``, ``ring_clk``
      - both
-     - clock, 50 ns
-   * - ``core_rst_n``
-     - south, Metal2
-     - 1,144.80
+     - clocks, 7.8125 ns and 50 ns
+   * - ``core_rst_n``, ``ring_rst_n``
      - both
-     - 7.8 ns to every flop
+     - 7.8 ns to every flop of the domain
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
-     - south, Metal2
-     - 1,950.24 to 2,230.56
      - ``shift``
      - input 3.5 ns, output 3.1 ns, ``core_clk``
    * - ``scan_in[15]``, ``scan_out[15]``
-     - south, Metal2
-     - 1,951.20, 1,962.72
      - ``shift``
      - input 3.5 ns, output 3.1 ns, ``ring_clk``
    * - ``scan_mode``, ``scan_en``
-     - south, Metal2
-     - 1,960.80, 2,168.16
      - low in ``func``, high in ``shift``
      - held constant
 
@@ -205,110 +165,16 @@ largest capacitance that the chip's driver sees at an input (pin and wire)
 and that the block's buffer drives at an output (wire and the 20 fF of the
 constraints), at the slow corner.
 
-.. list-table:: Port timing, layout of RTL ab5885a, flow's extraction (ns, load in fF)
-   :header-rows: 1
-   :widths: 30 10 12 12 12 12
+.. include:: port_timing.inc
 
-   * - Pins
-     - Load
-     - Setup, slow, ``func``
-     - Setup, slow, ``shift``
-     - Hold, fast, ``func``
-     - Hold, fast, ``shift``
-   * - ``in_valid``, ``in_pilot``, ``in_symbol_start``, ``in_channel``
-     - 175.5
-     - 1.694
-     - 21.382
-     - 0.137
-     - 0.137
-   * - ``in_carrier``
-     - 205.0
-     - 2.043
-     - 21.731
-     - 0.109
-     - 0.109
-   * - ``in_cell_re``, ``in_cell_im``, ``in_est_re``, ``in_est_im``
-     - 294.0
-     - 1.988
-     - 21.676
-     - 0.114
-     - 0.114
-   * - ``out_*``
-     - 367.5
-     - 2.251
-     - 21.539
-     - 0.323
-     - 0.323
-   * - ``ring_in_valid``, ``ring_in_data``
-     - 111.8
-     - 20.195
-     - 14.195
-     - 0.147
-     - 0.147
-   * - ``ring_out_valid``, ``ring_out_data``
-     - 184.9
-     - 28.135
-     - 22.135
-     - 0.143
-     - 0.143
-   * - ``scan_in[14:0]``
-     - 255.0
-     - 2.225
-     - 21.912
-     - 0.113
-     - 0.113
-   * - ``scan_in[15]``
-     - 255.0
-     - 44.868
-     - 22.368
-     - 0.268
-     - 0.268
-   * - ``scan_out[14:0]``
-     - 295.5
-     - 2.220
-     - 21.508
-     - 0.182
-     - 0.182
-   * - ``scan_out[15]``
-     - 295.5
-     - 45.363
-     - 22.463
-     - 0.396
-     - 0.396
-   * - ``core_rst_n``
-     - 13.6
-     - 6.505
-     - 0.636
-     - not checked
-     - not checked
-   * - ``ring_rst_n``
-     - 12.0
-     - 6.887
-     - 0.992
-     - not checked
-     - not checked
-   * - ``scan_en``
-     - 366.9
-     - not timed
-     - not timed
-     - not timed
-     - not timed
-   * - ``scan_mode``
-     - 44.6
-     - not timed
-     - not timed
-     - not timed
-     - not timed
-
-For ``scan_in`` and ``scan_out`` the load is the largest of the whole bus.
-The clock pins load their driver with 38.2 fF (``core_clk``) and 20.0 fF
-(``ring_clk``). The worst hold slack at a port is 0.109 ns at the fast
-corner, on ``in_carrier[9]``. The flow's extraction gives about 30% less
-wire resistance than the sign-off's, and the same script on the sign-off's
-fast-corner extraction reads 0.083 ns there, and 0.085 ns on
-``scan_in[13]``. The chip should therefore count on about 80 ps of hold
-margin at the inputs, and keep its own clock skew to the block's mean
-insertion delay below that.
+For a bus the load is the largest of its pins. The clock pins load their
+driver with 24.7 fF (``core_clk``) and 27.7 fF (``ring_clk``). The worst
+hold slack at a port is 0.109 ns at the fast corner, on
+``ring_in_data[26]``, and 0.117 ns on the cell bus (``in_est_re[4]``).
+The flow's extraction takes the technology's via resistance, as sign-off's
+does, and the two agree on the block's hold within 4 ps (run record Hold at
+the fast corner, flow against sign-off). The chip should keep its own clock
+skew to the block's mean insertion delay below about 100 ps at the inputs.
 
 
 Clocks
@@ -342,93 +208,17 @@ The insertion delay of a sink is the clock's arrival at its clock pin from
 the edge at the block's clock pin, taken midway between the early and the
 late arrival, which the symmetric 5% derates make the figure without
 derates. It includes the ``sg13g2_buf_2`` that the constraints place at
-the clock pin. Skew is the largest minus the smallest insertion delay. Each corner was
-timed in a session of its own, slow and fast with the flow's extraction
-scaled for that corner and typical with the nominal one. The mean that
-sign-off reported on its own extraction (the run record Whole sign-off of
-the final layout) is given beside it. At the slow and fast corners the
-script reproduces those means to the picosecond when it reads the
-sign-off's parasitics, so the difference is the extraction alone, and the
-chip should plan with the sign-off figures.
+the clock pin. Skew is the largest minus the smallest insertion delay. Each
+corner was timed in a session of its own, slow and fast with the flow's
+extraction scaled for that corner and typical with the nominal one. The
+last column gives the mean that sign-off reported on its own extraction,
+which the flow's figure matches within 3 ps.
 
-.. list-table:: ``core_clk`` insertion delay, layout of the release run (ns)
-   :header-rows: 1
-   :widths: 10 10 10 10 10 10 10 10 10 10
-
-   * - Corner
-     - Registers, min
-     - Registers, mean
-     - Registers, max
-     - SRAMs, min
-     - SRAMs, mean
-     - SRAMs, max
-     - Skew, registers
-     - Skew, all sinks
-     - Registers, mean at sign-off
-   * - slow
-     - 1.985
-     - 2.106
-     - 2.232
-     - 1.943
-     - 2.036
-     - 2.107
-     - 0.247
-     - 0.289
-     - 2.215
-   * - typical
-     - 1.231
-     - 1.311
-     - 1.386
-     - 1.211
-     - 1.275
-     - 1.319
-     - 0.155
-     - 0.176
-     - 1.434
-   * - fast
-     - 0.803
-     - 0.864
-     - 0.915
-     - 0.801
-     - 0.851
-     - 0.884
-     - 0.112
-     - 0.114
-     - 0.988
+.. include:: clock_table.inc
 
 ``core_clk`` reaches 18,821 flops and the 12 SRAMs, and the SRAMs take
-their clock 13 to 70 ps before the registers' mean.
-
-.. list-table:: ``ring_clk`` insertion delay, layout of the release run (ns)
-   :header-rows: 1
-   :widths: 16 14 14 14 14 14
-
-   * - Corner
-     - Min
-     - Mean
-     - Max
-     - Skew
-     - Mean at sign-off
-   * - slow
-     - 1.342
-     - 1.363
-     - 1.423
-     - 0.081
-     - 1.452
-   * - typical
-     - 0.850
-     - 0.872
-     - 0.900
-     - 0.050
-     - 0.966
-   * - fast
-     - 0.574
-     - 0.594
-     - 0.611
-     - 0.038
-     - 0.686
-
-``ring_clk`` reaches 995 flops and no SRAM.
+their clock on average 4 ps (fast) to 55 ps (slow) before the registers'
+mean. ``ring_clk`` reaches 995 flops and no SRAM.
 
 
 Resets
@@ -529,7 +319,7 @@ The block's own static IR drop was analysed by the release run's
 sign-off (run record Release 1.0), at the workload's average power of
 56.7 mW (47.3 mA at 1.2 V), with every TopMetal2 line of each net held at
 the supply over its whole length. The worst drop of the two rails was
-0.378 mV (0.032% of 1.2 V), which leaves 35.6 mV (2.97%) of the 3% per
+0.379 mV (0.032% of 1.2 V), which leaves 35.6 mV (2.97%) of the 3% per
 rail for the chip's grid.
 
 The specification's limit of 3% per rail covers both levels, so the chip's
@@ -576,15 +366,19 @@ be checked again by the kit's DRC on the assembled chip.
 Metal fill
 ==========
 
-The release layout contains no fill. The flow's fill step
-(``make flow-fill``) adds Activ, Metal1 to Metal5 and TopMetal1 and
-TopMetal2 fill to the GDS alone, 5 um inside the die edge and at least
-5.2 um from TopMetal2 lines wider than 5 um, and the hand-off GDS is then
-the filled one. On the layout before the redesign the kit's density rules
-then passed; on the release layout they have not been run yet. The chip
-must meet the density rules on the assembled chip in any case. The timing
-figures and the SPEF views were extracted without fill. The standard-cell
-rows hold filler cells only, without decoupling capacitors.
+The hand-off GDS carries fill. The flow's fill step (``make flow-fill``)
+adds Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 fill shapes on the
+kit's fill datatype, in the top cell, to the GDS alone: the DEF, the
+netlist and the SPEF views have none. Fill keeps 5 um inside the die edge,
+0.45 um from every drawn shape of its metal (3.2 um on TopMetal1 and
+TopMetal2), 5.2 um from TopMetal2 lines wider than 5 um, and out of the
+SRAM outlines on the layers that the SRAM draws. On the release layout the
+kit's density rules, window rules included, report no marker, and the
+kit's main rules report none from the fill. The chip must still meet the
+density rules on the assembled chip, in the 5 um band along the block's
+edge too. The timing figures and the SPEF views were extracted without
+fill. The standard-cell rows hold filler cells only, without decoupling
+capacitors.
 
 
 Scan
@@ -597,22 +391,7 @@ chains are stitched in the layout, so only the routed netlist carries them.
 The stages of each synchronizer stand next to each other in their chain,
 first to last, and no chain ends on one.
 
-.. list-table:: Chain lengths, stitched layout of the release run (commit ba63c80)
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - Chains
-     - Clock
-     - Flops each
-   * - 3, 7, 11, 14
-     - ``core_clk``
-     - 1,254
-   * - 0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13
-     - ``core_clk``
-     - 1,255
-   * - 15
-     - ``ring_clk``
-     - 995
+.. include:: chain_table.inc
 
 The chains hold 19,816 flops in all. Shifting runs both clocks at 25 MHz
 with ``scan_en`` and ``scan_mode`` high, and the tester must clock
@@ -707,16 +486,13 @@ The frame format and the registers are in the interface description.
 Open items
 ==========
 
-The block is not signed off. The README lists, in its table of targets and
-measured results, which targets are met and which are still open, and the
-run records give the layout's progress and the cause of each miss. For
-integration the following stay open:
+The README lists, in its table of targets and measured results, which
+targets are met and which are still open. For integration the following
+stay open:
 
-- The clock and port figures above rest on the flow's nominal extraction.
-  Sign-off's extraction gives insertion delays 6% to 9% larger and port
-  hold slack up to 26 ps smaller.
 - The share of the 3% IR-drop limit left to the chip assumes every
   TopMetal2 line fed at both ends, and the block's drop was analysed at the
   workload's average power only.
 - ``scan_en`` and the capture cycles are not timed.
-- The release layout has no fill; the fill step has not been signed off on it.
+- The kit's extra DRC rules are run apart from the sign-off (run record
+  Extra and density DRC rules).
