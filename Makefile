@@ -42,7 +42,7 @@ FLOW_LAST_STAGE := final
 FLOW_PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 IHP_NETLIST ?= $(FLOW_ECO)/6_final.v
 IHP_DEF ?= $(FLOW_ECO)/6_final.def
-IHP_GDS ?= $(FLOW_ECO)/6_final.gds
+IHP_GDS ?= $(FLOW_FILL_GDS)
 
 .PHONY: synth synth-sky130 bench early equiv ci signoff signoff-release clean FORCE
 .PHONY: views gds lef liberty netlist spef sdc
@@ -259,7 +259,7 @@ signoff: | build
 	after flow eco $(MAKE) --no-print-directory flow-eco; \
 	after eco fill $(MAKE) --no-print-directory flow-fill; \
 	after fill sign-off $(SIGNOFF) run $(CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP); \
-	for check in $(PROJECT_CHECKS); do after eco $$check $(MAKE) --no-print-directory $$check; done; \
+	for check in $(PROJECT_CHECKS); do after fill $$check $(MAKE) --no-print-directory $$check; done; \
 	step cross-kit-rtl $(MAKE) --no-print-directory cross-kit-rtl; \
 	after sign-off release $(MAKE) --no-print-directory signoff-release; \
 	$(call close_steps,$(SIGNOFF_DIR))
