@@ -202,11 +202,33 @@ was run.
      - 0
      - 2,314,293
      - 67.7 %
+   * - fill run, clean checkout of 77c9d46, sign-off ended for lack of memory
+     - 112,188 cells
+     - GDS with fill
+     - +0.134
+     - 0.00
+     - +0.044
+     - not read
+     - 0
+     - 2,314,293
+     - 67.7 %
+   * - release run, clean checkout of 497ea21, LEF via resistance in the flow's extraction
+     - 112,188 cells
+     - GDS with fill
+     - +0.134
+     - 0.00
+     - +0.060
+     - not read
+     - 0
+     - 2,316,686
+     - 67.7 %
 
-The last three rows give sign-off figures (worst of every mode and
+The last five rows give sign-off figures (worst of every mode and
 corner) rather than the flow's own; their overflow was not read. The
-release run's netlist is that of the redesign row with the fix of R36 in
-the slot update, 571 cells fewer. Utilization in those rows is sign-off's,
+netlist of the last three is that of the redesign row with the fix of R36
+in the slot update, 571 cells fewer. The fill run's layout is that of the
+ba63c80 run, and the release run's differs from it by the ECO stage's 432
+hold buffers. Utilization in those rows is sign-off's,
 cells and SRAMs over the core after the tree and repairs; after the scan
 swap it was 66.43 %.
 
@@ -223,11 +245,12 @@ swap it was 66.06 % for the 93,915-cell netlist and 66.00 % for the
 * ``signoff_first.rst``: the whole sign-off of the routed layout.
 * ``signoff_final.rst``: the whole sign-off of the layout from the final RTL.
 * ``checks.rst``: the project's own layout checks, each seen to fail once.
-* ``hold_compare.rst``: hold at the fast corner, the flow against sign-off, and the repair margins.
+* ``hold_compare.rst``: hold at the fast corner, the flow against sign-off, the repair margins, and the flow's via resistance.
 * ``cancellation.rst``: the redesign of location and tracking, and the cancellation per tone.
 * ``slot_count.rst``: cells by unit after the redesign, and the choice of five slots.
 * ``drc_extra.rst``: the kit's extra and density rules, density open for lack of fill.
-* ``release_1_0.rst``: the clean-checkout release run and its figures.
+* ``release_1_0.rst``: the clean-checkout release run and its figures, and the two runs before it.
+* ``bench_time.rst``: the testbench's run time and where it goes.
 
 ``floorplan.png`` shows the release layout's cells and SRAMs, ``placed.png`` an earlier placement, ``routed.png`` the routed layout and
 ``congestion.png`` the global route's congestion over it.
