@@ -180,7 +180,9 @@ technology, so the flow extracted those cuts at a ten-thousandth of the
 technology LEF's resistance (0.002 ohm against 20 for Via1 to Via4, 4 ohm
 for TopVia1, 2.2 ohm for TopVia2). Sign-off extracts with the LEF's figures. The flow
 now sets the cuts back to the LEF's resistance before the final report's
-extraction and before the ECO stage's (``flow/cut_resistance.tcl``).
+extraction and before the ECO stage's (``flow/cut_resistance.tcl``). The
+lower wire resistance found above (335 ohm against 480 on ``net23103``)
+fits vias of almost no resistance; that net was not measured again.
 
 A fresh build with the fix, worst slack in ns, functional mode. Sign-off ran
 ``--only slack,electrical`` on the ECO layout of that build:
