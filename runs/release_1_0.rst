@@ -133,6 +133,10 @@ the correlators, as resting on 20,000 random cycles rather than a proof;
 the project's equivalence check (equiv-scan) proved the routed netlist
 equal to the RTL with scan held off.
 
+The test command, ``.ci/run``, ran afterwards in a clean clone of commit
+011c0dd (the release commit with records and documents) with an empty
+``HOME`` and passed, 7 steps in 1,480 s.
+
 Earlier runs
 ------------
 
