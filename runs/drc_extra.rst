@@ -33,6 +33,25 @@ metal1_pin_Offgrid on 1,024 pin shapes inside the SRAM's own layout, none
 from the fill, and the TopMetal2 spacing check still passes. The fill takes
 about 10 minutes on one core.
 
-Open: the density rules through the sign-off on the release layout with
-the fill, and the extra rules on the current layout, neither of which has
-been run.
+Release layout
+--------------
+
+The release run of commit 497ea21 read the filled GDS with the density
+rules on, and its sign-off passed the main and density rules with no
+marker, as did its release bars. The decks configuration then ran once more
+on the same filled GDS, from 00:47 on 2026-12-25, after the release run had
+ended. Its main rules (front end, back end, wells) and density rules,
+window rules included, again gave no marker. Its extra rules, one process
+on one core, had not ended after 2 hours 17 minutes (against 89 minutes
+for the whole deck on the unfilled layout of ab5885a), when the session's
+time ran out, so they have no result on the release layout and stay open.
+The fill adds about 1.2 million shapes to the top cell, which the extra
+rules read flat.
+
+Two earlier attempts at the extra rules on the filled layout did not end.
+The first, on the layout of commit 77c9d46, ran beside that run's and then
+the release run's sign-off until free memory fell to 1 GB, and was stopped
+after about 100 minutes. Its main and density rules had passed. The second, on
+the release layout, started beside the release run's project checks with
+the kernel set to end it first, and the kernel ended its extra-rules
+process when the release bars' sign-off needed the memory.
