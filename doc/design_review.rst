@@ -337,6 +337,6 @@ Runs are those of the specification, section Verification.
      - medium
      - Fixed in the RTL. The loop's step 0 runs only while the engine
        is busy.
-     - ring (the crafted symbol now sets that pilot's real residual to
-       zero, so the run no longer shows the case; the fix was checked
-       with the bench and the model, listed as a gap in the tests)
+     - ring (a channel-3 start cell cut by channel 0's start leaves
+       every update engine idle at step 0 before the crafted symbol; the
+       old step 0 fails the run's read-back of slot 0)

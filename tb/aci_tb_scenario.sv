@@ -66,6 +66,7 @@ class aci_tb_scenario;
         real   amplitude;
         real   phase;
         real   tolerance;
+        real   delay;
         string line;
         string key;
 
@@ -121,6 +122,10 @@ class aci_tb_scenario;
             end else if (key == "frame") begin
                 count = $sscanf(line, "%s %d %d", key, first, second);
                 frame_length[first & 3] = second;
+            end else if (key == "response") begin
+                count = $sscanf(line, "%s %d %f %f", key, first, value, delay);
+                channel_phase[first & 3] = value;
+                channel_delay[first & 3] = delay;
             end else if (key == "level") begin
                 count = $sscanf(line, "%s %d %f", key, first, value);
                 level[first & 3] = value;

@@ -1338,6 +1338,12 @@ module pyrite_aci_tb;
         send_random_cell(1, 0, carrier, channel, 700);
     endtask
 
+    // a symbol of one cell, cut by the next symbol start
+    task automatic send_cut_start(int channel);
+        wait_gap(channel);
+        send_cell(1, 0, 1, 0, 0, 0, 0, 0, channel);
+    endtask
+
     function automatic logic [15:0] read_status();
         return readback['h20];
     endfunction
@@ -1838,6 +1844,10 @@ module pyrite_aci_tb;
         // channel 0's last two symbols also hold exact residuals for slot 0's sign test
         send_crossed_symbol(0, 0);
         send_symbol(1);
+
+        // No slot is active on channel 3, so its cut symbol leaves every update engine idle at
+        // step 0, and slot 0's next fine-stage job starts from there.
+        send_cut_start(3);
         fork
             begin
                 #(100.0 * core_period);
@@ -1859,6 +1869,9 @@ module pyrite_aci_tb;
         tracked_tone = 0;
         tracking_enabled = 1;
         residual_setup('{scenario.symbols, scenario.symbols, scenario.symbols, scenario.symbols});
+
+        // the slots must keep the loop settings of the channel's own ends, not of this incomplete one
+        send_cut_start(3);
         for (int s = 0; s < scenario.symbols; s++) begin
             send_symbol(scenario.channels[0]);
         end

@@ -1,0 +1,234 @@
+Mutant survivors
+================
+
+The release sign-off of 497ea21 drew 50 mutants and left nine alive: three
+of the 30 drawn over all modules (27 caught) and six of the 20 in control
+logic (14 caught). Each survivor was followed from its place in the RTL to
+the ports. Two change the ports under inputs that no run gave, and each now
+has a case that catches it. Six of the others change no port under any
+input, and the seventh (99) changes one only where the specification leaves
+the outcome free, so no test can catch them and they stay survivors. The
+same work gave design review finding R36 a case.
+
+.. list-table:: Survivors of the release run
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 0
+     - ``u_input.sum_c_correct`` stuck at 1
+     - survivor, no port changes
+   * - 25
+     - ``pop`` stuck at 0 in ``u_scan.push``
+     - survivor, no port changes
+   * - 28
+     - ``prev_q[9]`` stuck at 0 in ``u_scan.live_prev_q``
+     - survivor, no port changes
+   * - 99
+     - ``~cfg_ack`` inverted in the enable of ``u_ring_sync.u_cfg_core_gate``
+     - survivor, ports change only within the 2 us rule
+   * - 101
+     - ``u_input.start_q`` never reset
+     - survivor, no port changes
+   * - 104
+     - the loop's step 0 condition inverted for ``shift_gradient`` of slot 2
+     - survivor, no port changes
+   * - 105
+     - ``(held == 2'd1) & pop`` stuck at 0 in ``u_scan.push_to_head``
+     - caught by window_ends
+   * - 106
+     - ``abort`` of slot 0's update stuck at 0
+     - survivor, no port changes
+   * - 110
+     - ``e_channel == ch`` inverted in slot 3's settings gate of channel 2
+     - caught by tracking
+
+Each caught mutant was put by hand into a copy of the RTL, and the
+testbench was built on the copy as sign-off builds it and run with every
+register starting at all ones, as the mutant runs do. Only the run named
+above failed. The seven survivors, put in the same way, pass all twelve
+runs, and so does the unmutated RTL.
+
+Mutant 105
+----------
+
+The locator's scan takes bin words into a buffer of two words and steps
+through the head word's four bins, one per cycle, popping it at the fourth.
+A word that arrives in the cycle of that pop must become the head. With the
+mutant it goes to the tail, the head word is stepped through a second time,
+and the arriving word is lost. When that word is the scan's last, its done
+flag goes with it and the scan ends without a list, so the channel gets no
+table, noise or slot assignment from that window.
+
+Word jobs come one per 16 carriers, so a word arrives in a pop cycle only
+when the scan's last word follows the word before by exactly four cycles,
+which takes a last carrier of 16k + 3 and no gap in the last cells. The runs
+used last carriers of 4096, 4100, 6816 and 6912, and no scan of the random
+run met the case. window_ends now gives channel 0 a last carrier of 4099.
+On the mutant::
+
+    CHECK FAILED at 567731.439 ns: table of channel 0 not valid after its window end
+    summary: test window_ends, 72473 core edges compared, 4100 core mismatches,
+    11321 ring edges compared, 20 ring mismatches
+
+Mutant 110
+----------
+
+Each slot's update keeps the settings of each channel's last end (KP, KF,
+guard, frame flag and whether the symbol was complete) in a bank of its own,
+loaded at that channel's ends. With the mutant, slot 3's bank for channel 2
+loads at the ends of the other channels instead. Slot 3 was active on
+channel 2 only in the random run, mostly in its peak phase, where every end
+is complete and all channels share one configuration, so the wrong bank
+held the right values.
+
+The tracking run now uses channel 2, with channel 0's channel response set
+by a new scenario line, so its cells, slot assignments and figures are the
+same as before (25.0 dB, slot 3 tracking the tone at 3601.5). Before its
+first symbol it sends one start cell of channel 3, cut by that symbol's
+start. That incomplete end is the last end of another channel for the rest
+of the run, so on the mutant slot 3 never runs its fine stage on channel
+2::
+
+    CHECK FAILED at 1638309.893 ns: tone at 3601.5000 located at 3600.4531, beyond 0.25 carrier
+    CHECK FAILED at 1638309.893 ns: tone at 3601.500 of channel 2 cancelled by 0.0 dB, under 15.0 dB
+    CHECK FAILED at 1638309.893 ns: slot 3 of the tone at 3601.500 of channel 2 reads tracking 0
+    and cancelling 0, 1 and 1 expected
+    summary: test tracking, 209516 core edges compared, 1365 core mismatches,
+    32730 ring edges compared, 58 ring mismatches
+
+Review finding R36
+------------------
+
+A slot's update engine sits at step 0 with its fine flag clear after a
+reset and after a start that finds no work (the slot inactive on the ending
+channel, or in its fine stage after an incomplete end). The RTL before the
+fix ran the loop's step 0 whenever the step was 0, so a fine-stage job
+starting from that state replaced R0's real residual, the first operand of
+the sign test, with the energy sum of the engine's last channel.
+
+The ring run's second crafted symbol gives slot 0 the residuals 21 + 13j at
+L0 and 13 - 21j at R0, whose dot product is exactly 0, but the job before it
+was slot 0's own fine-stage job on channel 1, which leaves the fine flag
+set. The run now sends one cell of channel 3 between the two, cut by
+channel 0's start. No slot is active on channel 3, so each engine makes a
+start with no work and waits at step 0 with channel 3, whose energy sum is
+0. With the old step 0 the dot product is -273, the vote rises to 2 instead
+of falling to 0, and the fine stage places the tone with two samples on
+each side where the specification waits for four. An RTL copy with the old condition
+(``if (!fine && step == 5'd0)``) fails the ring run, and only that run::
+
+    MISMATCH ring at 354955.909 ns, ring edge 7099: in 1 3060174d -> dut 1 34608960,
+    expected 1 3460890d
+
+The read-back is ``SLOT_FRAC`` of slot 0 on channel 0: tracking at 1190.5
+where the model keeps the fine stage.
+
+Survivors that no test can catch
+--------------------------------
+
+**0.** ``sum_c_correct`` enables only the residual that the sum-and-subtract
+unit returns to the slots at a pilot. Stuck at 1, pilots of PASS symbols and
+ERROR cells return one too. Each correlator multiplies a residual by the
+kernel value h of the same cell, and h is 0 for a cell that is not a member
+of a NORMAL or BROKEN symbol, so no sum changes. The fine stage takes the
+residual and its power only for its candidates, which are member pilots, in
+the cycles that their own values arrive, as it already does when member
+pilots come in consecutive cycles. Nothing else reads the residual.
+
+**25.** ``push`` differs only when a word arrives while the buffer holds two
+words and pops one. The buffer holds two words only when a scan's last word
+follows the word before within three cycles (a last carrier of 16k to
+16k + 2), and only until the fourth bin step of the word before. Scan words
+come one per 16 carriers, the next scan's first word comes at least 16
+cycles after this scan's last, and the word of a cut scan symbol comes with
+``s_abort`` and is not pushed. This is the reason given for the coverage
+exclusion of ``push_request & ~push``.
+
+**28.** ``prev_q`` only takes the q of a pilot bin, or 0. A scan reads only
+words written by the complete symbols of one window, at most 16 (a broken or
+cut symbol clears ``bins_valid``), and a bin gains at most four pilots a
+symbol, each with an error power below 2^25. So V stays below 2^31, its
+exponent below 26, ``LOG(V)`` at most 495 and q below 512, and bit 9 of
+``prev_q`` is never set. The coverage exclusion of ``held_q[10*t+9]`` rests
+on the same bound.
+
+**99.** With the inversion, the core's configuration register loads in the
+cycles in which the synchronized request and the acknowledge are both high,
+instead of in the first cycle of the request. The ring changes its held word
+only after both have fallen, so the core takes the same image one
+``core_clk`` cycle later. The only other difference comes when a ring reset
+cuts a request to one ``core_clk`` cycle, and the mutant then drops the
+transfer that the RTL completes. The interface description lets a symbol
+that starts within 2 us of a write see the old or the new value (section
+Register writes and the core) and a transfer cut by a reset be completed or
+dropped (section Concurrent requests). ``config_received`` has logic of its
+own and is unchanged. A test that caught this mutant would hold the core to
+a timing that the specification leaves free, so none was added.
+
+**101.** ``start_q`` acts only together with ``valid_q`` (start, member and
+error cells) or ``pilot_q`` (the P2 count, read only at an end event, which
+needs ``valid_q``). Both are reset and load on the same edge as
+``start_q``, so they are 0 while it holds a stale value and it is correct
+from the first edge after reset.
+
+**104.** ``shift_gradient`` scales the amplitude step at loop steps 4 and 5,
+and only when ``gradient`` is 1. The mutant loads it at every engine edge
+except loop step 0, so those steps use the value of steps 3 and 4 of the
+same job. It is formed from the energy sum and KP of the job's channel,
+which load at that channel's snapshot and end. ``gradient`` is 1 only when
+the channel's last end was complete. A complete symbol has at least 4,097
+cells, during which no other symbol can end, so the engine is idle when the
+job's start comes 15 cycles after the end, and step 5 follows six cycles
+later. The channel's next end comes no sooner than 1,536 cycles after the
+last carrier (G_MIN), so both banks hold still through the job.
+
+**106.** ``abort`` is set only when the locator writes slot 0 of a channel
+during slot 0's update of that channel. The locator writes a channel only
+after that channel's scan ends at cycle T, and its matching waits 256 cycles
+after the last scan end, so the first write comes at T + 259. The update of
+the scan symbol starts at T + 15, because no other symbol can end during
+the scan symbol's 4,097 or more cells, and it writes back by T + 41. The
+channel's next end comes no sooner than T + 1,536, after the matching's
+last write, which the specification places within 1,500 cycles of the scan
+(section Interferer locator). So ``abort`` is always 0.
+
+Testbench time
+--------------
+
+The additions are three cells in each channel 0 symbol of window_ends and
+one cell in each of ring and tracking. Sign-off's bench check measured the
+twelve runs on the same machine, beside other jobs, from a copy of the
+committed tree and from the changed one in turn. The spread between runs of
+one tree is larger than the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After
+   * - ``rtl_simulation_s``, twelve runs
+     - 30.4, 31.0 and 31.9 s
+     - 29.6 and 31.5 s
+   * - ``bench_min_cancellation_db``
+     - 25.0
+     - 25.0
+   * - ``bench_cancellation_db``
+     - 33.4
+     - 33.4
+
+No run had to be shortened to stay within the 40 s of the specification.
+
+Sign-off's mutant check on the changed testbench, with the same draw::
+
+    all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+
+Mutants 105 and 110 are caught by window_ends and tracking, and the seven
+survivors above remain. Coverage passes with 95.9 % of lines and 92.4 % of
+branches, and the twelve runs also pass in the four-state simulator. The
+gate-level runs were not repeated.
