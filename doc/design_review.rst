@@ -13,7 +13,12 @@ tracking were redesigned with a fine stage in each slot, position tracked
 through the phase step and subtraction only once settled, and the revised
 plan was reviewed again in the same way, by working cases through the
 requirements and the plan alone. R23 to R35 are that review's findings.
-Runs are those of the specification, section Verification.
+Release 1.1 changes the slot matching and assignment (R28, R29). Its
+rule was reviewed the same way, from the requirements and the revised
+plan alone, by working cases through it window end by window end. R37 to
+R41 are that review's findings, and R42 to R44 came from building and
+checking the rule. Runs are those of the specification, section
+Verification.
 
 .. list-table::
    :header-rows: 1
@@ -260,19 +265,24 @@ Runs are those of the specification, section Verification.
        tones 1.17 and 7 carriers apart leave 4.5 and 2.8 dB more than
        uncancelled.
      - high
-     - Open, listed. The loops share the pilots between them. A rule of
-       one cancelling slot per channel within 8 carriers is the
-       proposed fix and is not built.
-     - none yet
+     - Fixed in release 1.1 (step 5c and d): no two active slots of a
+       channel within 8 carriers after a window end, and no new slot
+       within 16 carriers of an active one. The second tone of a pair is
+       left to the CSI weights. Open in release 1.0.
+     - tracking, 1.1 bench (channel 1: pairs 1.17, 2.5, 7 and 7.7
+       carriers apart, equal and 6 and 10 dB apart, across a pilot and
+       between two; 1.0 gives +5.5 dB beside the 7.7 pair)
    * - R29
      - Matching takes the first located carrier in list order within 8
        carriers, not the nearest, so a slot can take its neighbour's
        tone, the neighbour is released and the first tone gets a second
        slot.
      - high
-     - Open, listed. Matching in order of increasing distance is the
-       proposed fix and is not built.
-     - none yet
+     - Fixed in release 1.1 (step 5b): the nearest slot and carrier
+       pairs are matched first. Open in release 1.0.
+     - tracking, 1.1 bench (channel 3: laid-out peaks where the first
+       carrier in list order is a neighbour's; 1.0 leaves two slots on
+       one peak)
    * - R30
      - A matched slot is never placed again, and the loop moves only
        3/8 carrier around its placement, so a tone that moves by 0.5 to
@@ -340,3 +350,77 @@ Runs are those of the specification, section Verification.
      - ring (a channel-3 start cell cut by channel 0's start leaves
        every update engine idle at step 0 before the crafted symbol; the
        old step 0 fails the run's read-back of slot 0)
+   * - R37
+     - Release 1.1 as first written used 8 carriers in the spacing and
+       the assignment step alike. A tone 7.7 carriers from a stronger
+       tracked tone was located 596 from its slot, got a slot, was moved
+       to 469 by the fine stage, was released by the spacing step and
+       got a slot again at the next window end but one, so it never
+       settled (about 8.8 dB worse than intended).
+     - high
+     - Fixed in the text before the RTL. Assignment keeps 16 carriers
+       from every active slot, twice the spacing step's distance.
+     - tracking, 1.1 bench (channel 1, the pair 7.7 carriers apart:
+       one slot after every window end)
+   * - R38
+     - Which tone of two within 16 carriers is tracked depends on which
+       was assigned first, not on power, and a slot whose tone vanishes
+       keeps matching a neighbour tone up to 16 carriers away, whose
+       position its loop cannot reach. The read-back then shows the
+       neighbour's class and power 6.7 carriers from it.
+     - medium
+     - Open, listed. Matching only where the located powers agree
+       within a margin, and replacing a slot by a carrier stronger by
+       that margin, is the proposed fix and is not built.
+     - none yet
+   * - R39
+     - A matched slot whose tone drifts more than 3/8 carrier from its
+       placement cannot follow it and keeps subtracting, now for as long
+       as the tone stays within 16 carriers.
+     - medium
+     - Open, listed with R30, which it restates for release 1.1.
+     - none yet
+   * - R40
+     - The first 1.1 text said "within 512" in steps c and d but "at
+       most 512" in step b, so a distance of exactly 512 could be read
+       two ways.
+     - low
+     - Fixed in the text: every distance is "at most".
+     - unit check of the matcher (exact distances of 511 to 513 and
+       1023 to 1025)
+   * - R41
+     - Run after the CSI writes, a serial matcher at eight slots and 16
+       carriers would need about 1,000 cycles more than the 1,500-cycle
+       bound allows.
+     - medium
+     - Fixed in the text. Step 5 runs beside step 7 and takes at most
+       839 cycles after the 256-cycle wait.
+     - window_ends (back-to-back ends of four channels), unit check of
+       the matcher (839 cycles at its worst case)
+   * - R42
+     - The spacing step as first written released the higher of two
+       close slots whatever their state, so a matched, even cancelling,
+       slot was released in favour of a lower one that had lost its
+       tone, and the tone started again from scratch.
+     - medium
+     - Fixed in release 1.1: the spacing step takes the matched slots
+       first.
+     - unit check of the matcher (a higher matched slot releases a
+       lower missed one)
+   * - R43
+     - Under sparse pilots a tone's located position moved by up to 20
+       carriers between window ends (the plan said 8). With matching
+       within 8 carriers and assignment kept 16 carriers away, the
+       pilots_sparse run's slot at 2908.25 was never matched again nor
+       replaced, and ended 8.5 carriers from its tone.
+     - high
+     - Fixed in release 1.1: matching reaches 16 carriers, as far as
+       assignment keeps out. The plan's location error was corrected.
+     - pilots_sparse (tones placed within 0.3 carrier in 1.1)
+   * - R44
+     - In release 1.1 the second of two tones 8 to 16 carriers apart
+       gets no slot while the first one's slot lives.
+     - medium
+     - Accepted, the cost of R37's fix. Such a tone is covered by the
+       CSI weights alone.
+     - none

@@ -412,7 +412,13 @@ answered with the register's value.
 
 ``SLOT_POS`` and ``SLOT_FRAC`` for ``s`` of ``NUM_SLOTS`` or more read 0.
 A tracked slot keeps its position at a window end when a located carrier
-lies within 8 carriers of it, and only its class and power change. The
+is matched to it, and only its class and power change. In release 1.0 a
+slot is matched to the first located carrier in list order within 8
+carriers. In release 1.1 slots are matched to the nearest located carriers
+within 16 carriers first, and a slot within 8 carriers of a slot that
+takes precedence is released, so no two active slots of a channel read
+back within 8 carriers of each other after a window end (the
+specification, section Interferer locator, Processing). The
 position that a slot reads back is the locator's at assignment, then the
 fine stage's placement of each pass, and once tracking is 1 the loop's,
 which stays within 3/8 carrier of the last placement (the specification,
