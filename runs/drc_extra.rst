@@ -45,8 +45,7 @@ window rules included, again gave no marker. Its extra rules, one process
 on one core, had not ended after 2 hours 17 minutes (against 89 minutes
 for the whole deck on the unfilled layout of ab5885a), when the session's
 time ran out, so they have no result on the release layout and stay open.
-The fill adds about 1.2 million shapes to the top cell, which the extra
-rules read flat.
+The fill adds 994,506 boxes on eight layers to the top cell.
 
 Two earlier attempts at the extra rules on the filled layout did not end.
 The first, on the layout of commit 77c9d46, ran beside that run's and then
@@ -55,3 +54,66 @@ after about 100 minutes. Its main and density rules had passed. The second, on
 the release layout, started beside the release run's project checks with
 the kernel set to end it first, and the kernel ended its extra-rules
 process when the release bars' sign-off needed the memory.
+
+Where the time goes
+-------------------
+
+The extra rules were then timed on crops of the filled release layout,
+with the kit's maximal deck run as sign-off runs it (flat, one thread)
+through a wrapper that switches its log on and times each statement. Each
+crop was cut from the GDS that sign-off checks, and its unfilled
+counterpart is the same crop without the fill's datatype. No whole-die run
+of the deck was made, and the machine was shared with other runs, so
+absolute times may run high. Filled and unfilled crops ran side by side.
+
+.. list-table:: Whole deck on crops (s, one thread)
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Crop
+     - Unfilled
+     - Filled
+   * - 300 x 300 um at the west edge (densest fill)
+     - 131
+     - 126
+   * - 300 x 300 um of logic
+     - 168
+     - 167
+   * - 600 x 600 um of logic
+     - 541
+     - 536
+   * - 900 x 900 um, logic and two SRAMs
+     - 1,168
+     - 1,166
+   * - full width (3,096 um) x 150 um of logic
+     - 887
+     - 862
+   * - full width x 300 um with SRAMs
+     - 961
+     - 960
+
+The fill costs nothing measurable. Every statement of the deck that reads
+fill, run alone on the whole die, took at most 14 s (the Metal1 density
+join), 49 s for all of them. The time goes to the latch-up rules (LU.a,
+LU.c, LU.c1, LU.d, LU.d1 and the contact sizing behind LU.d, about 45% of
+it), Act.c, the tie-abutment layer and M1.c1, which scale with the
+contacts and ties. Along full rows the tie Activ of abutting cells merges
+into polygons of thousands of points, so a strip's time grew about 2.45
+times for each doubling of its length, and Act.c near the SRAMs grew with
+the square of it. Act.c alone on the whole die had not ended after 47
+minutes.
+
+Scaled from strips of the die's full width, the whole deck takes about 3
+hours on one core (2.7 to 3.3), filled or not, and 10 to 20 GB. The 2
+hours 17 minutes of the last attempt were therefore not enough, and the
+fill was not the cause. Drawing the fill as cell instances would not help,
+because the deck reads the layout flat. The 89 minutes measured on the
+unfilled layout of ab5885a do not fit this estimate, and that layout was
+not at hand to check.
+
+The change that follows is to the run, not the layout. The decks
+configuration now has a patience of 8, so that sign-off's time-outs allow
+a run of four hours or more, and the run must start alone on the machine,
+with 20 GB free, at the start of a session. It has not been run so since,
+so the extra rules still have no result on a filled layout.
+

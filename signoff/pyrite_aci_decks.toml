@@ -1,7 +1,7 @@
 include = "signoff/pyrite_aci.limits.toml"
 name = "pyrite_aci"
 design = "design.json"
-patience = 4
+patience = 8
 
 [files]
 synth = "build/synth/pyrite_aci.v"
@@ -11,7 +11,7 @@ gds = "build/flow/results/ihp-sg13g2/pyrite_aci/eco/6_final_fill.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# the main, extra and density rules of the kit's deck, run alone because they take over an hour
+# the main, extra and density rules of the kit's deck, run alone because they take about three hours
 [decks]
 extra_rules = true
 density = true
