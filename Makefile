@@ -26,6 +26,7 @@ SIGNOFF := signoff
 SIGNOFF_JOBS := 4
 PYTHON_EXE ?= python3
 CI_CHECKS := lock,design,bench,coverage,mutants
+ECO_CI_CHECKS := lock,design,bench,coverage
 
 include tools/tools.mk
 include tools/checks_tools.mk
@@ -45,7 +46,7 @@ IHP_DEF ?= $(FLOW_ECO)/6_final.def
 IHP_GDS ?= $(FLOW_FILL_GDS)
 
 .PHONY: synth synth-sky130 bench early equiv ci signoff signoff-release clean FORCE
-.PHONY: views gds lef liberty netlist spef sdc
+.PHONY: views views-1.0 gds lef liberty netlist spef sdc
 
 # build/ is normally a link to a cache; a fresh checkout gets a plain folder
 build:
@@ -173,6 +174,10 @@ EQUIV_SCAN_NETLIST := $(IHP_NETLIST)
 include tools/equiv_scan.mk
 include scripts/integration.mk
 
+# release 1.1, a change on the routed 1.0 layout
+include tools/eco_tools.mk
+include eco/eco.mk
+
 # the project's own checks
 CHECKS_DIR := build/checks
 SKY130_NETLIST := $(SYNTH_SKY130_DIR)/$(TOP).v
@@ -219,6 +224,10 @@ step() { \
 after() { \
     if grep -qx "$$1" $$failures; then failed=$$((failed + 1)); echo "$$2" >> $$failures; echo "== $$2 FAILED, not run because $$1 failed"; \
     else shift; step "$$@"; fi; \
+}; \
+after_both() { \
+    if grep -qx "$$1" $$failures; then local first=$$1; shift 2; after "$$first" "$$@"; \
+    else shift; after "$$@"; fi; \
 }
 endef
 
@@ -242,11 +251,17 @@ ci: | build
 	after flow early $(MAKE) --no-print-directory early EARLY_INPUT=$(FLOW_PLACED_DEF) EARLY_OUT=$(CI_DIR)/early; \
 	after flow floorplan $(MAKE) --no-print-directory flow-check; \
 	after flow equivalence $(MAKE) --no-print-directory equiv-scan IHP_NETLIST=$(FLOW_RESULTS)/6_final.v; \
+	step eco-tree $(MAKE) --no-print-directory eco-tree; \
+	after eco-tree eco-sign-off $(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_eco; \
+	after eco-tree eco-synthesis $(MAKE) --no-print-directory eco-synth; \
+	after_both flow eco-synthesis eco-flow $(MAKE) --no-print-directory eco-repair; \
+	after eco-flow eco-flow-reports $(MAKE) --no-print-directory eco-flow-reports ECO_CHECKS_DIR=$(CI_DIR)/eco; \
+	after eco-flow eco-equivalence $(MAKE) --no-print-directory eco-equiv; \
 	$(call close_steps,$(CI_DIR))
 
 # whole sign-off: every build, the command, and the project's own checks
 SIGNOFF_DIR := build/signoff
-PROJECT_CHECKS := flow-reports flow-check scan-sim equiv-scan reset-sim cross-kit port-record views integration-figures
+PROJECT_CHECKS := flow-reports flow-check scan-sim equiv-scan reset-sim cross-kit port-record views-1.0 integration-figures
 # a release run records its figures in runs/signoff.csv: make signoff SIGNOFF_RECORD=--record
 SIGNOFF_RECORD ?=
 
@@ -262,6 +277,12 @@ signoff: | build
 	for check in $(PROJECT_CHECKS); do after fill $$check $(MAKE) --no-print-directory $$check; done; \
 	step cross-kit-rtl $(MAKE) --no-print-directory cross-kit-rtl; \
 	after sign-off release $(MAKE) --no-print-directory signoff-release; \
+	step eco-synthesis $(MAKE) --no-print-directory eco-synth; \
+	after eco-synthesis eco-sky130-synthesis $(MAKE) --no-print-directory eco-synth-sky130; \
+	after_both fill eco-synthesis eco-layout $(MAKE) --no-print-directory eco-layout; \
+	after eco-layout eco-sign-off $(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_DIR); \
+	for check in $(ECO_PROJECT_CHECKS); do after eco-layout $$check $(MAKE) --no-print-directory $$check; done; \
+	after eco-sign-off eco-release $(MAKE) --no-print-directory eco-signoff-release; \
 	$(call close_steps,$(SIGNOFF_DIR))
 
 # the release bars, run only when the whole sign-off left nothing open
@@ -273,8 +294,11 @@ signoff-release: | build
 	    echo "release not run: the whole sign-off ended $$verdict"; exit 1; \
 	fi
 
-# hand-off views, built by the flow, and read back by OpenROAD and KLayout
-views: gds lef liberty netlist spef sdc
+# hand-off views of release 1.1, from the changed layout
+views: eco-views
+
+# release 1.0's hand-off views, built by the flow, and read back by OpenROAD and KLayout
+views-1.0: gds lef liberty netlist spef sdc
 	VIEWS_DIR=$(FLOW_VIEWS) openroad -exit -no_init -threads 4 scripts/views_readback.tcl > $(FLOW_VIEWS)/readback.log 2>&1 \
 		|| { grep '^views' $(FLOW_VIEWS)/readback.log; exit 1; }
 	grep '^views' $(FLOW_VIEWS)/readback.log
@@ -289,4 +313,4 @@ spef: flow-spef
 sdc: flow-sdc
 
 clean:
-	rm -rf $(SYNTH_DIR) $(SYNTH_SKY130_DIR) $(BENCH_DIR) $(EQUIV_DIR) $(EQUIV_SCAN_DIR) $(CHECKS_DIR) $(CI_DIR) $(SIGNOFF_DIR)
+	rm -rf $(SYNTH_DIR) $(SYNTH_SKY130_DIR) $(BENCH_DIR) $(EQUIV_DIR) $(EQUIV_SCAN_DIR) $(CHECKS_DIR) $(CI_DIR) $(SIGNOFF_DIR) $(ECO_DIR)

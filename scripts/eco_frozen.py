@@ -1,0 +1,52 @@
+import argparse
+import re
+
+parser = argparse.ArgumentParser(description="cells of the start layout that a change removed or moved, and flops it added or removed, as the except list of [frozen]")
+parser.add_argument("--start", required=True, help="DEF of the layout the change started from")
+parser.add_argument("--final", required=True, help="DEF of the changed layout")
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+FILL = re.compile(r"^sg13g2_(fill|decap)_")
+FLOP = re.compile(r"^sg13g2_(s?dfr|dll)")
+
+
+def components(path):
+    cells = {}
+    inside = False
+    text = ""
+    with open(path) as def_file:
+        for line in def_file:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if not inside:
+                continue
+            text += line
+            if not line.rstrip().endswith(";"):
+                continue
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*);", text, re.S)
+            text = ""
+            if not match:
+                continue
+            place = re.search(r"\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", match.group(3))
+            cells[match.group(1).replace("\\", "")] = (match.group(2), place.groups()[1:] if place else None)
+    return cells
+
+
+start = components(args.start)
+final = components(args.final)
+removed = sorted(name for name, (master, place) in start.items() if not FILL.match(master) and name not in final)
+moved = sorted(name for name, (master, place) in start.items()
+               if not FILL.match(master) and name in final and final[name][1] != place)
+added_flops = sorted(name for name, (master, place) in final.items() if FLOP.match(master) and name not in start)
+
+names = removed + moved + added_flops
+with open(args.out, "w") as out:
+    out.write("except = [\n")
+    for name in names:
+        out.write(f'    "{name}",\n')
+    out.write("]\n")
+print(f"frozen: {len(removed)} start cells removed, {len(moved)} moved, {len(added_flops)} flops added")
