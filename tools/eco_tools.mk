@@ -15,10 +15,13 @@ constants: {scan_en: 0, scan_mode: 0}
 threads: $(EQUIV_THREADS)
 budget_wall_s: 1800
 max_reported_differences: 100000
+search: points
 report_json: 'report.json'
 log_file: 'equiv.log'
 endef
 export eco_diff_job
 
-# exit 1 lists the differences, exit 0 finds none; anything else is no answer
-eco_diff_command = $(EQUIV) --config $(1) || [ $$? -le 1 ]
+# exit 0 finds no difference; a sweep that leaves points ends exit 2 (points-left) and lists each
+# point that differs, and eco_diff.py takes the list only when no point is left undecided. Without
+# the sweep, exit 1 gave a list that stopped short of some points, and not the same list each run
+eco_diff_command = $(EQUIV) --config $(1) || [ $$? -le 2 ]
