@@ -176,6 +176,7 @@ include scripts/integration.mk
 
 # release 1.1, a change on the routed 1.0 layout
 include tools/eco_tools.mk
+include tools/match_unit.mk
 include eco/eco.mk
 
 # the project's own checks
@@ -252,6 +253,7 @@ ci: | build
 	after flow floorplan $(MAKE) --no-print-directory flow-check; \
 	after flow equivalence $(MAKE) --no-print-directory equiv-scan IHP_NETLIST=$(FLOW_RESULTS)/6_final.v; \
 	step eco-tree $(MAKE) --no-print-directory eco-tree; \
+	after eco-tree eco-match-unit $(MAKE) --no-print-directory eco-match-unit; \
 	after eco-tree eco-sign-off $(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_eco; \
 	after eco-tree eco-synthesis $(MAKE) --no-print-directory eco-synth; \
 	after_both flow eco-synthesis eco-flow $(MAKE) --no-print-directory eco-repair; \
@@ -276,7 +278,8 @@ signoff: | build
 	after fill sign-off $(SIGNOFF) run $(CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP); \
 	for check in $(PROJECT_CHECKS); do after fill $$check $(MAKE) --no-print-directory $$check; done; \
 	step cross-kit-rtl $(MAKE) --no-print-directory cross-kit-rtl; \
-	after sign-off release $(MAKE) --no-print-directory signoff-release; \
+	step eco-tree $(MAKE) --no-print-directory eco-tree; \
+	after eco-tree eco-match-unit $(MAKE) --no-print-directory eco-match-unit; \
 	step eco-synthesis $(MAKE) --no-print-directory eco-synth; \
 	after eco-synthesis eco-sky130-synthesis $(MAKE) --no-print-directory eco-synth-sky130; \
 	after_both fill eco-synthesis eco-layout $(MAKE) --no-print-directory eco-layout; \

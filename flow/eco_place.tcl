@@ -96,7 +96,7 @@ if {[dict size $new_cells] > 0} {
   estimate_parasitics -placement
   report_checks -path_delay max -group_path_count 1 -format end
   repair_design
-  repair_timing -setup -skip_cell_moves -skip_placing_again -skip_last_gasp
+  repair_timing -setup -setup_margin 1.0 -skip_cell_moves -skip_placing_again -skip_last_gasp
   report_checks -path_delay max -group_path_count 1 -format end
 }
 foreach object $kept {

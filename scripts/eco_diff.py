@@ -217,17 +217,24 @@ stateful_new = {name for name in new.instances if new.kind(name) in ("seq", "gat
 added = sorted(stateful_new - stateful_old)
 removed = sorted(stateful_old - stateful_new)
 
-# points that the equivalence run found unequal; it pairs registers by name and reads the
-# registers of one side only as free inputs
+# points that the equivalence run found unequal; it pairs registers by name, reads the
+# registers of one side only as free inputs, and sweeps every point once, so the list is whole
+# only when no point is left undecided
 report = json.load(open(args.equivalence))
-if report["comparison"]["differences_truncated"]:
-    sys.exit(f"{args.equivalence}: the list of differences is cut short")
-if report["verdict"] not in ("EQUIVALENT", "NOT-EQUIVALENT"):
-    sys.exit(f"{args.equivalence}: the equivalence run ended {report['verdict']}")
+if report["verdict"] == "EQUIVALENT":
+    differing = []
+else:
+    left = [reason for reason in report.get("reasons", []) if reason.get("code") == "points-left"]
+    if report["verdict"] != "INCONCLUSIVE" or len(left) != 1:
+        sys.exit(f"{args.equivalence}: the equivalence run ended {report['verdict']} without a list of points")
+    if not re.search(r"\b0 are not decided", left[0]["detail"]):
+        sys.exit(f"{args.equivalence}: points left undecided: {left[0]['detail']}")
+    differing = [entry.split(" ", 1)[1] for entry in left[0]["objects"] if entry.startswith("differs ")]
+    if len(differing) != left[0]["objects_count"] or len(differing) != len(left[0]["objects"]):
+        sys.exit(f"{args.equivalence}: the list of points is not whole: {left[0]['detail']}")
 point_pins = {"data": "D", "clock": "CLK", "reset": "RESET_B", "clear": "RESET_B", "enable": "GATE"}
 changed_points = []
-for difference in report["comparison"]["differences"]:
-    point = difference["candidate"]
+for point in differing:
     if point in new.ports:
         changed_points.append(("port", point))
         continue

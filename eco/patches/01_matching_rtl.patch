@@ -1,16 +1,20 @@
 diff --git a/rtl/aci_locator_match.sv b/rtl/aci_locator_match.sv
-index 7fdd910..eec8456 100644
+index 7fdd910..75c2567 100644
 --- a/rtl/aci_locator_match.sv
 +++ b/rtl/aci_locator_match.sv
-@@ -30,6 +30,7 @@ module aci_locator_match #(
+@@ -26,10 +26,9 @@ module aci_locator_match #(
+ 
+     localparam int CONTEXTS = NUM_SLOTS * 4;
+     localparam int SLOT_BITS = $clog2(NUM_SLOTS);
+-    localparam int CONTEXT_BITS = $clog2(CONTEXTS);
      localparam int SLOT_SPAN = 1 << SLOT_BITS;
-     localparam int CONTEXT_SPAN = 1 << CONTEXT_BITS;
+-    localparam int CONTEXT_SPAN = 1 << CONTEXT_BITS;
  
 +    // states added for 1.1 follow the 1.0 ones, so that the 1.0 encodings stand
      typedef enum logic [3:0] {
          IDLE,
          WAIT,
-@@ -39,17 +40,25 @@ module aci_locator_match #(
+@@ -39,17 +38,25 @@ module aci_locator_match #(
          ASSIGN_READ,
          ASSIGN_CHECK,
          ASSIGN_WRITE,
@@ -37,17 +41,18 @@ index 7fdd910..eec8456 100644
      logic [1:0]             found_class;
      logic [7:0]             found_level;
      logic [18:0]            slot_x;
-@@ -61,6 +70,9 @@ module aci_locator_match #(
+@@ -61,7 +68,9 @@ module aci_locator_match #(
      logic                   free_any;
      logic [NUM_SLOTS-1:0]   free;
      logic                   last_slot;
+-    logic [CONTEXT_BITS-1:0] context_index;
 +    logic                   check_done;
 +    logic                   taken;
 +    logic [SLOT_BITS-1:0]   read_slot;
-     logic [CONTEXT_BITS-1:0] context_index;
      logic [CONTEXTS-1:0]    miss;
      logic                   miss_we;
-@@ -72,23 +84,43 @@ module aci_locator_match #(
+     logic                   miss_value;
+@@ -72,23 +81,80 @@ module aci_locator_match #(
      logic [1:0]             m1_class;
      logic [1:0]             m2_class;
      logic [19:0]            separation;
@@ -61,22 +66,63 @@ index 7fdd910..eec8456 100644
      // reads by a counter see whole powers of two, so no index passes the end
      logic [SLOT_SPAN-1:0]       enable_read;
      logic [SLOT_SPAN-1:0]       active_read;
+-    logic [CONTEXT_SPAN-1:0]    miss_read;
+-    logic [19*CONTEXT_SPAN-1:0] x_read;
 +    logic [SLOT_SPAN-1:0]       matched_read;
-     logic [CONTEXT_SPAN-1:0]    miss_read;
-     logic [19*CONTEXT_SPAN-1:0] x_read;
++    logic [SLOT_SPAN-1:0]       miss_read;
++    logic [19*SLOT_SPAN-1:0]    x_read;
++    logic [NUM_SLOTS-1:0]       channel_miss;
++    logic [19*NUM_SLOTS-1:0]    channel_x;
++    logic [19*NUM_SLOTS-1:0]    channel_x_q;
  
      assign enable_read = SLOT_SPAN'(slot_enable);
      assign active_read = SLOT_SPAN'(active);
+-    assign miss_read   = CONTEXT_SPAN'(miss);
+-    assign x_read      = (19*CONTEXT_SPAN)'(ctx_x_all);
 +    assign matched_read = SLOT_SPAN'(slot_matched);
-     assign miss_read   = CONTEXT_SPAN'(miss);
-     assign x_read      = (19*CONTEXT_SPAN)'(ctx_x_all);
++    assign miss_read   = SLOT_SPAN'(channel_miss);
++    assign x_read      = (19*SLOT_SPAN)'(channel_x_q);
  
++    // the channel's contexts first, by a select that holds still while a window end is processed,
++    // then the slot. The positions are read through a register, a cycle late, which the assignment
++    // step allows for: a new slot's x reaches the context two cycles after its write, and the
++    // register holds it by the first read, three cycles after
++    always_comb begin
++        for (int s = 0; s < NUM_SLOTS; s++) begin
++            case (channel)
++                2'd0: begin
++                    channel_x[19*s +: 19] = ctx_x_all[19*s +: 19];
++                    channel_miss[s]       = miss[s];
++                end
++                2'd1: begin
++                    channel_x[19*s +: 19] = ctx_x_all[19*(NUM_SLOTS + s) +: 19];
++                    channel_miss[s]       = miss[NUM_SLOTS + s];
++                end
++                2'd2: begin
++                    channel_x[19*s +: 19] = ctx_x_all[19*(2*NUM_SLOTS + s) +: 19];
++                    channel_miss[s]       = miss[2*NUM_SLOTS + s];
++                end
++                default: begin
++                    channel_x[19*s +: 19] = ctx_x_all[19*(3*NUM_SLOTS + s) +: 19];
++                    channel_miss[s]       = miss[3*NUM_SLOTS + s];
++                end
++            endcase
++        end
++    end
++
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            channel_x_q <= '0;
++        end else begin
++            channel_x_q <= channel_x;
++        end
++    end
++
 +    // the spacing check reads the other slots by index, every other state the slot in hand
      assign last_slot     = slot == SLOT_BITS'(NUM_SLOTS - 1);
 -    assign context_index = CONTEXT_BITS'(channel) * CONTEXT_BITS'(NUM_SLOTS) + CONTEXT_BITS'(slot);
 +    assign check_done    = second ? (index == 5'(NUM_SLOTS)) : (index == 5'(slot));
 +    assign read_slot     = (state == SPACING_CHECK) ? index[SLOT_BITS-1:0] : slot;
-+    assign context_index = CONTEXT_BITS'(channel) * CONTEXT_BITS'(NUM_SLOTS) + CONTEXT_BITS'(read_slot);
      assign free          = slot_enable & ~active;
 +
 +    // matched slots are taken first, each after the lower ones, then the others
@@ -92,7 +138,7 @@ index 7fdd910..eec8456 100644
      assign free_any      = free != '0;
  
      always_comb begin
-@@ -115,9 +147,14 @@ module aci_locator_match #(
+@@ -115,9 +181,14 @@ module aci_locator_match #(
          end
      end
  
@@ -109,7 +155,7 @@ index 7fdd910..eec8456 100644
  
      always_comb begin
          miss_we    = 1'b0;
-@@ -131,13 +168,20 @@ module aci_locator_match #(
+@@ -131,13 +202,20 @@ module aci_locator_match #(
                  miss_we = ~enable_read[slot];
              end
              DECIDE: begin
@@ -122,7 +168,7 @@ index 7fdd910..eec8456 100644
 +            end
 +            SPACING: begin
 +                miss_we    = missed & second;
-+                miss_value = ~miss_read[context_index];
++                miss_value = ~miss_read[read_slot];
 +            end
 +            SPACING_CHECK: begin
 +                miss_we = hit;
@@ -135,7 +181,7 @@ index 7fdd910..eec8456 100644
                  info_slot  = free_slot;
                  info_class = m2_class;
                  info_power = m1_level;
-@@ -149,29 +193,33 @@ module aci_locator_match #(
+@@ -149,29 +227,33 @@ module aci_locator_match #(
  
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
@@ -192,7 +238,7 @@ index 7fdd910..eec8456 100644
          end else begin
              done       <= 1'b0;
              lw_valid   <= 1'b0;
-@@ -192,10 +240,12 @@ module aci_locator_match #(
+@@ -192,10 +274,12 @@ module aci_locator_match #(
  
                  WAIT: begin
                      if (write_allowed) begin
@@ -209,7 +255,7 @@ index 7fdd910..eec8456 100644
                      end
                  end
  
-@@ -215,53 +265,107 @@ module aci_locator_match #(
+@@ -215,53 +299,107 @@ module aci_locator_match #(
                      end
                  end
  
@@ -225,13 +271,14 @@ index 7fdd910..eec8456 100644
                          end
                      end else begin
                          if (index == 5'd0) begin
-                             slot_x <= x_read[19*context_index +: 19];
+-                            slot_x <= x_read[19*context_index +: 19];
 -                            found  <= 1'b0;
 -                        end else if (hit & ~found) begin
 -                            found       <= 1'b1;
 -                            found_late  <= 1'b1;
 -                            found_index <= m1_index;
 -                            found_level <= m1_level;
++                            slot_x <= x_read[19*read_slot +: 19];
                          end
 -                        if (index < 5'd16) begin
 -                            m1_valid    <= 1'b1;
@@ -285,8 +332,8 @@ index 7fdd910..eec8456 100644
 +                // matched slots first, then misses, each released within 512 of a slot taken before it
 +                SPACING: begin
 +                    index  <= '0;
-+                    slot_x <= x_read[19*context_index +: 19];
-+                    if (second & missed & miss_read[context_index]) begin
++                    slot_x <= x_read[19*read_slot +: 19];
++                    if (second & missed & miss_read[read_slot]) begin
                          lw_valid     <= 1'b1;
                          lw_release   <= 1'b1;
                          lw_channel   <= channel;
@@ -296,7 +343,7 @@ index 7fdd910..eec8456 100644
 -                    slot  <= last_slot ? '0 : slot + 1'b1;
 -                    index <= '0;
 -                    state <= last_slot ? ASSIGN_READ : MATCH;
-+                    if (second ? (missed & ~miss_read[context_index]) : (active_read[slot] & slot_matched[slot] & (slot != '0))) begin
++                    if (second ? (missed & ~miss_read[read_slot]) : (active_read[slot] & slot_matched[slot] & (slot != '0))) begin
 +                        state <= SPACING_CHECK;
 +                    end else begin
 +                        slot <= last_slot ? '0 : slot + 1'b1;
@@ -326,7 +373,7 @@ index 7fdd910..eec8456 100644
 +                        state <= (last_slot & second) ? ASSIGN_READ : SPACING;
 +                    end else begin
 +                        m1_valid    <= active_read[index[SLOT_BITS-1:0]] & (index != 5'(slot)) & taken;
-+                        m1_position <= x_read[19*context_index +: 19];
++                        m1_position <= x_read[19*read_slot +: 19];
 +                        index       <= index + 5'd1;
 +                    end
                  end
@@ -338,7 +385,7 @@ index 7fdd910..eec8456 100644
                      m1_index    <= index[3:0];
                      m1_position <= position[19*index[3:0] +: 19];
                      m1_level    <= level[8*index[3:0] +: 8];
-@@ -276,18 +380,34 @@ module aci_locator_match #(
+@@ -276,18 +414,34 @@ module aci_locator_match #(
                          state <= (index == 5'd15) ? FINISH : ASSIGN_READ;
                      end else begin
                          index <= index + 5'd1;
@@ -347,12 +394,12 @@ index 7fdd910..eec8456 100644
 +                    end
 +                end
 +
-+                // the x of a slot assigned for an earlier carrier reaches ctx_x_all two cycles after its write, one before the first read here
++                // the x of a slot assigned for an earlier carrier reaches x_read three cycles after its write, in time for the first read here
 +                ASSIGN_CLEAR: begin
 +                    if (hit) begin
 +                        state <= (index == 5'd16) ? FINISH : ASSIGN_READ;
 +                    end else begin
-+                        slot_x   <= x_read[19*context_index +: 19];
++                        slot_x   <= x_read[19*read_slot +: 19];
 +                        m1_valid <= active_read[slot];
 +                        slot     <= last_slot ? '0 : slot + 1'b1;
 +                        if (last_slot) begin
