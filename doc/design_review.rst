@@ -18,7 +18,10 @@ rule was reviewed the same way, from the requirements and the revised
 plan alone, by working cases through it window end by window end. R37 to
 R41 are that review's findings, and R42 to R44 came from building and
 checking the rule. Runs are those of the specification, section
-Verification.
+Verification. The unit testbench of the matcher (``make
+eco-match-unit``) compares the 1.1 RTL with its own reading of the rule
+over 120,000 random window ends at three to eight slots, and measures the
+longest processing.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +389,7 @@ Verification.
        two ways.
      - low
      - Fixed in the text: every distance is "at most".
-     - unit check of the matcher (exact distances of 511 to 513 and
+     - unit testbench of the matcher (exact distances of 511 to 513 and
        1023 to 1025)
    * - R41
      - Run after the CSI writes, a serial matcher at eight slots and 16
@@ -395,8 +398,8 @@ Verification.
      - medium
      - Fixed in the text. Step 5 runs beside step 7 and takes at most
        839 cycles after the 256-cycle wait.
-     - window_ends (back-to-back ends of four channels), unit check of
-       the matcher (839 cycles at its worst case)
+     - window_ends (back-to-back ends of four channels), unit testbench
+       of the matcher (839 cycles at its worst case)
    * - R42
      - The spacing step as first written released the higher of two
        close slots whatever their state, so a matched, even cancelling,
@@ -405,7 +408,7 @@ Verification.
      - medium
      - Fixed in release 1.1: the spacing step takes the matched slots
        first.
-     - unit check of the matcher (a higher matched slot releases a
+     - unit testbench of the matcher (a higher matched slot releases a
        lower missed one)
    * - R43
      - Under sparse pilots a tone's located position moved by up to 20

@@ -76,6 +76,35 @@ clock arrival through a procedure of the installed sign-off command, so in
 a chip-level timing run the SDC view is used, not the source files.
 
 
+Release 1.1
+===========
+
+Release 1.1 changes the slot matching of the interferer locator (the
+specification, section Interferer locator, Processing, step 5) and is built
+as a functional change on the routed 1.0 layout. For the chip it changes
+this, and nothing else:
+
+* The outline, the pins and their order, the power grid, the SRAMs and the
+  clock tree's buffers are those of release 1.0, as the 1.1 sign-off's
+  frozen check compares them with the 1.0 DEF. About 1,460 cells of the
+  old matcher were removed and about 2,930 placed in their place and
+  around them, among them 115 new flops.
+* The new flops are stitched into four of the sixteen scan chains, which
+  now hold 1,256 to 1,323 flops (995 to 1,323 in all). Scan patterns and
+  the chain table must be taken from the 1.1 netlist.
+* The ports, the register map and the reset and clock behaviour are
+  unchanged. The read-back of slot positions follows the 1.1 matching
+  rule (interface description, section on the slot registers): no two
+  active slots of a channel read back within 8 carriers of each other
+  after a window end.
+* ``make views`` builds the hand-off views from the 1.1 layout, and
+  ``make views-1.0`` builds release 1.0's.
+
+The pin, port timing, clock and chain tables below are release 1.0's.
+``make eco-integration-figures`` measures the same figures on the 1.1
+layout into ``build/eco/integration/``.
+
+
 Outline and pins
 ================
 

@@ -192,7 +192,7 @@ ECO_PROJECT_CHECKS := eco-flow-reports eco-flow-check eco-scan-sim eco-equiv eco
 eco-flow-reports: | build
 	python3 scripts/check_flow.py --stage final --results $(ECO_RESULTS) --reports $(ECO_REPORTS)/patch \
 	    --logs $(ECO_LOGS)/eco --route-logs $(ECO_LOGS)/patch --sdc $(ECO_SDC) --openroad $(FLOW_OPENROAD) \
-	    --out $(ECO_CHECKS_DIR)/flow_reports
+	    --pending-key eco-flow --out $(ECO_CHECKS_DIR)/flow_reports
 
 eco-flow-check: $(ECO_FILL_GDS)
 	FLOOR_DEF=$(FLOW_RESULTS)/2_floorplan.def PLACED_DEF=$(ECO_RESULTS)/6_final.def \

@@ -406,8 +406,10 @@ proc nearest_net {tree iterm} {
   return $best
 }
 
-# ends that wait for a net of a driver's tree, chosen by place
+# ends that wait for a net of a driver's tree, chosen by place; clock pins of added flops wait for
+# leaves of their own
 set trees [dict create]
+set new_clock_pins {}
 foreach item $waiting {
   set words [lassign $item iterm kind]
   set root [source_net $kind $words]
@@ -415,12 +417,119 @@ foreach item $waiting {
   if {![dict exists $trees $key]} {
     dict set trees $key [buffer_tree $root]
   }
+  if {[[$iterm getMTerm] getName] eq "CLK" && [lsearch -exact $created [$iterm getInst]] >= 0} {
+    lappend new_clock_pins [list $iterm $key]
+    continue
+  }
   set net [nearest_net [dict get $trees $key] $iterm]
   set driver [$net getFirstOutput]
   if {[$net isDoNotTouch] || ($driver ne "NULL" && [[$driver getInst] isDoNotTouch])} {
     utl::warn FLW 968 "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins dont_touch net [$net getName]"
   }
   connect_to $iterm $net
+}
+
+# added flops are clocked in groups of up to the fanout limit by new leaf buffers, each a copy of
+# the nearest leaf whose branch has room and fed from that branch, so that they sit at a leaf's
+# depth. Leaves borrowed from the tree reached them over long wires, with up to 277 ps of clock
+# slew at the typical corner against a limit of 150.
+proc distance_between {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set leaves 0
+while {[llength $new_clock_pins] > 0} {
+  set pending [lsort -command {apply {{a b} {
+    expr {[lindex [centre [[lindex $a 0] getInst]] 0] - [lindex [centre [[lindex $b 0] getInst]] 0]}
+  }}} $new_clock_pins]
+  set first [lindex $pending 0]
+  set from [centre [[lindex $first 0] getInst]]
+  set ranked {}
+  foreach item $pending {
+    lappend ranked [list [distance_between $from [centre [[lindex $item 0] getInst]]] $item]
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  set group {}
+  foreach entry [lrange $ranked 0 [expr {$max_fanout - 1}]] {
+    lappend group [lindex $entry 1]
+  }
+  set new_clock_pins {}
+  foreach entry [lrange $ranked $max_fanout end] {
+    lappend new_clock_pins [lindex $entry 1]
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach item $group {
+    lassign [centre [[lindex $item 0] getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set middle [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  set best ""
+  set best_distance ""
+  foreach net [dict get $trees [lindex $first 1]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] < 2} {
+      continue
+    }
+    set leaf 1
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] ne "CLK"} {
+        set leaf 0
+      }
+    }
+    set leaf_cell [$driver getInst]
+    if {!$leaf || ![is_buffer $leaf_cell]} {
+      continue
+    }
+    set branch "NULL"
+    foreach term [$leaf_cell getITerms] {
+      if {[$term isInputSignal]} {
+        set branch [$term getNet]
+      }
+    }
+    if {$branch eq "NULL"} {
+      continue
+    }
+    set branch_loads 0
+    foreach load [$branch getITerms] {
+      if {[$load isInputSignal]} {
+        incr branch_loads
+      }
+    }
+    if {$branch_loads >= $max_fanout} {
+      continue
+    }
+    set d [distance_between $middle [centre $leaf_cell]]
+    if {$best_distance eq "" || $d < $best_distance} {
+      set best $leaf_cell
+      set best_branch $branch
+      set best_distance $d
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 967 "ECO: no clock branch with room for new flops near [[[lindex $first 0] getInst] getName]"
+  }
+  incr leaves
+  set buffer [odb::dbInst_create $block [$best getMaster] "eco_clock_leaf_$leaves"]
+  $buffer setLocation {*}$middle
+  $buffer setPlacementStatus PLACED
+  lappend created $buffer
+  set leaf_net [odb::dbNet_create $block "eco_clock_leaf_net_$leaves"]
+  $leaf_net setSigType CLOCK
+  dict lappend trees [lindex $first 1] $leaf_net
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal]} {
+      touch $best_branch {$term connect $best_branch}
+    } elseif {[$term isOutputSignal]} {
+      $term connect $leaf_net
+    }
+  }
+  foreach item $group {
+    connect_to [lindex $item 0] $leaf_net
+  }
+  puts "eco: eco_clock_leaf_$leaves, a copy of [$best getName], clocks [llength $group] new flops from [$best_branch getName]"
 }
 
 # removed registers leave their chains, which close over them

@@ -115,6 +115,7 @@ def main():
     parser.add_argument("--route-logs", type=Path, help="the detailed route's logs, when a later stage such as the ECO wrote the rest")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending-key", default="flow", help="the rows of the pending list that this layout's items take")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", type=int, default=4)
@@ -127,7 +128,7 @@ def main():
         items.update(drc_items(args))
 
     pending = {key.split("/", 1)[1]: reason for key, reason in read_pending(args.pending).items()
-               if key.startswith("flow/")}
+               if key.startswith(args.pending_key + "/")}
     passed = failed = listed = 0
     for name, (count, detail) in sorted(items.items()):
         if count == 0:
@@ -139,12 +140,12 @@ def main():
         else:
             verdict = "FAIL"
             failed += 1
-        print(f"{verdict:6} flow/{name}: {detail}")
+        print(f"{verdict:6} {args.pending_key}/{name}: {detail}")
 
     # a pending row with nothing failing under it is stale
     for name in sorted(pending):
         if items.get(name, (0, ""))[0] == 0:
-            print(f"FAIL   flow/{name}: listed in {args.pending}, but nothing fails under it at stage {args.stage}")
+            print(f"FAIL   {args.pending_key}/{name}: listed in {args.pending}, but nothing fails under it at stage {args.stage}")
             failed += 1
 
     print(f"check_flow ({args.stage}): {passed} passed, {listed} listed as pending, {failed} failed")
