@@ -11,7 +11,7 @@ gds = "build/eco/flow/results/ihp-sg13g2/pyrite_aci/eco/6_final_fill.gds"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/pyrite_aci/eco/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the change removes the cells of the old cones that only its changed registers used, adds its new registers as clock sinks, and the routed repair sizes and moves some old drivers of new loads; each is listed by name, as make eco-frozen writes it"
+reason = "the change removes the cells of the old cones that only its changed registers used, adds its new registers as clock sinks under clock leaves of their own, and the routed repair sizes and moves some old drivers of new loads; each is listed by name, as make eco-frozen writes it"
 except = [
     "_094358_",
     "_094360_",
@@ -1471,88 +1471,83 @@ except = [
     "remap35351",
     "_093444_",
     "_093445_",
+    "_094359_",
     "_100808_",
-    "_100809_",
-    "_100814_",
     "_100816_",
-    "_100850_",
     "_100851_",
-    "_101064_",
-    "_129775_",
-    "clkbuf_leaf_483_core_clk",
-    "clkbuf_leaf_484_core_clk",
-    "clkbuf_leaf_93_core_clk",
-    "fanout36360",
     "g_slot[0].u_slot.g_context[0].position[18]$_DFF_PP0_",
+    "g_slot[0].u_slot.g_context[2].position[17]$_DFF_PP0_",
     "g_slot[2].u_slot.g_context[0].position[13]$_DFF_PP0_",
     "g_slot[2].u_slot.g_context[0].position[15]$_DFF_PP0_",
+    "g_slot[2].u_slot.g_context[1].position[11]$_DFF_PP0_",
     "g_slot[2].u_slot.g_context[2].position[13]$_DFF_PP0_",
     "g_slot[2].u_slot.g_context[3].position[13]$_DFF_PP0_",
     "g_slot[2].u_slot.g_context[3].position[15]$_DFF_PP0_",
+    "g_slot[3].u_slot.g_context[0].position[14]$_DFF_PP0_",
+    "g_slot[3].u_slot.g_context[0].position[16]$_DFF_PP0_",
+    "g_slot[3].u_slot.g_context[0].position[20]$_DFF_PP0_",
+    "g_slot[3].u_slot.g_context[0].position[9]$_DFF_PP0_",
     "g_slot[3].u_slot.g_context[1].position[14]$_DFF_PP0_",
     "g_slot[3].u_slot.g_context[1].position[17]$_DFF_PP0_",
+    "g_slot[3].u_slot.g_context[1].position[18]$_DFF_PP0_",
+    "g_slot[3].u_slot.g_context[1].position[23]$_DFF_PP0_",
     "g_slot[3].u_slot.g_context[1].position[9]$_DFF_PP0_",
     "g_slot[3].u_slot.u_kernel.upper_2[3]$_DFF_P_",
     "g_slot[4].u_slot.g_context[0].position[8]$_DFF_PP0_",
+    "g_slot[4].u_slot.g_context[1].position[17]$_DFF_PP0_",
+    "g_slot[4].u_slot.g_context[1].position[7]$_DFF_PP0_",
     "g_slot[4].u_slot.g_context[1].position[8]$_DFF_PP0_",
-    "load_slew32478",
+    "g_slot[4].u_slot.u_update.wb_channel[1]$_DFFE_PP0P_",
+    "load_slew32198",
     "load_slew34249",
-    "rebuffer20432",
-    "rebuffer20433",
     "rebuffer20435",
+    "rebuffer20468",
     "rebuffer20523",
-    "rebuffer20550",
     "rebuffer20558",
+    "rebuffer20564",
     "rebuffer20566",
-    "rebuffer22496",
+    "rebuffer20848",
     "rebuffer22500",
-    "rebuffer22518",
-    "rebuffer28213",
-    "rebuffer28239",
+    "rebuffer28238",
     "rebuffer28272",
     "rebuffer28333",
     "rebuffer28498",
-    "rebuffer28666",
+    "rebuffer30104",
+    "rebuffer32762",
     "u_locator.held_position[18]$_DFF_P_",
     "u_locator.held_position[251]$_DFF_P_",
     "u_locator.slot_enable[2]$_DFF_PP0_",
-    "u_locator.table_start$_DFF_PP0_",
     "u_locator.u_match.found$_DFFE_PP0P_",
     "u_locator.u_match.found_class[0]$_DFFE_PP0P_",
-    "u_locator.u_match.found_index[0]$_DFFE_PP0P_",
-    "u_locator.u_match.found_index[1]$_DFFE_PP0P_",
     "u_locator.u_match.found_index[2]$_DFFE_PP0P_",
-    "u_locator.u_match.found_index[3]$_DFFE_PP0P_",
+    "u_locator.u_match.found_level[1]$_DFFE_PP0P_",
+    "u_locator.u_match.found_level[4]$_DFFE_PP0P_",
     "u_locator.u_match.found_level[5]$_DFFE_PP0P_",
-    "u_locator.u_match.index[2]$_DFFE_PP0P_",
     "u_locator.u_match.index[4]$_DFFE_PP0P_",
-    "u_locator.u_match.lw_x[18]$_DFFE_PP0P_",
-    "u_locator.u_match.lw_x[2]$_DFFE_PP0P_",
+    "u_locator.u_match.lw_channel[1]$_DFFE_PP0P_",
     "u_locator.u_match.lw_x[7]$_DFFE_PP0P_",
-    "u_locator.u_match.m1_index[1]$_DFFE_PP0P_",
-    "u_locator.u_match.m1_index[2]$_DFFE_PP0P_",
-    "u_locator.u_match.m1_level[1]$_DFFE_PP0P_",
     "u_locator.u_match.m1_level[3]$_DFFE_PP0P_",
-    "u_locator.u_match.m1_position[0]$_DFFE_PP0P_",
     "u_locator.u_match.m1_position[1]$_DFFE_PP0P_",
+    "u_locator.u_match.m1_position[3]$_DFFE_PP0P_",
     "u_locator.u_match.m1_position[4]$_DFFE_PP0P_",
-    "u_locator.u_match.m1_position[7]$_DFFE_PP0P_",
     "u_locator.u_match.m1_valid$_DFF_PP0_",
-    "u_locator.u_match.matched[0]$_DFFE_PP0P_",
-    "u_locator.u_match.matched[5]$_DFFE_PP0P_",
     "u_locator.u_match.matched[8]$_DFFE_PP0P_",
-    "u_locator.u_match.slot_x[0]$_DFFE_PP0P_",
+    "u_locator.u_match.slot[0]$_DFFE_PP0P_",
+    "u_locator.u_match.slot[1]$_DFFE_PP0P_",
+    "u_locator.u_match.slot_x[10]$_DFFE_PP0P_",
     "u_locator.u_match.slot_x[11]$_DFFE_PP0P_",
+    "u_locator.u_match.slot_x[12]$_DFFE_PP0P_",
     "u_locator.u_match.slot_x[13]$_DFFE_PP0P_",
-    "u_locator.u_match.slot_x[17]$_DFFE_PP0P_",
+    "u_locator.u_match.slot_x[16]$_DFFE_PP0P_",
     "u_locator.u_match.slot_x[2]$_DFFE_PP0P_",
+    "u_locator.u_match.slot_x[4]$_DFFE_PP0P_",
     "u_locator.u_match.slot_x[5]$_DFFE_PP0P_",
     "u_locator.u_match.slot_x[6]$_DFFE_PP0P_",
+    "u_locator.u_match.slot_x[7]$_DFFE_PP0P_",
     "u_locator.u_match.slot_x[8]$_DFFE_PP0P_",
     "u_locator.u_match.slot_x[9]$_DFFE_PP0P_",
-    "u_locator.u_match.state[0]$_DFFE_PP0P_",
+    "u_locator.u_match.state[1]$_DFFE_PP0P_",
     "u_locator.u_match.state[2]$_DFFE_PP0P_",
-    "u_locator.u_match.state[3]$_DFFE_PP0P_",
     "u_locator.u_match.channel_x_q[0]$_DFF_PP0_",
     "u_locator.u_match.channel_x_q[10]$_DFF_PP0_",
     "u_locator.u_match.channel_x_q[11]$_DFF_PP0_",
@@ -1668,6 +1663,21 @@ except = [
     "u_locator.u_match.slot_matched[2]$_DFFE_PP0P_",
     "u_locator.u_match.slot_matched[3]$_DFFE_PP0P_",
     "u_locator.u_match.slot_matched[4]$_DFFE_PP0P_",
+    "eco_clock_leaf_1",
+    "eco_clock_leaf_10",
+    "eco_clock_leaf_11",
+    "eco_clock_leaf_12",
+    "eco_clock_leaf_13",
+    "eco_clock_leaf_14",
+    "eco_clock_leaf_15",
+    "eco_clock_leaf_2",
+    "eco_clock_leaf_3",
+    "eco_clock_leaf_4",
+    "eco_clock_leaf_5",
+    "eco_clock_leaf_6",
+    "eco_clock_leaf_7",
+    "eco_clock_leaf_8",
+    "eco_clock_leaf_9",
 ]
 
 [[mode]]
@@ -1750,7 +1760,7 @@ reason = "at most NUM_SLOTS (8 or fewer) located carriers are matched or assigne
 [[coverage.exclude]]
 module = "aci_locator_match"
 text = ["default: begin"]
-reason = "the state register only takes its ten named codes"
+reason = "the state register only takes its thirteen named codes"
 
 [[coverage.exclude]]
 module = "aci_slot_update"
