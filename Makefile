@@ -253,6 +253,7 @@ ci: | build
 	after flow floorplan $(MAKE) --no-print-directory flow-check; \
 	after flow equivalence $(MAKE) --no-print-directory equiv-scan IHP_NETLIST=$(FLOW_RESULTS)/6_final.v; \
 	step eco-tree $(MAKE) --no-print-directory eco-tree; \
+	after eco-tree eco-match-unit $(MAKE) --no-print-directory eco-match-unit; \
 	after eco-tree eco-sign-off $(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_eco; \
 	after eco-tree eco-synthesis $(MAKE) --no-print-directory eco-synth; \
 	after_both flow eco-synthesis eco-flow $(MAKE) --no-print-directory eco-repair; \
@@ -278,6 +279,7 @@ signoff: | build
 	for check in $(PROJECT_CHECKS); do after fill $$check $(MAKE) --no-print-directory $$check; done; \
 	step cross-kit-rtl $(MAKE) --no-print-directory cross-kit-rtl; \
 	step eco-tree $(MAKE) --no-print-directory eco-tree; \
+	after eco-tree eco-match-unit $(MAKE) --no-print-directory eco-match-unit; \
 	step eco-synthesis $(MAKE) --no-print-directory eco-synth; \
 	after eco-synthesis eco-sky130-synthesis $(MAKE) --no-print-directory eco-synth-sky130; \
 	after_both fill eco-synthesis eco-layout $(MAKE) --no-print-directory eco-layout; \

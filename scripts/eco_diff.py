@@ -259,14 +259,16 @@ for name in added:
         if pin.split("[")[0] in cells[master]["inputs"]:
             changed_points.append((name, pin))
 
-# nets of the old netlist by structure, whose drivers the layout still holds with the same function
+# nets of the old netlist by structure, reused only where a register, clock gate or macro drives
+# them: a gate of the layout that keeps its synthesis name need not keep its function, since the
+# repair pushed inverters across gates (the layout's _093434_ turned from the inverse of a
+# channel bit into the bit itself, and a copied decode read it as the inverse)
 reusable = {}
 for net, (name, pin) in old.driver.items():
-    if name == "port" or name in removed or old.kind(name) == "buffer":
+    if name == "port" or name in removed or old.kind(name) not in ("seq", "gate", "macro"):
         continue
-    if name not in layout.instances or base(layout.instances[name][0]) != base(old.instances[name][0]):
-        if old.kind(name) not in ("seq", "gate", "macro"):
-            continue
+    if name not in layout.instances:
+        continue
     reusable.setdefault(old_signature[net], (name, pin))
 
 lines = []

@@ -11,9 +11,16 @@ gds = "build/eco/flow/results/ihp-sg13g2/pyrite_aci/eco/6_final_fill.gds"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/pyrite_aci/eco/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the change removes the cells of the old cones that only its changed registers used, adds its new registers as clock sinks under clock leaves of their own, and the routed repair sizes and moves some old drivers of new loads; each is listed by name, as make eco-frozen writes it"
+reason = "the change removes the cells of the old cones that only its changed registers used, adds its new registers as clock sinks, and the routed repair sizes and moves some old drivers of new loads; each is listed by name, as make eco-frozen writes it"
 except = [
+    "_093442_",
+    "_093444_",
+    "_093495_",
+    "_094355_",
+    "_094356_",
+    "_094357_",
     "_094358_",
+    "_094359_",
     "_094360_",
     "_094361_",
     "_094362_",
@@ -21,12 +28,17 @@ except = [
     "_094364_",
     "_094365_",
     "_094367_",
+    "_100818_",
     "_100819_",
     "_100820_",
+    "_100821_",
+    "_100822_",
     "_100827_",
     "_100830_",
     "_100831_",
     "_100832_",
+    "_100850_",
+    "_100851_",
     "_100863_",
     "_100864_",
     "_100865_",
@@ -55,6 +67,7 @@ except = [
     "_100990_",
     "_100995_",
     "_100996_",
+    "_101001_",
     "_101002_",
     "_101008_",
     "_101013_",
@@ -67,6 +80,7 @@ except = [
     "_101030_",
     "_101034_",
     "_101063_",
+    "_101064_",
     "_101065_",
     "_101066_",
     "_101067_",
@@ -89,16 +103,28 @@ except = [
     "_111639_",
     "_112636_",
     "_112638_",
+    "_112644_",
+    "_112646_",
+    "_112656_",
+    "_112658_",
     "_112675_",
     "_112684_",
     "_112695_",
     "_112697_",
+    "_112703_",
+    "_112705_",
     "_112712_",
     "_112714_",
+    "_112717_",
+    "_112719_",
     "_112728_",
     "_112730_",
     "_112732_",
     "_112733_",
+    "_112739_",
+    "_112741_",
+    "_112750_",
+    "_112752_",
     "_112761_",
     "_112763_",
     "_112771_",
@@ -108,6 +134,8 @@ except = [
     "_112798_",
     "_112805_",
     "_112807_",
+    "_112813_",
+    "_112815_",
     "_112841_",
     "_112881_",
     "_116530_",
@@ -407,6 +435,7 @@ except = [
     "_129772_",
     "_129773_",
     "_129774_",
+    "_129775_",
     "_129776_",
     "_129777_",
     "_129913_",
@@ -419,6 +448,7 @@ except = [
     "_130639_",
     "_130640_",
     "_130641_",
+    "_130642_",
     "_130643_",
     "_130644_",
     "_130645_",
@@ -1283,7 +1313,6 @@ except = [
     "fanout36559",
     "fanout36565",
     "fanout36575",
-    "hold37377",
     "hold37444",
     "hold37537",
     "rebuffer16616",
@@ -1338,15 +1367,15 @@ except = [
     "rebuffer17575",
     "rebuffer17576",
     "rebuffer17577",
-    "rebuffer20552",
     "rebuffer20555",
+    "rebuffer20556",
+    "rebuffer20558",
     "rebuffer20569",
     "rebuffer20570",
     "rebuffer20571",
     "rebuffer20572",
     "rebuffer20575",
     "rebuffer20579",
-    "rebuffer20580",
     "rebuffer20583",
     "rebuffer21353",
     "rebuffer22491",
@@ -1452,7 +1481,6 @@ except = [
     "rebuffer33389",
     "rebuffer34042",
     "rebuffer34043",
-    "rebuffer34457",
     "remap33710",
     "remap33711",
     "remap33712",
@@ -1469,85 +1497,13 @@ except = [
     "remap35127",
     "remap35131",
     "remap35351",
-    "_093444_",
-    "_093445_",
-    "_094359_",
-    "_100808_",
-    "_100816_",
-    "_100851_",
-    "g_slot[0].u_slot.g_context[0].position[18]$_DFF_PP0_",
-    "g_slot[0].u_slot.g_context[2].position[17]$_DFF_PP0_",
-    "g_slot[2].u_slot.g_context[0].position[13]$_DFF_PP0_",
-    "g_slot[2].u_slot.g_context[0].position[15]$_DFF_PP0_",
-    "g_slot[2].u_slot.g_context[1].position[11]$_DFF_PP0_",
-    "g_slot[2].u_slot.g_context[2].position[13]$_DFF_PP0_",
-    "g_slot[2].u_slot.g_context[3].position[13]$_DFF_PP0_",
-    "g_slot[2].u_slot.g_context[3].position[15]$_DFF_PP0_",
-    "g_slot[3].u_slot.g_context[0].position[14]$_DFF_PP0_",
-    "g_slot[3].u_slot.g_context[0].position[16]$_DFF_PP0_",
-    "g_slot[3].u_slot.g_context[0].position[20]$_DFF_PP0_",
-    "g_slot[3].u_slot.g_context[0].position[9]$_DFF_PP0_",
-    "g_slot[3].u_slot.g_context[1].position[14]$_DFF_PP0_",
-    "g_slot[3].u_slot.g_context[1].position[17]$_DFF_PP0_",
-    "g_slot[3].u_slot.g_context[1].position[18]$_DFF_PP0_",
-    "g_slot[3].u_slot.g_context[1].position[23]$_DFF_PP0_",
-    "g_slot[3].u_slot.g_context[1].position[9]$_DFF_PP0_",
-    "g_slot[3].u_slot.u_kernel.upper_2[3]$_DFF_P_",
-    "g_slot[4].u_slot.g_context[0].position[8]$_DFF_PP0_",
-    "g_slot[4].u_slot.g_context[1].position[17]$_DFF_PP0_",
-    "g_slot[4].u_slot.g_context[1].position[7]$_DFF_PP0_",
-    "g_slot[4].u_slot.g_context[1].position[8]$_DFF_PP0_",
-    "g_slot[4].u_slot.u_update.wb_channel[1]$_DFFE_PP0P_",
-    "load_slew32198",
-    "load_slew34249",
-    "rebuffer20435",
-    "rebuffer20468",
-    "rebuffer20523",
-    "rebuffer20558",
-    "rebuffer20564",
+    "hold37253",
+    "hold37468",
+    "rebuffer20433",
     "rebuffer20566",
-    "rebuffer20848",
-    "rebuffer22500",
-    "rebuffer28238",
-    "rebuffer28272",
     "rebuffer28333",
     "rebuffer28498",
-    "rebuffer30104",
-    "rebuffer32762",
-    "u_locator.held_position[18]$_DFF_P_",
-    "u_locator.held_position[251]$_DFF_P_",
-    "u_locator.slot_enable[2]$_DFF_PP0_",
-    "u_locator.u_match.found$_DFFE_PP0P_",
-    "u_locator.u_match.found_class[0]$_DFFE_PP0P_",
-    "u_locator.u_match.found_index[2]$_DFFE_PP0P_",
-    "u_locator.u_match.found_level[1]$_DFFE_PP0P_",
-    "u_locator.u_match.found_level[4]$_DFFE_PP0P_",
-    "u_locator.u_match.found_level[5]$_DFFE_PP0P_",
-    "u_locator.u_match.index[4]$_DFFE_PP0P_",
-    "u_locator.u_match.lw_channel[1]$_DFFE_PP0P_",
-    "u_locator.u_match.lw_x[7]$_DFFE_PP0P_",
-    "u_locator.u_match.m1_level[3]$_DFFE_PP0P_",
-    "u_locator.u_match.m1_position[1]$_DFFE_PP0P_",
-    "u_locator.u_match.m1_position[3]$_DFFE_PP0P_",
-    "u_locator.u_match.m1_position[4]$_DFFE_PP0P_",
-    "u_locator.u_match.m1_valid$_DFF_PP0_",
-    "u_locator.u_match.matched[8]$_DFFE_PP0P_",
-    "u_locator.u_match.slot[0]$_DFFE_PP0P_",
-    "u_locator.u_match.slot[1]$_DFFE_PP0P_",
-    "u_locator.u_match.slot_x[10]$_DFFE_PP0P_",
-    "u_locator.u_match.slot_x[11]$_DFFE_PP0P_",
-    "u_locator.u_match.slot_x[12]$_DFFE_PP0P_",
-    "u_locator.u_match.slot_x[13]$_DFFE_PP0P_",
-    "u_locator.u_match.slot_x[16]$_DFFE_PP0P_",
-    "u_locator.u_match.slot_x[2]$_DFFE_PP0P_",
-    "u_locator.u_match.slot_x[4]$_DFFE_PP0P_",
-    "u_locator.u_match.slot_x[5]$_DFFE_PP0P_",
-    "u_locator.u_match.slot_x[6]$_DFFE_PP0P_",
-    "u_locator.u_match.slot_x[7]$_DFFE_PP0P_",
-    "u_locator.u_match.slot_x[8]$_DFFE_PP0P_",
-    "u_locator.u_match.slot_x[9]$_DFFE_PP0P_",
-    "u_locator.u_match.state[1]$_DFFE_PP0P_",
-    "u_locator.u_match.state[2]$_DFFE_PP0P_",
+    "u_locator.u_match.m1_position[0]$_DFFE_PP0P_",
     "u_locator.u_match.channel_x_q[0]$_DFF_PP0_",
     "u_locator.u_match.channel_x_q[10]$_DFF_PP0_",
     "u_locator.u_match.channel_x_q[11]$_DFF_PP0_",
@@ -1760,7 +1716,7 @@ reason = "at most NUM_SLOTS (8 or fewer) located carriers are matched or assigne
 [[coverage.exclude]]
 module = "aci_locator_match"
 text = ["default: begin"]
-reason = "the state register only takes its thirteen named codes"
+reason = "the state register only takes its ten named codes"
 
 [[coverage.exclude]]
 module = "aci_slot_update"
