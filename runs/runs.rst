@@ -222,10 +222,82 @@ was run.
      - 0
      - 2,316,686
      - 67.7 %
+   * - 1.1 change, first layout
+     - patched netlist, 1.0 layout
+     - ECO routed
+     - -0.97
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.1 change, placement repair 1 ns past zero
+     - same
+     - ECO routed
+     - -0.16
+     - -0.84
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.1 change, repair margins 1.5 and 0.8 ns
+     - same
+     - ECO routed
+     - -0.83
+     - -15.76
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.1 change, positions selected by channel first
+     - RTL changed
+     - ECO routed
+     - -0.25
+     - -2.50
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.1 change, positions through a register
+     - RTL changed
+     - ECO routed
+     - -0.09
+     - -0.23
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.1 change, position load ungated
+     - RTL changed, reverted
+     - ECO routed
+     - -1.68
+     - -129.44
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.1 change, clock leaves for new flops
+     - positions through a register
+     - ECO routed
+     - -0.05
+     - -0.10
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
 
-The last five rows give sign-off figures (worst of every mode and
-corner) rather than the flow's own; their overflow was not read. The
-netlist of the last three is that of the redesign row with the fix of R36
+The seven rows of the 1.1 change give the flow's final report of each
+layout of the change on the 1.0 database (run record Release 1.1); sign-off
+read +0.070 ns on the last one. The five rows before them give sign-off
+figures (worst of every mode and corner) rather than the flow's own; their
+overflow was not read. The netlist of the last three of those is that of the redesign row with the fix of R36
 in the slot update, 571 cells fewer. The fill run's layout is that of the
 ba63c80 run, and the release run's differs from it by the ECO stage's 432
 hold buffers. Utilization in those rows is sign-off's,
@@ -251,6 +323,9 @@ swap it was 66.06 % for the 93,915-cell netlist and 66.00 % for the
 * ``drc_extra.rst``: the kit's extra and density rules, density open for lack of fill.
 * ``release_1_0.rst``: the clean-checkout release run and its figures, and the two runs before it.
 * ``bench_time.rst``: the testbench's run time and where it goes.
+* ``mutants.rst``: the surviving mutants of the release run, the cases that catch two, and why the seven others are unreachable.
+* ``eco_matching.rst``: the close-tone and matching cases on releases 1.0 and 1.1.
+* ``release_1_1.rst``: the functional change on the 1.0 layout, its timing closure and its sign-off.
 
 ``floorplan.png`` shows the release layout's cells and SRAMs, ``placed.png`` an earlier placement, ``routed.png`` the routed layout and
 ``congestion.png`` the global route's congestion over it.
