@@ -47,10 +47,16 @@ Verdicts
    Verdict: EQUIVALENT (exit 0) ... with registers free (not paired one to one),
    assuming inputs held at constants: scan_en=0, scan_mode=0
 
-The rest of the whole sign-off of the final layout (bench and mutants of
-the patched tree, gate-level runs, crossings, electrical, power, IR, DRC,
-LVS) was started once more from the same commit and had not ended when
-this record was written.
+The whole sign-off of the final layout was started once more from the
+same commit (six jobs, without ``--record``). When this record was
+written, lock, design, size, structure, bench, placement, antenna, grid,
+crossings, macros, equiv, parasitics, electrical, corners, frozen,
+coverage, exceptions, clocks, constrained and sdc had passed and slack had
+failed as above; gate-level runs, power, IR, DRC, LVS, mutants and rtl had
+not ended, so they have no result on the final layout.
+
+``.ci/run`` in a clean clone of commit 2042984 with an empty ``HOME``
+passed all 14 steps in 1,965 s (release 1.0's alone took 1,480 s).
 
 A defect of the change flow
 ---------------------------
