@@ -25,3 +25,7 @@ export eco_diff_job
 # point that differs, and eco_diff.py takes the list only when no point is left undecided. Without
 # the sweep, exit 1 gave a list that stopped short of some points, and not the same list each run
 eco_diff_command = $(EQUIV) --config $(1) || [ $$? -le 2 ]
+
+# setup repair of the changed layout on routed wires, and the lines of its log that the make output shows
+ECO_ROUTED_REPAIR := $(CURDIR)/tools/eco_routed_repair.tcl
+ECO_TIMING_LINES := -e 'RCX-091'
