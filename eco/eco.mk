@@ -79,7 +79,7 @@ ECO_RESULTS := $(ECO_FLOW_WORK)/results/ihp-sg13g2/$(TOP)/eco
 ECO_LOGS := $(ECO_FLOW_WORK)/logs/ihp-sg13g2/$(TOP)
 ECO_REPORTS := $(ECO_FLOW_WORK)/reports/ihp-sg13g2/$(TOP)
 ECO_SDC := $(abspath $(ECO_TREE))/constraints/$(TOP).sdc
-ECO_SETUP_MARGIN ?= 0.45
+ECO_SETUP_MARGIN ?= 0.05
 ECO_PLACE_DENSITY := 0.9
 ECO_FLOW_MAKE = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(ECO_FLOW_WORK) \
@@ -93,7 +93,7 @@ ECO_STEP = $(ECO_FLOW_MAKE) FLOW_VARIANT=patch run RUN_SCRIPT=$(FLOW_ROOT)/flow/
 	ECO_ROUTE_DB=$(ECO_PATCH_RESULTS)/eco_3_route.odb ECO_ROUTE_DRC=$(ECO_REPORTS)/patch/eco_route_drc.rpt \
 	ECO_TIMING_DB=$(ECO_PATCH_RESULTS)/6_final.odb ECO_TIMING_DRC=$(ECO_REPORTS)/patch/5_route_drc.rpt \
 	ECO_TIMING_METRICS=$(ECO_LOGS)/patch/5_2_route.json \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUTED_REPAIR=$(ECO_ROUTED_REPAIR) \
 	> /dev/null
 
 $(ECO_PATCH_RESULTS)/eco_1_edit.odb: $(ECO_CHANGES) $(FLOW_ECO)/6_final.odb flow/eco_edit.tcl flow/config.mk
@@ -110,9 +110,9 @@ $(ECO_PATCH_RESULTS)/eco_3_route.odb: $(ECO_PATCH_RESULTS)/eco_2_place.odb flow/
 	$(call ECO_STEP,route,3_route) || { tail -n 20 $(ECO_LOGS)/patch/eco_3_route.log; exit 1; }
 	grep '^eco:' $(ECO_LOGS)/patch/eco_3_route.log
 
-$(ECO_PATCH_RESULTS)/6_final.odb: $(ECO_PATCH_RESULTS)/eco_3_route.odb flow/eco_timing.tcl
+$(ECO_PATCH_RESULTS)/6_final.odb: $(ECO_PATCH_RESULTS)/eco_3_route.odb flow/eco_timing.tcl $(ECO_ROUTED_REPAIR)
 	$(call ECO_STEP,timing,4_timing) || { tail -n 20 $(ECO_LOGS)/patch/eco_4_timing.log; exit 1; }
-	grep -e '^eco:' -e 'RCX-091' $(ECO_LOGS)/patch/eco_4_timing.log
+	grep -e '^eco:' $(ECO_TIMING_LINES) $(ECO_LOGS)/patch/eco_4_timing.log
 
 eco-edit: $(ECO_PATCH_RESULTS)/eco_1_edit.odb
 eco-place: $(ECO_PATCH_RESULTS)/eco_2_place.odb

@@ -138,6 +138,7 @@ proc label_net {label} {
 
 set created {}
 set new_flops {}
+set changed_flops [dict create]
 set removed {}
 set waiting {}
 set outputs {}
@@ -175,6 +176,9 @@ while {[gets $changes line] >= 0} {
         utl::error FLW 963 "ECO: no cell $name in the layout"
       }
       set iterm [$inst findITerm $pin]
+      if {$pin eq "D"} {
+        dict set changed_flops $inst 1
+      }
       if {$kind eq "net"} {
         connect_to $iterm [label_net [lindex $words 0]]
       } else {
@@ -546,7 +550,9 @@ foreach inst $removed {
   odb::dbInst_destroy $inst
 }
 
-# added flops join the chain of the nearest flop of their clock, right after it
+# added flops join the chain of the nearest flop of their clock, right after it: of the change's own
+# flops (added, or old with a new D cone) where one shares the clock, so that no Q net of unchanged
+# logic gets a new scan load, and the repair puts no buffer on its paths
 set scan_enable [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
 set enable_tree [buffer_tree $scan_enable]
 set scan_masters [dict values $::env(SCAN_FLOP_MAP)]
@@ -561,19 +567,27 @@ foreach inst $new_flops {
   lassign [centre $inst] x y
   set nearest ""
   set nearest_distance ""
-  foreach net $clock_tree {
-    foreach load [$net getITerms] {
-      set other [$load getInst]
-      if {$other eq $inst || [[$other getMaster] getName] ni $scan_masters || [$other findITerm SCD] eq "NULL"
-          || [[$other findITerm SCD] getNet] eq "NULL"} {
-        continue
+  foreach own {1 0} {
+    foreach net $clock_tree {
+      foreach load [$net getITerms] {
+        set other [$load getInst]
+        if {$other eq $inst || [[$other getMaster] getName] ni $scan_masters || [$other findITerm SCD] eq "NULL"
+            || [[$other findITerm SCD] getNet] eq "NULL"} {
+          continue
+        }
+        if {$own && [lsearch -exact $new_flops $other] < 0 && ![dict exists $changed_flops $other]} {
+          continue
+        }
+        lassign [centre $other] other_x other_y
+        set d [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$nearest eq "" || $d < $nearest_distance} {
+          set nearest $other
+          set nearest_distance $d
+        }
       }
-      lassign [centre $other] other_x other_y
-      set d [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$nearest eq "" || $d < $nearest_distance} {
-        set nearest $other
-        set nearest_distance $d
-      }
+    }
+    if {$nearest ne ""} {
+      break
     }
   }
   if {$nearest eq ""} {

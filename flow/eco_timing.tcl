@@ -68,14 +68,15 @@ foreach net [$block getNets] {
 puts "eco: [llength $free] old drivers of new loads free to size and move, [dict size $held] cells and [llength $kept] nets held"
 
 # setup on the extracted wires of the changed layout: the router moves neighbours of the new nets,
-# and the placement's estimate reads the new paths short. The repair's own extraction neither scales
-# capacitance by corner nor counts coupling exactly, so it aims past zero; hold is left to the
-# release's repair stage, and with nothing new the routed layout passes through
+# and the placement's estimate reads the new paths short. The routed repair (ECO_ROUTED_REPAIR, the
+# router's own command) counts the slow corner's capacitance as the final report scales it, and
+# aims ECO_SETUP_MARGIN past zero; hold is left to the release's repair stage, and with nothing new
+# the routed layout passes through
 set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter 64 -verbose 1]
 if {[dict size $new_cells] > 0} {
-  repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -skip_hold \
-    -extract_args [list -ext_model_file $::env(RCX_RULES) -exact] -route_args $route_args
+  source $::env(ECO_ROUTED_REPAIR)
+  eco_routed_repair $::env(ECO_SETUP_MARGIN) [list -ext_model_file $::env(RCX_RULES) -exact] $route_args
   report_checks -path_delay max -group_path_count 5 -format end
 }
 foreach net $kept {

@@ -34,6 +34,7 @@ except = [
     "_100821_",
     "_100822_",
     "_100827_",
+    "_100828_",
     "_100830_",
     "_100831_",
     "_100832_",
@@ -1313,7 +1314,7 @@ except = [
     "fanout36559",
     "fanout36565",
     "fanout36575",
-    "hold37444",
+    "hold37377",
     "hold37537",
     "rebuffer16616",
     "rebuffer16617",
@@ -1367,9 +1368,8 @@ except = [
     "rebuffer17575",
     "rebuffer17576",
     "rebuffer17577",
-    "rebuffer20555",
-    "rebuffer20556",
     "rebuffer20558",
+    "rebuffer20566",
     "rebuffer20569",
     "rebuffer20570",
     "rebuffer20571",
@@ -1497,13 +1497,9 @@ except = [
     "remap35127",
     "remap35131",
     "remap35351",
-    "hold37253",
-    "hold37468",
-    "rebuffer20433",
-    "rebuffer20566",
+    "rebuffer27742",
     "rebuffer28333",
-    "rebuffer28498",
-    "u_locator.u_match.m1_position[0]$_DFFE_PP0P_",
+    "u_locator.u_match.m1_position[7]$_DFFE_PP0P_",
     "u_locator.u_match.channel_x_q[0]$_DFF_PP0_",
     "u_locator.u_match.channel_x_q[10]$_DFF_PP0_",
     "u_locator.u_match.channel_x_q[11]$_DFF_PP0_",

@@ -1,5 +1,5 @@
 diff --git a/rtl/aci_locator_match.sv b/rtl/aci_locator_match.sv
-index 7fdd910..75c2567 100644
+index 7fdd910..3d0ae02 100644
 --- a/rtl/aci_locator_match.sv
 +++ b/rtl/aci_locator_match.sv
 @@ -26,10 +26,9 @@ module aci_locator_match #(
@@ -255,7 +255,7 @@ index 7fdd910..75c2567 100644
                      end
                  end
  
-@@ -215,53 +299,107 @@ module aci_locator_match #(
+@@ -215,53 +299,109 @@ module aci_locator_match #(
                      end
                  end
  
@@ -354,8 +354,9 @@ index 7fdd910..75c2567 100644
 +                            state <= ASSIGN_READ;
 +                        end
 +                    end
-+                end
-+
+                 end
+ 
+-                // unmatched carriers in list order to the lowest free slot
 +                SPACING_CHECK: begin
 +                    if (hit) begin
 +                        lw_valid     <= 1'b1;
@@ -364,6 +365,10 @@ index 7fdd910..75c2567 100644
 +                        lw_slot      <= 3'(slot);
 +                        active[slot] <= 1'b0;
 +                    end
++                    // the next slot's position and flag load whatever the comparison gives: after a hit or
++                    // the last slot, SPACING and ASSIGN_READ read neither, and m1_valid falls in SPACING
++                    m1_valid    <= active_read[index[SLOT_BITS-1:0]] & (index != 5'(slot)) & taken;
++                    m1_position <= x_read[19*read_slot +: 19];
 +                    if (hit | check_done) begin
 +                        slot  <= last_slot ? '0 : slot + 1'b1;
 +                        index <= '0;
@@ -372,20 +377,17 @@ index 7fdd910..75c2567 100644
 +                        end
 +                        state <= (last_slot & second) ? ASSIGN_READ : SPACING;
 +                    end else begin
-+                        m1_valid    <= active_read[index[SLOT_BITS-1:0]] & (index != 5'(slot)) & taken;
-+                        m1_position <= x_read[19*read_slot +: 19];
-+                        index       <= index + 5'd1;
++                        index <= index + 5'd1;
 +                    end
-                 end
- 
--                // unmatched carriers in list order to the lowest free slot
++                end
++
 +                // unmatched carriers in list order to the lowest free slot, none within 1024 of an active slot
                  ASSIGN_READ: begin
 +                    slot        <= '0;
                      m1_index    <= index[3:0];
                      m1_position <= position[19*index[3:0] +: 19];
                      m1_level    <= level[8*index[3:0] +: 8];
-@@ -276,18 +414,34 @@ module aci_locator_match #(
+@@ -276,18 +416,36 @@ module aci_locator_match #(
                          state <= (index == 5'd15) ? FINISH : ASSIGN_READ;
                      end else begin
                          index <= index + 5'd1;
@@ -394,14 +396,16 @@ index 7fdd910..75c2567 100644
 +                    end
 +                end
 +
-+                // the x of a slot assigned for an earlier carrier reaches x_read three cycles after its write, in time for the first read here
++                // the x of a slot assigned for an earlier carrier reaches x_read three cycles after its write, in time for the first read here.
++                // The next slot's x and flag load whatever the comparison gives: after a hit, ASSIGN_READ
++                // and FINISH read neither, and m1_valid falls there
 +                ASSIGN_CLEAR: begin
++                    slot_x   <= x_read[19*read_slot +: 19];
++                    m1_valid <= active_read[slot];
 +                    if (hit) begin
 +                        state <= (index == 5'd16) ? FINISH : ASSIGN_READ;
 +                    end else begin
-+                        slot_x   <= x_read[19*read_slot +: 19];
-+                        m1_valid <= active_read[slot];
-+                        slot     <= last_slot ? '0 : slot + 1'b1;
++                        slot <= last_slot ? '0 : slot + 1'b1;
 +                        if (last_slot) begin
 +                            state <= ASSIGN_WRITE;
 +                        end
