@@ -281,3 +281,10 @@ eco-frozen: $(ECO_RESULTS)/6_final.gds
 	python3 scripts/eco_frozen.py --start $(FLOW_ECO)/6_final.def --final $(ECO_RESULTS)/6_final.def \
 	    --out $(ECO_DIR)/frozen_except.toml
 	@echo "copy $(ECO_DIR)/frozen_except.toml into [frozen] of $(ECO_CONFIG)"
+
+# picture of the change on the 1.0 layout (runs/eco_change.png is this target's output, copied by hand)
+eco-image: $(ECO_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen START_DEF=$(FLOW_ECO)/6_final.def FINAL_DEF=$(ECO_RESULTS)/6_final.def \
+	    CELL_LEF=$(IHP_PLATFORM)/lef/sg13g2_stdcell.lef SRAM_LEF=$(IHP_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	    IMAGE=$(ECO_DIR)/eco_change.png $(FLOW_KLAYOUT) -zz -r scripts/eco_image.py
+.PHONY: eco-image
