@@ -114,6 +114,59 @@ not at hand to check.
 The change that follows is to the run, not the layout. The decks
 configuration now has a patience of 8, so that sign-off's time-outs allow
 a run of four hours or more, and the run must start alone on the machine,
-with 20 GB free, at the start of a session. It has not been run so since,
-so the extra rules still have no result on a filled layout.
+with 20 GB free, at the start of a session.
+
+Release 1.0, filled layout, whole die
+-------------------------------------
+
+The decks configuration ran to the end on the filled GDS of release 1.0
+(``signoff run signoff/pyrite_aci_decks.toml --only drc``), built on a new
+machine from commit d21c9ca by ``make synth flow-eco flow-fill``, which
+gives the release layout of 497ea21 (the 1.0 RTL, scripts and flow are
+unchanged since). It started 13 minutes into the session, as soon as the
+GDS existed. It was not alone on the machine: from its fifth minute the
+1.1 change flow and its sign-off checks ran beside it, from its 38th the
+synthesis and layouts of the release clone, and for its last 27 minutes
+the release run's sign-off. Memory in use, read every 30 s from its 64th
+minute on, peaked at 36 GB of 47.
+
+.. code-block:: text
+
+   signoff 1.6d: pyrite_aci (block, ihp-sg13g2)
+   PASS  drc          3 of 3 items passed, 5393 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+   Elapsed (wall clock) time: 1:29:58, user time 14,848 s, largest process 7.8 GB
+
+This version of the sign-off command runs the deck in parallel parts.
+Every part ended with no marker:
+
+.. list-table:: Parts of the deck on the filled 1.0 layout
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Part
+     - Seconds
+     - Peak memory (GB)
+   * - main rules: front end, back end, wells
+     - 648, 785, 597
+     - up to 4.1
+   * - density rules
+     - 1,065
+     - 1.7
+   * - extra: 179 rules (wells, Activ with Act.c, gate, implants,
+       contacts, devices)
+     - 4,957
+     - 6.4
+   * - extra: metal, via and fill spacing (88 rules)
+     - 923
+     - 4.6
+   * - extra: LU.a; LU.d; LU.d1; LU.c with LU.c1
+     - 551; 1,375; 1,407; 1,941
+     - 1.7 to 4.1
+
+So the kit's extra rules pass on the filled release 1.0 layout, and the
+latch-up and Activ rules are where the time goes, as the crops had shown.
+The whole deck used 14,848 s of processor time, 4.1 hours, against the 3
+hours estimated from the crops; its longest part took 83 minutes.
+
 
