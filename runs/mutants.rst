@@ -232,3 +232,33 @@ Mutants 105 and 110 are caught by window_ends and tracking, and the seven
 survivors above remain. Coverage passes with 95.9 % of lines and 92.4 % of
 branches, and the twelve runs also pass in the four-state simulator. The
 gate-level runs were not repeated.
+
+Release 1.1 draw
+----------------
+
+The release run of the 1.1 configuration drew 51 mutants from the patched
+RTL and passed its mutant check with 86.7% of the whole draw and 80% of
+the control draw caught. Eight survive: the seven above (0, 25, 28, 99,
+101, 104, 106), which the patch does not touch, and one new, number 12 of
+the whole draw::
+
+    build/eco/tree/rtl/aci_locator_match.sv:343: bit 0 of a constant inverted in
+    'if (found) begin', in the logic of u_locator.u_match.state
+
+After a match, that state goes to RELEASE instead of MATCH. The release
+pass then runs over the slots once more before matching goes on, and
+releases again only the slots whose enable is off, which the first pass of
+the same window end has already released. Put by hand into a copy of the
+patched RTL (``state <= RELEASE`` in that branch), it passes the matcher's
+unit testbench at three to seven slots with no mismatch and fails it at
+eight slots, on the processing time only: 306 of 20,000 runs and all 20
+worst-case runs took up to 895 cycles, against the 839 of the
+specification. The twelve-run bench uses five slots and checks no
+processing time, so it does not see the cycles, one a slot, that each
+match costs.
+
+The mutant changes what the block does in one case: a slot whose enable
+the host turns off while a window end is being matched is released at
+that window end, where the design releases it at the next. No run writes
+a slot enable in that window, so the bench has no case for it. It stays a
+survivor, listed, until the bench gets one.
