@@ -15,3 +15,20 @@ pyrite_aci,setup_slack_ns,0.134328
 pyrite_aci,synth_cells,112188
 pyrite_aci,timed_endpoints,94670
 pyrite_aci,wire_length_um,8.63496e+06
+pyrite_aci_eco,bench_cancellation_db,33.4
+pyrite_aci_eco,bench_cells_per_clock,1
+pyrite_aci_eco,bench_increase_db,0
+pyrite_aci_eco,bench_latency_cycles,12
+pyrite_aci_eco,cell_area_um2,2.33467e+06
+pyrite_aci_eco,core_area_um2,6.0804e+06
+pyrite_aci_eco,die_area_um2,6.3894e+06
+pyrite_aci_eco,excepted_endpoints,16304
+pyrite_aci_eco,exceptions,16
+pyrite_aci_eco,hold_slack_ns,0.086597
+pyrite_aci_eco,max_delays_ns,7.8
+pyrite_aci_eco,period_ns,7.8125
+pyrite_aci_eco,power_mw,57.7014
+pyrite_aci_eco,setup_slack_ns,0.109423
+pyrite_aci_eco,synth_cells,112673
+pyrite_aci_eco,timed_endpoints,95361
+pyrite_aci_eco,wire_length_um,8.96162e+06
