@@ -87,11 +87,12 @@ this, and nothing else:
 * The outline, the pins and their order, the power grid, the SRAMs and the
   clock tree's buffers are those of release 1.0, as the 1.1 sign-off's
   frozen check compares them with the 1.0 DEF. 1,484 cells of the old
-  matcher were removed and about 2,650 placed among the 1.0 cells, among
+  matcher were removed and about 2,720 placed among the 1.0 cells, among
   them 115 new flops and 15 clock leaf buffers for them.
-* The new flops are stitched into four of the sixteen scan chains, which
-  now hold 1,261 to 1,322 flops (995 to 1,322 in all). Scan patterns and
-  the chain table must be taken from the 1.1 netlist.
+* The new flops are stitched into two of the sixteen scan chains, each
+  after a flop of the matcher, which now hold 1,278 and 1,347 flops (995
+  to 1,347 in all). Scan patterns and the chain table must be taken from
+  the 1.1 netlist.
 * The ports, the register map and the reset and clock behaviour are
   unchanged. The read-back of slot positions follows the 1.1 matching
   rule (interface description, section on the slot registers): no two

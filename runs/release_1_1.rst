@@ -10,53 +10,69 @@ eco-layout`` applies them to a copy of the tree, synthesizes it with the
 1.0 script, finds the logic that changed and edits the 1.0 database after
 its repair stage.
 
-This record covers the runs of 2026-12-25 in the working build, whose 1.0
-layout is the release run's of commit 497ea21. The clean-checkout ``make
-signoff`` of both configurations, and the release bars of the 1.1
-configuration, were not run, so release 1.1 is not signed off.
+This record covers the release run of commit 67fe872 and the runs before
+it on 2026-12-25. Release 1.1 is signed off by that run (verdicts below).
 
 What was run
 ------------
 
-* ``make eco-layout`` on the 1.0 database, the project's equivalence
-  check of the changed layout against the patched RTL (``make
-  eco-equiv``), and sign-off's frozen, slack and clocks checks of
-  ``signoff/pyrite_aci_eco.toml``, on commit 2042984.
-* Before that, on layouts from the same flow with a defect in it (below),
-  the whole sign-off and the project's checks on the changed layout, which
-  found the defect.
-* ``make bench`` on the 1.0 and the patched tree, and ``make
-  eco-match-unit`` (run record Slot matching and close tones).
-* ``.ci/run`` in a clean clone of commit 2042984 with an empty ``HOME``.
+* The release run, in a clean clone of commit 67fe872 (later commits add
+  records, the change picture's script and the decks configuration of
+  1.1, and change no RTL, flow step or sign-off configuration): ``make
+  synth synth-sky130``, then
+  ``make flow-eco flow-fill eco-layout`` (25 minutes; ``eco-layout`` alone
+  does not build the 1.0 layout it edits), then ``make signoff
+  SIGNOFF_RECORD=--record``, which found those builds current and ran the
+  whole sign-off of ``signoff/pyrite_aci.toml``, release 1.0's project
+  checks, the matcher's unit testbench, the whole sign-off of
+  ``signoff/pyrite_aci_eco.toml``, release 1.1's project checks and its
+  release bars, at four sign-off jobs. ``make signoff`` ran from 13:52 to
+  18:14 UTC, 15,690 s (4 h 21 min) of wall time, with the 1.0 extra DRC
+  run beside it for its first 27 minutes and the CI run for 34 minutes
+  during release 1.0's sign-off. Its steps took 3,907 s (1.0 sign-off),
+  4,584 s (1.1 sign-off) and 4,691 s (1.1 release bars); the project
+  checks and builds took the rest.
+* ``signoff run ... --only lock`` for both configurations in the working
+  tree at 67fe872, since the clone had no copy of the locked limits
+  beside it and its lock check was not applicable.
+* ``.ci/run`` in a clean clone of commit 67fe872 with an empty ``HOME``,
+  beside the release run.
+* Before these, in the working build: the change flow and sign-off's
+  slack, clocks and frozen checks on each layout of the timing closure
+  below, the equivalence check, the scan shift and cross-kit checks, and
+  sign-off's bench, coverage and mutant checks of the 1.1 configuration.
+
+The 1.0 layout of the working build and of the release clone came from
+the same commit on a new machine. The change flow gave the same final DEF
+byte for byte in the working build, twice, and in the release clone.
 
 Verdicts
 --------
 
 .. code-block:: text
 
-   signoff run signoff/pyrite_aci_eco.toml --only slack,clocks,frozen   (commit 2042984)
-   PASS  frozen       6 of 6 items passed, 211 s
-   FAIL  slack        38 of 39 items passed, 304 s
-         fail setup/func/slow_1p08V_125C: -0.14051 ns (at least 0),
-         u_locator.u_match.m1_position[12]$_DFFE_PP0P_/Q to u_locator.u_match.m1_position[2]$_DFFE_PP0P_/D;
-         11 of 41056 endpoints miss, by 0.7773 ns in all
-   PASS  clocks       16 of 16 items passed, 537 s
-   figures: setup_slack_ns=-0.14051 hold_slack_ns=0.086595 clock_skew_ns=1.048 clock_slew_ps=128.9
+   make signoff SIGNOFF_RECORD=--record   (clean clone of 67fe872)
+   SIGNOFF PASS pyrite_aci: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   == sign-off passed, 3907 s
+   SIGNOFF PASS pyrite_aci_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   == eco-sign-off passed, 4584 s
+   figures: bench_increase_db=0 bench_cancellation_db=33.4 synth_cells=1.1267e+05 power_mw=57.701
+            setup_slack_ns=0.10942 hold_slack_ns=0.086597
+   == eco-release passed, 4691 s   (signoff run signoff/pyrite_aci_eco.toml --release)
+   SIGNOFF PASS pyrite_aci_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   32 passed, 0 failed   (make signoff's steps)
+   signoff run signoff/pyrite_aci.toml --only lock       PASS  lock  2 of 2 items passed
+   signoff run signoff/pyrite_aci_eco.toml --only lock   PASS  lock  2 of 2 items passed
 
-   make eco-equiv
-   Verdict: EQUIVALENT (exit 0) ... with registers free (not paired one to one),
-   assuming inputs held at constants: scan_en=0, scan_mode=0
+   .ci/run   (clean clone of 67fe872, empty HOME)
+   ci: passed, 14 passed, 0 failed, 2,041 s
 
-The whole sign-off of the final layout was started once more from the
-same commit (six jobs, without ``--record``). When this record was
-written, lock, design, size, structure, bench, placement, antenna, grid,
-crossings, macros, equiv, parasitics, electrical, corners, frozen,
-coverage, exceptions, clocks, constrained and sdc had passed and slack had
-failed as above; gate-level runs, power, IR, DRC, LVS, mutants and rtl had
-not ended, so they have no result on the final layout.
+Release 1.0's sign-off in this run gave its release figures again (setup
++0.134 ns, hold +0.060 ns, 112,188 cells, 56.7 mW, IR 0.032%). Release
+1.1's sign-off passed every check, among them the gate-level runs, power,
+IR, DRC (main and density rules), LVS, mutants and rtl, which had no
+result on a 1.1 layout before.
 
-``.ci/run`` in a clean clone of commit 2042984 with an empty ``HOME``
-passed all 14 steps in 1,965 s (release 1.0's alone took 1,480 s).
 
 A defect of the change flow
 ---------------------------
@@ -99,27 +115,29 @@ stopped at the first differences, gave 150 points in one run and 129 or
    * - registers added, removed, changed
      - 115, 0, 149
    * - cells copied from the patched netlist, nets of gates of the layout reused
-     - 1,965 (2,080 with the flops), none
+     - 1,911 (2,026 with the flops), none
    * - cells of the old cones removed
      - 1,484
    * - clock leaves added for the new flops
      - 15
    * - new cells after placement and repair (average and largest move)
-     - 2,647 (6.4 um, 808 um)
+     - 2,723 (4.9 um, 482 um)
    * - nets routed again
-     - 3,997
+     - 4,064
    * - cells added, resized or moved by the 1.0 repair stage
-     - 247
-   * - start cells moved (old drivers of new loads)
-     - 7
+     - 129
+   * - old drivers of new loads free to size and move in the routed repair
+     - 1,043
    * - scan chains (flops)
-     - 16 (995 to 1,322; four chains took the new flops)
+     - 16 (995 to 1,347; two chains took the new flops)
 
 Sign-off's frozen check of the final layout against the 1.0 DEF kept
 pins, pin order, outline, placement and clock tree, with the removed and
 moved cells, the new flops and the new clock leaves listed by name
-(``make eco-frozen`` writes the list). Its figures: 2,874 cells added,
-1,484 removed, 20 resized, 7 moved and 7,027 nets rerouted.
+(``make eco-frozen`` writes the list). Its figures in the release run:
+2,852 cells added, 1,484 removed, 11 resized, 3 moved and 7,075 nets
+rerouted. The picture ``runs/eco_change.png`` (``make eco-image``) shows
+them on the die.
 
 .. list-table:: Timing, sign-off, 1.0 against 1.1
    :header-rows: 1
@@ -127,22 +145,25 @@ moved cells, the new flops and the new clock leaves listed by name
 
    * - Figure
      - Release 1.0 (497ea21)
-     - Release 1.1 (2042984)
+     - Release 1.1 (67fe872)
    * - setup, slow corner
      - +0.134 ns
-     - -0.141 ns
+     - +0.109 ns
    * - hold, fast corner
      - +0.060 ns
      - +0.087 ns
    * - shift mode setup
      - +0.601 ns
-     - +0.355 ns
+     - +0.269 ns
    * - clock skew, clock slew
      - 0.260 ns, 65 ps
-     - 1.048 ns, 129 ps
+     - 0.632 ns, 107 ps
    * - port skew
      - 0.085 ns
      - 0.087 ns
+   * - power, IR drop
+     - 56.7 mW, 0.032%
+     - 57.7 mW, 0.032%
 
 Timing closure
 --------------
@@ -152,10 +173,13 @@ report. The copied logic is placed where the 1.0 layout had room, in
 minimum-size cells, and the worst path ran from ``index`` through the
 16-way selection of the located positions into ``m1_position``, over 1.0
 repair buffers that now drove the new loads as well. Each run below
-changed one thing, read the paths again and kept what helped. All but the
-last were made with the defect above, so their copied logic differed from
+changed one thing, read the paths again and kept what helped. The first
+seven were made with the defect above, so their copied logic differed from
 the patched design in the channel decode, a few dozen gates of about
-2,000, and their figures show the trend rather than the design's.
+2,000, and their figures show the trend rather than the design's. The
+last four were made on a new machine from the 1.0 layout rebuilt there
+(its final DEF is the same flow's output from the same commit) and start
+from the defect-free flow.
 
 .. list-table:: Setup at the slow corner, in ns
    :header-rows: 1
@@ -197,8 +221,24 @@ the patched design in the channel decode, a few dozen gates of about
      - +0.145
      - -0.17
      - -0.141 on 11 endpoints
+   * - RTL: next position and flag loaded whatever the comparison gives
+     - +0.102
+     - -0.22
+     - -0.175 on 13 endpoints
+   * - placement repair holds new nets to 0.4 ns of slew
+     - -1.138, gave up
+     - -1.61
+     - not run, not kept
+   * - routed repair counts the slow corner's wire capacitance, aims 0.05 ns
+     - -0.100 (its scaled reading)
+     - -0.11
+     - +0.055
+   * - new flops chained after the change's own flops
+     - -0.035 (its scaled reading)
+     - -0.03
+     - +0.109
 
-The two RTL changes that were kept change no result: the bench and the
+The three RTL changes that were kept change no result: the bench and the
 unit testbench of the matcher pass on them, and the equivalence check of
 the last changed layout against the patched RTL passes. Reading the positions a cycle late
 is allowed because a new slot's x reaches its context two cycles after
@@ -209,40 +249,120 @@ their clock pins saw up to 277 ps of slew at the typical corner, against
 150 ps. Each group of up to eight new flops now has its own leaf buffer, a
 copy of the nearest leaf whose branch has room, fed from that branch.
 
-The last layout misses setup by 0.141 ns at sign-off, on 11 endpoints of
-the matcher: from ``m1_position`` through the 20-bit distance comparison
-to the enable of ``m1_position`` in the spacing step. With every gate of
-the cones copied, the new logic grew by 140 cells and its largest move to
-808 um. The miss is listed in ``signoff/pending`` with the flow report's
--0.17 ns. The run that loaded the next position whatever the comparison
-gave targets this path, but it was made on a layout with the defect and
-lost 1.6 ns elsewhere, since a different synthesis of the same RTL places
-the copied logic differently. Placing the copied logic where the removed
-logic stood, or a register stage after the comparison, are the next
-steps.
+With the defect removed the layout missed setup by 0.141 ns at sign-off,
+on 11 endpoints of the matcher: from ``m1_position`` through the 20-bit
+distance comparison to the enable of ``m1_position`` in the spacing step.
+Four more runs closed it:
+
+* The spacing check now loads the next slot's position and its flag in
+  every cycle, and the assignment check the next slot's ``slot_x`` and
+  flag; after a hit the states that follow read neither, and ``m1_valid``
+  falls there. The comparison then drives only the state, counters and
+  write strobes. The bench, the four-state runs and the matcher's unit
+  testbench pass on it (839 cycles at worst, as before). Sign-off read
+  -0.175 ns: the worst path moved to the selection of the channel's
+  positions by ``index`` into ``m1_position`` (13 endpoints, with
+  ``found_index`` and ``found_distance``). Its last gate, a minimum-size
+  NAND4 placed 300 um from its flop, drove 72 fF with a slew of 1.3 ns.
+* The routed repair had read that path at +0.26 ns, and the final report
+  at -0.22 ns with the same layout: timed on the same database, the
+  repair's extraction takes no corner scale, and the final report and
+  sign-off take the slow corner's wire capacitance 12% higher, which on
+  nets of that slew moves a path by half a nanosecond. The repair also
+  stopped once the unchanged 1.0 paths, which it may not touch, read under
+  its 0.45 ns aim. It now counts the 12% near its target, aims 0.05 ns
+  past zero and keeps any round that gains on the new logic (the router's
+  call is in ``tools/``, with its log lines). Sign-off then read +0.055
+  ns, and the worst path was one of 1.0 in slot 4.
+* That path, from slot 4's write-back channel register into its
+  contexts, read +0.352 ns on the 1.0 layout (flow's report, same
+  extraction) and -0.106 ns on the changed one: the scan stitching had
+  put two new ``found_distance`` flops after its register, and the repair
+  buffered the register's output for their scan load. Added flops now
+  follow the nearest added or changed flop of their clock (all 115 follow
+  a flop of the matcher; two chains took them, 1,347 and 1,278 flops long).
+  Sign-off reads +0.109 ns, on the same slot 4 path; the rest of its loss
+  (0.35 ns in the flow's reading) is from wires around it that the
+  change routed again, which moved its loads by 5 to 30%, and from 43 ps
+  of clock arrival.
+* A run that held the new nets to 0.4 ns of slew in the placement repair
+  added 1,900 buffers and lost 1.4 ns; it was not kept.
+
+The flow's final report reads -0.03 ns on that unchanged path, where
+sign-off reads +0.109 ns; the 1.0 layout's own final report reads +0.03
+ns against sign-off's +0.134 ns. It stays listed in ``signoff/pending``
+(``eco-flow/setup_slack``).
 
 Project checks
 --------------
 
-On the final layout the project's equivalence check passed. The other
-checks ran on the layouts with the defect: flow reports (setup listed),
-floorplan and scan targets, scan shift through all 16 chains and the
-reset simulation passed, and the cross-kit comparison failed (1,650
-``core_clk`` and 6,931 ``ring_clk`` cycles differed), as the defect
-would make it. They were not run again on the final layout.
+The release run's project checks on the 1.1 layout all passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Step
+     - Result
+     - Time (s)
+   * - matcher's unit testbench
+     - 3 to 8 slots, 20,000 runs each, no mismatch; 839 cycles at worst
+     - 85
+   * - flow reports (``eco-flow-reports``)
+     - 9 passed, setup -0.035 ns listed
+     - 60
+   * - floorplan and TopMetal2 checks (``eco-flow-check``)
+     - passed
+     - 123
+   * - scan shift (``eco-scan-sim``)
+     - 16 chains, 19,931 of 19,931 scan flops
+     - 3
+   * - equivalence with the patched RTL (``eco-equiv``)
+     - EQUIVALENT, scan held off, registers not paired
+     - 137
+   * - reset simulation (``eco-reset-sim``)
+     - passed
+     - 10
+   * - cross-kit, sky130 reference of the patched RTL against the IHP
+       netlist (``eco-cross-kit``)
+     - 200,000 ``core_clk`` and 31,249 ``ring_clk`` cycles, 0 mismatches
+     - 44
+   * - port record on the filled GDS (``eco-port-record``)
+     - passed
+     - 42
+   * - hand-off views, each read back (``eco-views``)
+     - LEF, Liberty and SPEF of three corners, netlist, two SDC modes, GDS
+     - 205
+   * - integration figures (``eco-integration-figures``)
+     - clock insertion, port timing and chains measured on the 1.1 layout
+     - 672
+
+
+On the layouts with the defect the cross-kit comparison had failed (1,650
+``core_clk`` and 6,931 ``ring_clk`` cycles differed), as the defect would
+make it.
 
 Not run, and weaknesses
 -----------------------
 
-* The clean-checkout ``make signoff`` of both configurations and the
-  release bars of ``pyrite_aci_eco`` have not run. ``make signoff`` leaves
-  release 1.0's own release bars to ``make signoff-release``.
-* The kit's extra DRC rules have no result on either filled layout (run
-  record Extra and density DRC rules).
-* Setup of the change misses by 0.141 ns at sign-off (listed). The copied
-  logic is not placed where the removed logic was, and its largest move
-  was 808 um.
+* ``make signoff`` leaves release 1.0's own release bars to ``make
+  signoff-release``; they passed in the 1.0 release run of 497ea21 and were
+  not run again.
+* The kit's extra DRC rules passed on the filled 1.0 layout, whole die
+  (run record Extra and density DRC rules), and were not run on the 1.1
+  layout: its release run held the machine's memory until the session's
+  end was near. The change differs from 1.0 in the matcher's region, its
+  fill and its routing.
+* The lock check was not applicable in the release clone; it passed in
+  the working tree on the same limits files.
+* The flow's final report reads -0.03 ns of setup on an unchanged 1.0 path
+  of slot 4, where sign-off reads +0.109 ns; listed in ``signoff/pending``.
+  That path lost 0.35 ns in the flow's reading to wires that the change
+  routed again around it and to 43 ps of clock arrival, which the change
+  flow does not protect.
 * The clock leaves of the new flops hang from branches of different depth
   in the 1.0 tree, so their insertion differs from their neighbours':
-  sign-off's clock skew rose from 0.260 to 1.048 ns, inside its bound,
-  and hold stayed at +0.087 ns.
+  sign-off's clock skew rose from 0.260 to 0.632 ns, inside its bound.
+* The twelve runs took 41.3 s in the 1.1 sign-off, with its other checks
+  running beside them, over the specification's 40 s.
+* Mutant 12 of the 1.1 draw survives (run record Mutant survivors).
