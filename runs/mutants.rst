@@ -257,8 +257,69 @@ specification. The twelve-run bench uses five slots and checks no
 processing time, so it does not see the cycles, one a slot, that each
 match costs.
 
-The mutant changes what the block does in one case: a slot whose enable
-the host turns off while a window end is being matched is released at
-that window end, where the design releases it at the next. No run writes
-a slot enable in that window, so the bench has no case for it. It stays a
-survivor, listed, until the bench gets one.
+An earlier version of this record said that the mutant releases, at the
+same window end, a slot whose enable the host turns off while that window
+end is being matched. That was wrong. The matcher reads the slot enables
+that the locator latches at the scan's end (``e_scan``), and the next
+latch comes only with the next complete scan symbol, at least 4,097 cycles
+later (a symbol is at least 4,097 contiguous cells, at most one a cycle),
+while the processing of a window end ends within 1,500 cycles. A
+``SLOT_ENABLE`` write therefore never reaches a window end in processing,
+and each further release pass of the mutant finds the same disabled slots,
+already inactive, and writes them inactive again.
+
+What the mutant changes is time inside the processing. Each match costs
+``NUM_SLOTS`` more cycles (five in the block), so the matcher's later writes
+(the class, power and activity of slots, and the assignments of the last
+step) come up to 25 cycles later, and the slots released by the first step
+get the same release write once more per match. Processing ends when both
+the matcher and the CSI table writes have ended, and the table ends last.
+
+This was measured on two copies of the patched RTL, one with the mutant,
+each with prints at the locator's processing events added (scratch copies,
+not committed), built as sign-off builds the bench and run through the
+twelve runs (76 window ends in all):
+
+.. list-table:: Processing of the 76 window ends, cycles after the scan's last carrier
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Design
+     - Mutant
+   * - runs passed, output lines other than the prints alike
+     - 12 of 12
+     - 12 of 12, alike
+   * - latest end of the matcher
+     - 422
+     - 447
+   * - earliest end of the table writes
+     - 1,059
+     - 1,059
+   * - end of processing
+     - the same cycle in all 76
+     - the same cycle in all 76
+   * - release writes (ring run)
+     - 3
+     - 6
+
+The matcher's structure bounds it at five slots. From the write allowance,
+256 cycles after the scan's last carrier, it takes at most 6 cycles for the
+wait and the release pass, 282 for the matching passes (five slots, five
+matches, 16 located carriers, 17 cycles for each active unmatched slot in
+a pass and two more a pass), 55 for the spacing step, 128 for assignment
+(8 a carrier) and 1 to finish: 472 in all, 497 with the mutant. It ends
+by 753 cycles after the scan's last carrier, or by 499 after a later
+start, while the table writes of the smallest window (last carrier 4,096;
+window_ends has 4,099) end about 1,058 cycles after it. The matcher's
+unit testbench, run with and without the mutant at five and seven slots
+(20,000 window ends each), took at most 429 and 706 cycles with it and
+404 and 657 without, with no mismatch.
+
+So the ports change only in the cycle, inside a window end's processing,
+at which a status image can first show a slot's new class, power or
+activity. The specification leaves that cycle free within its 1,500
+cycles, so no test of it can catch the mutant, and, as 99, it stays a
+survivor. The matcher's unit testbench catches it at eight slots, on the
+839 cycles that the specification derives for that size; the block has
+five.

@@ -365,4 +365,5 @@ Not run, and weaknesses
   sign-off's clock skew rose from 0.260 to 0.632 ns, inside its bound.
 * The twelve runs took 41.3 s in the 1.1 sign-off, with its other checks
   running beside them, over the specification's 40 s.
-* Mutant 12 of the 1.1 draw survives (run record Mutant survivors).
+* Mutant 12 of the 1.1 draw survives; it changes the ports only in timing
+  that the specification leaves free (run record Mutant survivors).
