@@ -524,5 +524,7 @@ stay open:
   TopMetal2 line fed at both ends, and the block's drop was analysed at the
   workload's average power only.
 - ``scan_en`` and the capture cycles are not timed.
-- The kit's extra DRC rules are run apart from the sign-off (run record
-  Extra and density DRC rules).
+- The kit's extra DRC rules are not part of the block's sign-off. Run
+  apart on the filled GDS of each release, whole die, they gave no marker
+  (run record Extra and density DRC rules); the chip's own run of them
+  covers the block again with its surroundings.

@@ -170,3 +170,51 @@ The whole deck used 14,848 s of processor time, 4.1 hours, against the 3
 hours estimated from the crops; its longest part took 83 minutes.
 
 
+Release 1.1, filled layout, whole die
+-------------------------------------
+
+The decks configuration of release 1.1
+(``signoff run signoff/pyrite_aci_eco_decks.toml --only drc``) ran to the
+end on the filled GDS of the 1.1 change layout that the clean-checkout
+release run of 67fe872 built and signed off (SHA-256 ``ad414cac...``), from
+a checkout of 5d85314 in the same clone (that commit adds the decks
+configuration and changes no source, script or flow file). It started four
+minutes into a session with no other job on the machine; in its first 21
+minutes two scratch builds and runs of the twelve-run bench and of the
+matcher's unit testbench (four threads at most) ran beside it, and then
+nothing. Memory in use, read once at its 41st minute, was 23 GB of 47.
+
+.. code-block:: text
+
+   signoff 1.6d: pyrite_aci_eco (block, ihp-sg13g2)
+   PASS  drc          3 of 3 items passed, 5060 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+   Elapsed (wall clock) time: 1:24:25, user time 14,923 s, largest process 7.8 GB
+
+Every part ended with no marker (each report database holds no item):
+
+.. list-table:: Parts of the deck on the filled 1.1 layout
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Part
+     - Seconds
+     - Peak memory (GB)
+   * - main rules: front end, back end, wells
+     - 504, 627, 488
+     - up to 4.9
+   * - density rules
+     - 1,291
+     - 1.6
+   * - extra: wells, Activ with Act.c, gate, implants, contacts, devices
+     - 4,579
+     - 6.2
+   * - extra: metal, via and fill spacing
+     - 872
+     - 4.4
+   * - extra: LU.a; LU.d; LU.d1; LU.c with LU.c1
+     - 631; 1,603; 1,572; 2,177
+     - 1.7 to 4.0
+
+So the kit's extra rules pass on the filled layouts of both releases, and
+the Activ part again set the run's length (76 minutes).

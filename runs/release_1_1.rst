@@ -348,11 +348,10 @@ Not run, and weaknesses
 * ``make signoff`` leaves release 1.0's own release bars to ``make
   signoff-release``; they passed in the 1.0 release run of 497ea21 and were
   not run again.
-* The kit's extra DRC rules passed on the filled 1.0 layout, whole die
-  (run record Extra and density DRC rules), and were not run on the 1.1
-  layout: its release run held the machine's memory until the session's
-  end was near. The change differs from 1.0 in the matcher's region, its
-  fill and its routing.
+* The kit's extra DRC rules are not part of the release run. They were
+  run apart, whole die, on the filled 1.0 layout and on the filled 1.1
+  GDS of this release run, and passed on both with no marker (run record
+  Extra and density DRC rules).
 * The lock check was not applicable in the release clone; it passed in
   the working tree on the same limits files.
 * The flow's final report reads -0.03 ns of setup on an unchanged 1.0 path
