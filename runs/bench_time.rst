@@ -36,6 +36,37 @@ symbols leave three of margin.
 Reaching 32 s would need about 27% fewer cycles, which means dropping
 content that the mutants or the settling figures rely on.
 
+Alone on the machine
+--------------------
+
+The release run of 67fe872 read 40.9 s for release 1.0's twelve runs and
+41.3 s for release 1.1's, each beside the other checks of its sign-off.
+On 2026-12-25, after the extra DRC run had ended and with nothing else
+running (load average about 1), ``signoff run CONFIG --only design,bench
+-j 1`` in the working tree, whose sources and patched tree are those of
+67fe872, read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Configuration
+     - ``rtl_simulation_s``
+     - Measurements
+   * - release 1.0 (``signoff/pyrite_aci.toml``)
+     - 29.2 s
+     - one
+   * - release 1.1 (``signoff/pyrite_aci_eco.toml``)
+     - 32.5 and 33.1 s
+     - two; the first check took 102 s with its build
+
+So both benches meet the 40 s alone. Release 1.1 takes 3.4 s more,
+spread over the runs; the largest steps are tracking (5.2 against 4.1 s,
+its close-tone and matching cases), random (4.1 against 3.5 s) and
+window_ends (1.8 against 1.3 s), from the first measurement of each. The figure read
+inside a whole sign-off depends on what runs beside it, and the release
+run's reading stays over 40 s as recorded.
+
 Weaknesses found
 ----------------
 

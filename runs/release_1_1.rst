@@ -363,6 +363,7 @@ Not run, and weaknesses
   in the 1.0 tree, so their insertion differs from their neighbours':
   sign-off's clock skew rose from 0.260 to 0.632 ns, inside its bound.
 * The twelve runs took 41.3 s in the 1.1 sign-off, with its other checks
-  running beside them, over the specification's 40 s.
+  running beside them, over the specification's 40 s; alone on the
+  machine, later, 32.5 and 33.1 s (run record Testbench run time).
 * Mutant 12 of the 1.1 draw survives; it changes the ports only in timing
   that the specification leaves free (run record Mutant survivors).
