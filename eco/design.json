@@ -64,18 +64,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=pilots_sparse",
-      "+test=pilots_dense",
-      "+test=fractions",
-      "+test=window_ends",
-      "+test=protocol",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=both_resets",
-      "+test=ring",
-      "+test=tracking",
-      "+test=random +seed=1"
+      "+test=workload +cases=build/eco/tree/tests/cases",
+      "+test=pilots_sparse +cases=build/eco/tree/tests/cases",
+      "+test=pilots_dense +cases=build/eco/tree/tests/cases",
+      "+test=fractions +cases=build/eco/tree/tests/cases",
+      "+test=window_ends +cases=build/eco/tree/tests/cases",
+      "+test=protocol +cases=build/eco/tree/tests/cases",
+      "+test=core_reset +cases=build/eco/tree/tests/cases",
+      "+test=ring_reset +cases=build/eco/tree/tests/cases",
+      "+test=both_resets +cases=build/eco/tree/tests/cases",
+      "+test=ring +cases=build/eco/tree/tests/cases",
+      "+test=tracking +cases=build/eco/tree/tests/cases",
+      "+test=random +seed=1 +cases=build/eco/tree/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

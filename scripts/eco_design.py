@@ -28,6 +28,9 @@ design["files"] = moved(design["files"])
 design["inc"] = moved(design["inc"])
 for key in ("files", "inc", "data"):
     design["bench"][key] = moved(design["bench"].get(key, []))
+# The runs start in the project's root, whose tests/cases are release 1.0's: each run names the
+# copy's cases, and the patched bench fails a run that names none
+design["bench"]["plusargs"] = [f"{args} +cases={tree}/tests/cases" for args in design["bench"]["plusargs"]]
 design["model"] = f"{tree}/{design['model']}"
 design["flow"]["sdc"] = moved(design["flow"]["sdc"])
 text = json.dumps(design, indent=2) + "\n"
