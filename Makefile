@@ -178,6 +178,7 @@ include scripts/integration.mk
 include tools/eco_tools.mk
 include tools/match_unit.mk
 include eco/eco.mk
+include scripts/mutant_timing.mk
 
 # the project's own checks
 CHECKS_DIR := build/checks

@@ -275,10 +275,13 @@ step) come up to 25 cycles later, and the slots released by the first step
 get the same release write once more per match. Processing ends when both
 the matcher and the CSI table writes have ended, and the table ends last.
 
-This was measured on two copies of the patched RTL, one with the mutant,
-each with prints at the locator's processing events added (scratch copies,
-not committed), built as sign-off builds the bench and run through the
-twelve runs (76 window ends in all):
+This was measured by ``make mutant-timing`` (``scripts/mutant_timing.py``):
+two copies of the patched tree, one with the mutant, each with prints at
+the locator's processing events, run through the twelve runs in the
+four-state simulator (76 window ends in all), and the matcher's unit
+testbench on both copies. A first measurement by hand, with the same
+prints in copies built as sign-off builds the bench, gave the same
+figures.
 
 .. list-table:: Processing of the 76 window ends, cycles after the scan's last carrier
    :header-rows: 1
@@ -299,7 +302,7 @@ twelve runs (76 window ends in all):
    * - end of processing
      - the same cycle in all 76
      - the same cycle in all 76
-   * - release writes (ring run)
+   * - release writes (ring run; the others alike)
      - 3
      - 6
 
@@ -312,9 +315,11 @@ a pass and two more a pass), 55 for the spacing step, 128 for assignment
 by 753 cycles after the scan's last carrier, or by 499 after a later
 start, while the table writes of the smallest window (last carrier 4,096;
 window_ends has 4,099) end about 1,058 cycles after it. The matcher's
-unit testbench, run with and without the mutant at five and seven slots
-(20,000 window ends each), took at most 429 and 706 cycles with it and
-404 and 657 without, with no mismatch.
+unit testbench, run with and without the mutant at five, seven and eight
+slots (20,000 window ends each), took at most 429, 706 and 883 cycles with
+it and 404, 657 and 819 without, with no mismatch; at eight slots 306
+window ends of the mutant's went over the 839-cycle bound and that run
+failed.
 
 So the ports change only in the cycle, inside a window end's processing,
 at which a status image can first show a slot's new class, power or
