@@ -186,7 +186,7 @@ ECO_CHECKS_DIR := $(ECO_DIR)/checks
 ECO_VIEWS := $(ECO_DIR)/views
 ECO_NETLIST_FINAL := $(ECO_RESULTS)/6_final.v
 ECO_PROJECT_CHECKS := eco-flow-reports eco-flow-check eco-scan-sim eco-equiv eco-reset-sim eco-cross-kit \
-    eco-port-record eco-views eco-integration-figures
+    eco-cross-kit-reach eco-port-record eco-views eco-integration-figures
 
 .PHONY: $(ECO_PROJECT_CHECKS) eco-checks
 eco-flow-reports: | build
@@ -214,9 +214,21 @@ eco-reset-sim: $(ECO_RESULTS)/6_final.gds | build
 	    --out $(ECO_CHECKS_DIR)/reset_netlist || failed=1; \
 	[ $$failed -eq 0 ]
 
+# the workload with release 1.1's close-tone pairs, whose reach eco-cross-kit-reach measures
 eco-cross-kit: $(ECO_SKY130_NETLIST) $(ECO_RESULTS)/6_final.gds | build
 	python3 scripts/cross_kit/run.py --simulate '$(checks_simulate)' --out $(ECO_CHECKS_DIR)/cross_kit \
-	    --reference sky130=$(ECO_SKY130_NETLIST) --candidate ihp=$(ECO_NETLIST_FINAL)
+	    --close-tones --reference sky130=$(ECO_SKY130_NETLIST) --candidate ihp=$(ECO_NETLIST_FINAL)
+
+# the same workload on a copy of the patched RTL that prints the matcher's decisions: it must
+# reach a match where 1.1's rule and 1.0's differ (R29) and a carrier kept from a slot by one
+# under 8 carriers away (R28)
+ECO_REACH_DIR := $(ECO_DIR)/reach
+.PHONY: eco-cross-kit-reach
+eco-cross-kit-reach: eco-tree | build
+	python3 scripts/eco_reach.py prepare $(ECO_TREE) $(ECO_REACH_DIR)/rtl_copy
+	python3 scripts/cross_kit/run.py --simulate '$(checks_simulate)' --out $(ECO_REACH_DIR)/cross_kit \
+	    --close-tones --reference ihp=$(ECO_REACH_DIR)/rtl_copy/files_ihp.f --candidate ihp=$(ECO_REACH_DIR)/rtl_copy/files_ihp.f
+	python3 scripts/eco_reach.py report $(ECO_REACH_DIR)/cross_kit/reference/simulation.log
 
 eco-port-record: $(ECO_SKY130_NETLIST) $(ECO_FILL_GDS)
 	mkdir -p $(ECO_CHECKS_DIR)

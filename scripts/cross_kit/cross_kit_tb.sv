@@ -185,6 +185,10 @@ module cross_kit_tb;
 
     tone_t tones[$];
 
+    // a tone that starts late, in the channel's symbol LATE_FROM (none without +close_tones)
+    localparam int LATE_FROM = 10;
+    int late_tone = -1;
+
     // continual pilots of every symbol, one beside each tone that is to be cancelled: a
     // tone whose two nearest pilots share a symbol is placed in about 2 Dy symbols
     int continual_carriers[5] = '{100, 900, 1701, 2501, 4072};
@@ -201,6 +205,17 @@ module cross_kit_tb;
         tones.push_back('{1, 900.45, 220.0, 0.80});
         tones.push_back('{2, 1234.5, 200.0, 0.25});
         tones.push_back('{3, 3000.0, 200.0, 0.75});
+        // +close_tones adds, on channel 1, a tone at 3700.2 from the start and one of equal power
+        // 6.3 carriers above it from the channel's symbol 10 on. The slot that holds the first then
+        // has two located carriers within 8 carriers whose list order and distance disagree:
+        // release 1.0 matches the first in list order, release 1.1 the nearest, and keeps the
+        // other from a new slot beside it (design review R29, R28). Without it the workload is
+        // release 1.0's.
+        if ($test$plusargs("close_tones")) begin
+            tones.push_back('{1, 3700.2, 200.0, 0.05});
+            late_tone = tones.size();
+            tones.push_back('{1, 3706.5, 200.0, 0.45});
+        end
         foreach (continual_carriers[i]) begin
             continual[continual_carriers[i]] = 1'b1;
         end
@@ -252,7 +267,7 @@ module cross_kit_tb;
             real magnitude;
             real angle;
             real step;
-            if (tones[t].channel != channel) begin
+            if (tones[t].channel != channel || (t == late_tone && index < LATE_FROM)) begin
                 continue;
             end
             offset = tones[t].position - carrier;

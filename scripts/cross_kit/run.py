@@ -199,6 +199,8 @@ def main():
     parser.add_argument("--candidate", type=side, required=True, help="as --reference")
     parser.add_argument("--cycles", type=int, default=RUN_CYCLES, help="core_clk cycles")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds per simulation")
+    parser.add_argument("--close-tones", action="store_true",
+                        help="add release 1.1's close-tone pairs on channel 1 to the workload")
     args = parser.parse_args()
 
     out = Path(os.path.abspath(args.out))
@@ -217,7 +219,8 @@ def main():
             continue
         stems[role] = str(folder / "stream")
         status, seconds, log_path = simulate(args.simulate, folder,
-                                             [f"+stream={stems[role]}", f"+cycles={args.cycles}"],
+                                             [f"+stream={stems[role]}", f"+cycles={args.cycles}"]
+                                             + (["+close_tones"] if args.close_tones else []),
                                              args.timeout)
         print(f"{role}: {kit} {path}, simulator exit {status} after {seconds:.0f} s, log {log_path}")
         figures[role] = workload(log_path)
