@@ -41,31 +41,37 @@ Alone on the machine
 
 The release run of 67fe872 read 40.9 s for release 1.0's twelve runs and
 41.3 s for release 1.1's, each beside the other checks of its sign-off.
-On 2026-12-25, after the extra DRC run had ended and with nothing else
-running (load average about 1), ``signoff run CONFIG --only design,bench
--j 1`` in the working tree, whose sources and patched tree are those of
-67fe872, read:
+Those 1.1 runs, however, read release 1.0's tracking and pilots_sparse
+cases (run record Release 1.1, section After the release run), so that
+figure is not the 1.1 bench's.
+
+On 2026-12-25 ``signoff run CONFIG --only design,bench -j 1`` read, in
+the working tree:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Configuration
+   * - Configuration, machine
      - ``rtl_simulation_s``
-     - Measurements
-   * - release 1.0 (``signoff/pyrite_aci.toml``)
+     - Runs
+   * - release 1.0, nothing else running (load average about 1)
      - 29.2 s
      - one
-   * - release 1.1 (``signoff/pyrite_aci_eco.toml``)
+   * - release 1.1 with release 1.0's cases (commit c5b1057), nothing
+       else running
      - 32.5 and 33.1 s
-     - two; the first check took 102 s with its build
+     - two
+   * - release 1.1 with its own cases (commit 6b8120f), the fill of the
+       1.1 layout (one core) beside it
+     - 34.6 and 30.5 s
+     - two
 
-So both benches meet the 40 s alone. Release 1.1 takes 3.4 s more,
-spread over the runs; the largest steps are tracking (5.2 against 4.1 s,
-its close-tone and matching cases), random (4.1 against 3.5 s) and
-window_ends (1.8 against 1.3 s), from the first measurement of each. The figure read
-inside a whole sign-off depends on what runs beside it, and the release
-run's reading stays over 40 s as recorded.
+So both benches meet the 40 s alone. In the first 1.1 measurement with its
+own cases the runs took, in seconds: tracking 7.3 (4.1 in release 1.0),
+pilots_sparse 5.1 (6.4 in 1.0: it ends at 35 symbols, not 45), fractions
+4.5, random 3.5, and the other eight 14.3 together. The figure read inside a whole sign-off
+depends on what runs beside it.
 
 Weaknesses found
 ----------------
