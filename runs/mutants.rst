@@ -240,7 +240,11 @@ The release run of the 1.1 configuration drew 51 mutants from the patched
 RTL and passed its mutant check with 86.7% of the whole draw and 80% of
 the control draw caught. Eight survive: the seven above (0, 25, 28, 99,
 101, 104, 106), which the patch does not touch, and one new, number 12 of
-the whole draw::
+the whole draw. That run's bench read release 1.0's tracking and
+pilots_sparse cases (run record Release 1.1, section After the release
+run); the sign-off rerun of commit 6b8120f, whose bench reads the 1.1
+cases, drew the same mutants, caught 26 of 30 and 16 of 20 again and left
+the same eight::
 
     build/eco/tree/rtl/aci_locator_match.sv:343: bit 0 of a constant inverted in
     'if (found) begin', in the logic of u_locator.u_match.state

@@ -10,8 +10,10 @@ eco-layout`` applies them to a copy of the tree, synthesizes it with the
 1.0 script, finds the logic that changed and edits the 1.0 database after
 its repair stage.
 
-This record covers the release run of commit 67fe872 and the runs before
-it on 2026-12-25. Release 1.1 is signed off by that run (verdicts below).
+This record covers the release run of commit 67fe872, the runs before it
+on 2026-12-25, and the reruns after two gaps of that run were fixed
+(section After the release run). That run gave SIGNOFF PASS (verdicts
+below), but its 1.1 bench read release 1.0's cases for two runs.
 
 What was run
 ------------
@@ -342,6 +344,80 @@ On the layouts with the defect the cross-kit comparison had failed (1,650
 ``core_clk`` and 6,931 ``ring_clk`` cycles differed), as the defect would
 make it.
 
+After the release run
+---------------------
+
+Two gaps of the release run came to light on 2026-12-25, after it had
+ended. Both concern what its function checks ran, not the layout.
+
+* **The 1.1 bench read release 1.0's cases.** Sign-off runs each bench
+  from the project's root, and the bench opens ``tests/cases/NAME.txt``
+  from where it runs, so the 1.1 configuration's bench, coverage, mutant
+  and gate-level checks ran the patched bench and model on release 1.0's
+  tracking and pilots_sparse cases: the R28 and R29 cases of the tracking
+  run did not run in the release run, and its bench figures
+  (``bench_min_cancellation_db`` 25.0) are those of 1.0's cases. The runs
+  of the cases in the run record Slot matching and close tones were made
+  in a tree with the patches applied at its root and are not affected.
+  Found while measuring the testbench time: the 1.1 tracking log held
+  channel 2 alone. Fixed in 6b8120f: every run of ``eco/design.json``
+  names the copy's cases (``+cases=build/eco/tree/tests/cases``), and the
+  patched bench fails a run that names none (seen to fail so).
+* **The cross-kit workload did not reach the R28 and R29 cases.** It is
+  the same for both releases, and no two of its tones lie within 16
+  carriers on one channel. Fixed in ced9492: ``--close-tones`` adds, on
+  channel 1, a tone 6.3 carriers above a tracked one from the channel's
+  tenth symbol, and ``eco-cross-kit-reach`` runs the same workload on a
+  copy of the patched RTL that prints the matcher's decisions. It must see
+  a match where 1.1's rule and 1.0's differ (a located carrier taken that
+  is not the first in list order within 8 carriers of the slot) and a
+  carrier kept from a slot by one under 8 carriers away; it saw one of
+  each, and failed on the first four workloads tried, which reached
+  neither or only the second. Release 1.0's workload is unchanged without
+  the option.
+
+The patched tree then changed in its bench alone. ``make eco-layout`` in
+the working build synthesized the copy again and gave the same netlist
+byte for byte, the same final DEF (SHA-256 ``0e819a64...``) and the same
+final netlist as the release run, and drew the fill again.
+
+Reruns in the working tree, on that layout:
+
+.. code-block:: text
+
+   signoff run signoff/pyrite_aci_eco.toml --record   (commit 6b8120f)
+   SIGNOFF PASS pyrite_aci_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   wall 3,830 s
+   bench     pass, increase_db 0.0, cancellation_db 26.4 to 33.4, 35.8 s of runs beside the other checks
+   coverage  pass, 96.96% of lines, 94.70% of branches
+   mutants   pass, 26 of 30 and 16 of 20 caught; survivors 0, 12, 25, 28, 99, 101, 104, 106
+   gatesim   pass, all twelve runs on both netlists from four starts each
+   setup +0.109 ns, hold +0.087 ns, 57.7 mW, as in the release run
+
+   make eco-checks   (commit ced9492)
+   10 passed, 0 failed: eco-flow-reports, eco-flow-check, eco-scan-sim, eco-equiv,
+   eco-reset-sim, eco-cross-kit (close tones, 200,000 cycles, 0 mismatches),
+   eco-cross-kit-reach, eco-port-record, eco-views, eco-integration-figures
+
+The survivors are the release run's eight, and each stays as the run
+record Mutant survivors gives it. The figures that sign-off records in
+``runs/signoff.csv`` did not change.
+
+Then the release bars and the test command:
+
+.. code-block:: text
+
+   make eco-signoff-release   (working tree, commit e865ab7, same layout)
+   SIGNOFF PASS pyrite_aci_eco: 31 passed; not applicable: rebuilt, levels, faults
+   real 55m53s
+
+   .ci/run   (clean clone of e865ab7, empty HOME, beside the release bars)
+   14 passed, 0 failed; ci: passed; 1,650 s
+
+No clean-checkout ``make signoff`` has run on these commits (it takes about
+4.5 hours). Release 1.0's files are unchanged by them, and so is its
+sign-off.
+
 Not run, and weaknesses
 -----------------------
 
@@ -362,8 +438,12 @@ Not run, and weaknesses
 * The clock leaves of the new flops hang from branches of different depth
   in the 1.0 tree, so their insertion differs from their neighbours':
   sign-off's clock skew rose from 0.260 to 0.632 ns, inside its bound.
-* The twelve runs took 41.3 s in the 1.1 sign-off, with its other checks
-  running beside them, over the specification's 40 s; alone on the
-  machine, later, 32.5 and 33.1 s (run record Testbench run time).
+* The twelve runs took 41.3 s in the 1.1 sign-off of the release run, on
+  release 1.0's cases for two runs; with its own cases, 35.8 s in the
+  sign-off rerun beside its other checks and 30.5 and 34.6 s with one job
+  beside (run record Testbench run time).
+* A clean-checkout ``make signoff`` has not run since the fixes of section
+  After the release run; the reruns there were made in the working tree
+  on the same layout.
 * Mutant 12 of the 1.1 draw survives; it changes the ports only in timing
   that the specification leaves free (run record Mutant survivors).
