@@ -176,7 +176,7 @@ Release 1.1, filled layout, whole die
 The decks configuration of release 1.1
 (``signoff run signoff/pyrite_aci_eco_decks.toml --only drc``) ran to the
 end on the filled GDS of the 1.1 change layout that the clean-checkout
-release run of 67fe872 built and signed off (SHA-256 ``ad414cac...``), from
+release run of 67fe872 built and passed (SHA-256 ``ad414cac...``), from
 a checkout of 5d85314 in the same clone (that commit adds the decks
 configuration and changes no source, script or flow file). It started four
 minutes into a session with no other job on the machine; in its first 21
