@@ -42,7 +42,7 @@ Alone on the machine
 The release run of 67fe872 read 40.9 s for release 1.0's twelve runs and
 41.3 s for release 1.1's, each beside the other checks of its sign-off.
 Those 1.1 runs, however, read release 1.0's tracking and pilots_sparse
-cases (run record Release 1.1, section After the release run), so that
+cases (run record Release 1.1, section After the first release run), so that
 figure is not the 1.1 bench's.
 
 On 2026-12-25 ``signoff run CONFIG --only design,bench -j 1`` read, in
@@ -72,6 +72,12 @@ own cases the runs took, in seconds: tracking 7.3 (4.1 in release 1.0),
 pilots_sparse 5.1 (6.4 in 1.0: it ends at 35 symbols, not 45), fractions
 4.5, random 3.5, and the other eight 14.3 together. The figure read inside a whole sign-off
 depends on what runs beside it.
+
+The release run of 8b0af3d, with both benches on their own cases, read
+29.0 s for release 1.0's twelve runs and 40.14 s for release 1.1's, each
+beside the other checks of its whole sign-off at four jobs, and 36.9 s
+for release 1.1's in its release bars. The 40.14 s are over the 40 s of
+the specification by 0.14 s, and stay listed.
 
 Weaknesses found
 ----------------

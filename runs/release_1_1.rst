@@ -10,15 +10,152 @@ eco-layout`` applies them to a copy of the tree, synthesizes it with the
 1.0 script, finds the logic that changed and edits the 1.0 database after
 its repair stage.
 
-This record covers the release run of commit 67fe872, the runs before it
-on 2026-12-25, and the reruns after two gaps of that run were fixed
-(section After the release run). That run gave SIGNOFF PASS (verdicts
-below), but its 1.1 bench read release 1.0's cases for two runs.
+Release 1.1 is signed off at commit 8b0af3d: its clean-checkout release
+run gave SIGNOFF PASS for both configurations and the release bars of
+1.1, and every project check passed (section Release run). This record
+also covers the first release run, of commit 67fe872, the runs before it
+on 2026-12-25, and the two gaps of that run that were fixed after it
+(section After the first release run).
 
-What was run
-------------
+Release run
+-----------
 
-* The release run, in a clean clone of commit 67fe872 (later commits add
+``make signoff SIGNOFF_RECORD=--record`` ran in a clean clone of commit
+8b0af3d, with an empty build folder, beside the locked limits, and with
+nothing beside it but reads of its results and a one-minute GDS
+comparison. It ran from 23:21 UTC on 2026-12-25 to 03:31 UTC on
+2026-12-26, 15,007 s (4 h 10 min) of wall time at four
+sign-off jobs. It rebuilt release 1.0 from synthesis to its filled GDS,
+ran release 1.0's whole sign-off and project checks, then applied the
+patches to a copy of the tree, synthesized it for both kits, made the
+change on the 1.0 layout, and ran release 1.1's whole sign-off, its
+project checks and its release bars.
+
+.. code-block:: text
+
+   make signoff SIGNOFF_RECORD=--record   (clean clone of 8b0af3d)
+   == flow passed, 223 s
+   == fill passed, 480 s
+   SIGNOFF PASS pyrite_aci: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   == sign-off passed, 3380 s
+   == eco-layout passed, 634 s
+   SIGNOFF PASS pyrite_aci_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   == eco-sign-off passed, 3687 s
+   figures: bench_increase_db=0 bench_cancellation_db=33.4 synth_cells=1.1267e+05 power_mw=57.701
+            setup_slack_ns=0.10942 hold_slack_ns=0.086597
+   == eco-release passed, 4188 s   (signoff run signoff/pyrite_aci_eco.toml --release)
+   SIGNOFF PASS pyrite_aci_eco: 31 passed; not applicable: rebuilt, levels, faults
+   33 passed, 0 failed   (make signoff's steps)
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 4:10:07   (time -v, exit 0)
+
+The lock check passed in both configurations. The change flow gave the
+same final DEF as every run before it (SHA-256 ``0e819a64...``), and
+``scripts/gds_same.py``, which compares two GDS files record by record
+and leaves out the dates that BGNLIB and BGNSTR carry, found the filled
+GDS of both releases equal to those of the working build (23,410,321
+records for 1.1, 220 of them dated). It fails on the 1.0 GDS against
+the 1.1 GDS and on a file cut short, as seen before it was used. The figures
+that sign-off writes to ``runs/signoff.csv`` came out as committed.
+
+.. list-table:: Release 1.1 against its targets, release run of 8b0af3d
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Target
+     - Limit
+     - Measured
+   * - setup, slow corner, function and shift modes
+     - at least 0 after 0.23 ns of uncertainty
+     - +0.109 ns and +0.269 ns
+   * - hold, fast corner
+     - at least 0 after 0.05 ns of uncertainty
+     - +0.087 ns
+   * - subtraction beside a tone (``bench_max_increase_db``)
+     - at most 0.0 dB
+     - 0.0 dB, the largest over every run with tones
+   * - cancellation beside a tracked tone
+     - at least 15 dB
+     - 26.4 to 33.4 dB over the runs
+   * - testbench time, twelve runs
+     - under 40 s
+     - 40.14 s in the whole sign-off, beside its other checks, so
+       missed by 0.14 s there; 36.9 s in the release bars (release 1.0:
+       29.0 s)
+   * - coverage
+     - 90% of lines and of branches
+     - 96.96% and 94.70%
+   * - mutants, all and control
+     - 85% and 70%
+     - 26 of 30 (86.7%), 16 of 20 (80%)
+   * - frozen against the 1.0 layout
+     - pins, pin order, outline, placement, clock tree
+     - 0 changes outside the listed cells (2,852 added, 1,484 removed,
+       11 resized, 3 moved, 7,075 nets routed again)
+   * - clocks
+     - sign-off's bounds
+     - skew 0.632 ns, clock slew 107 ps, port skew 0.087 ns
+   * - size
+     - about 105,000 cells
+     - 112,673 at synthesis, 108,710 logic cells
+   * - static IR drop, power
+     - 3% a rail
+     - 0.032%, 57.7 mW
+   * - DRC, LVS
+     - no marker
+     - 0 on the filled GDS (main and density rules), LVS clean
+
+Release 1.0's sign-off in the same run gave its release figures again
+(setup +0.134 ns, hold +0.060 ns, 112,188 cells, 56.7 mW, 29.0 s of
+testbench time), with 27 of 30 and 16 of 20 mutants caught.
+
+The project checks of both releases passed:
+
+.. code-block:: text
+
+   release 1.0 (signoff/pyrite_aci.toml layout)
+   == flow-reports passed, 46 s        check_flow (final): 10 passed, 0 listed as pending, 0 failed
+   == flow-check passed, 36 s
+   == scan-sim passed, 3 s             16 chains pass
+   == equiv-scan passed, 129 s         Verdict: EQUIVALENT
+   == reset-sim passed, 8 s
+   == cross-kit passed, 29 s           200000 core_clk cycles, 0 mismatches
+   == port-record passed, 25 s
+   == views-1.0 passed, 168 s
+   == integration-figures passed, 598 s
+   == cross-kit-rtl passed, 14 s
+
+   release 1.1 (signoff/pyrite_aci_eco.toml layout)
+   == eco-match-unit passed, 80 s      3 to 8 slots, 20,000 runs each, 0 mismatches, 839 cycles at worst
+   == eco-flow-reports passed, 61 s    check_flow (final): 9 passed, 1 listed as pending, 0 failed
+   == eco-flow-check passed, 93 s
+   == eco-scan-sim passed, 3 s         16 chains, 19,931 scan flops
+   == eco-equiv passed, 133 s          Verdict: EQUIVALENT
+   == eco-reset-sim passed, 8 s
+   == eco-cross-kit passed, 35 s       close tones, 200000 core_clk cycles, 0 mismatches
+   == eco-cross-kit-reach passed, 15 s R29: 1, R28: 1 (of 28 matches)
+   == eco-port-record passed, 31 s
+   == eco-views passed, 175 s
+   == eco-integration-figures passed, 594 s
+
+What was not run in it:
+
+* Release 1.0's own release bars, which ``make signoff`` leaves to ``make
+  signoff-release``. They passed in the 1.0 release run of 497ea21.
+* The kit's extra DRC rules, which the sign-off leaves out at this size.
+  They ran apart on the filled GDS of release 1.0, which this run's
+  equals but for its dates, and on the filled 1.1 GDS of the first release
+  run (run record Extra and density DRC rules), with no marker. That 1.1
+  file was removed with the first release clone, so it was not compared
+  with this run's; both were drawn by the same fill script from the same
+  final DEF.
+* ``.ci/run``, which passed in a clean clone of e865ab7 (section After
+  the first release run). The commits after it up to 8b0af3d change
+  records and the README only.
+
+First release run, what was run
+-------------------------------
+
+* The first release run, in a clean clone of commit 67fe872 (later commits add
   records, the change picture's script and the decks configuration of
   1.1, and change no RTL, flow step or sign-off configuration): ``make
   synth synth-sky130``, then
@@ -48,8 +185,8 @@ The 1.0 layout of the working build and of the release clone came from
 the same commit on a new machine. The change flow gave the same final DEF
 byte for byte in the working build, twice, and in the release clone.
 
-Verdicts
---------
+First release run, verdicts
+----------------------------
 
 .. code-block:: text
 
@@ -344,8 +481,8 @@ On the layouts with the defect the cross-kit comparison had failed (1,650
 ``core_clk`` and 6,931 ``ring_clk`` cycles differed), as the defect would
 make it.
 
-After the release run
----------------------
+After the first release run
+---------------------------
 
 Two gaps of the release run came to light on 2026-12-25, after it had
 ended. Both concern what its function checks ran, not the layout.
@@ -414,9 +551,9 @@ Then the release bars and the test command:
    .ci/run   (clean clone of e865ab7, empty HOME, beside the release bars)
    14 passed, 0 failed; ci: passed; 1,650 s
 
-No clean-checkout ``make signoff`` has run on these commits (it takes about
-4.5 hours). Release 1.0's files are unchanged by them, and so is its
-sign-off.
+The release run of 8b0af3d (section Release run) then ran from a clean
+checkout on these fixes. Release 1.0's files are unchanged by them, and
+so is its sign-off.
 
 Not run, and weaknesses
 -----------------------
@@ -426,10 +563,9 @@ Not run, and weaknesses
   not run again.
 * The kit's extra DRC rules are not part of the release run. They were
   run apart, whole die, on the filled 1.0 layout and on the filled 1.1
-  GDS of this release run, and passed on both with no marker (run record
-  Extra and density DRC rules).
-* The lock check was not applicable in the release clone; it passed in
-  the working tree on the same limits files.
+  GDS of the first release run, and passed on both with no marker (run
+  record Extra and density DRC rules). The 1.1 file of the release run of
+  8b0af3d was not compared with the one they read (section Release run).
 * The flow's final report reads -0.03 ns of setup on an unchanged 1.0 path
   of slot 4, where sign-off reads +0.109 ns; listed in ``signoff/pending``.
   That path lost 0.35 ns in the flow's reading to wires that the change
@@ -438,12 +574,13 @@ Not run, and weaknesses
 * The clock leaves of the new flops hang from branches of different depth
   in the 1.0 tree, so their insertion differs from their neighbours':
   sign-off's clock skew rose from 0.260 to 0.632 ns, inside its bound.
-* The twelve runs took 41.3 s in the 1.1 sign-off of the release run, on
-  release 1.0's cases for two runs; with its own cases, 35.8 s in the
-  sign-off rerun beside its other checks and 30.5 and 34.6 s with one job
-  beside (run record Testbench run time).
-* A clean-checkout ``make signoff`` has not run since the fixes of section
-  After the release run; the reruns there were made in the working tree
-  on the same layout.
+* The twelve runs of the 1.1 bench took 40.14 s in the whole sign-off of
+  the release run of 8b0af3d, beside its other checks at four jobs, so
+  they missed the 40 s of the specification by 0.14 s there, and 36.9 s
+  in the same run's release bars. Sign-off passes
+  its bench check with a note at this figure. In other runs they took
+  35.8 s beside the sign-off's checks and 30.5 and 34.6 s with one job
+  beside (run record Testbench run time). The first release run read
+  41.3 s, on release 1.0's cases for two runs.
 * Mutant 12 of the 1.1 draw survives; it changes the ports only in timing
   that the specification leaves free (run record Mutant survivors).

@@ -292,10 +292,22 @@ was run.
      - 0
      - not read
      - not read
+   * - 1.1 release run, clean checkout of 8b0af3d
+     - patched netlist, 112,673 cells
+     - GDS with fill
+     - +0.109
+     - 0.00
+     - +0.087
+     - not read
+     - 0
+     - 2,334,674
+     - 68.0 %
 
 The seven rows of the 1.1 change give the flow's final report of each
 layout of the change on the 1.0 database (run record Release 1.1); sign-off
-read +0.070 ns on the last one. The five rows before them give sign-off
+read +0.070 ns on the last one. The 1.1 release run's row gives sign-off's
+figures for the layout that later runs closed (run record Release 1.1,
+section Timing closure). The five rows before them give sign-off
 figures (worst of every mode and corner) rather than the flow's own; their
 overflow was not read. The netlist of the last three of those is that of the redesign row with the fix of R36
 in the slot update, 571 cells fewer. The fill run's layout is that of the
