@@ -148,9 +148,10 @@ What was not run in it:
   file was removed with the first release clone, so it was not compared
   with this run's; both were drawn by the same fill script from the same
   final DEF.
-* ``.ci/run``, which passed in a clean clone of e865ab7 (section After
-  the first release run). The commits after it up to 8b0af3d change
-  records and the README only.
+* ``.ci/run``. It ran after the release run, in a clean clone of
+  commit 6301b66 (the release run's record on top of 8b0af3d) beside the
+  locked limits, with an empty ``HOME`` and nothing else running: 14
+  passed, 0 failed, the lock included, 2,209 s.
 
 First release run, what was run
 -------------------------------
