@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # BGNLIB and BGNSTR carry the time a file was written, so two streams of
 # one layout differ there alone; they are left out of the comparison
+import hashlib
 import sys
 
 DATED = {0x0102, 0x0502}
@@ -26,9 +27,27 @@ def records(path):
             offset += length
 
 
+def digest(path):
+    hash = hashlib.sha256()
+    count = 0
+    try:
+        for _, kind, body in records(path):
+            count += 1
+            hash.update(kind.to_bytes(2, "big") + len(body).to_bytes(2, "big"))
+            if kind not in DATED:
+                hash.update(body)
+    except EOFError as error:
+        print(f"GDS UNREADABLE: {error}")
+        return 2
+    print(f"{hash.hexdigest()}  {path}  ({count} records, dates left out)")
+    return 0
+
+
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--digest":
+        return digest(sys.argv[2])
     if len(sys.argv) != 3:
-        print("usage: gds_same.py A.gds B.gds", file=sys.stderr)
+        print("usage: gds_same.py A.gds B.gds, or gds_same.py --digest A.gds", file=sys.stderr)
         return 2
     first, second = sys.argv[1:]
     count = 0
