@@ -177,8 +177,10 @@ include scripts/integration.mk
 # release 1.1, a change on the routed 1.0 layout
 include tools/eco_tools.mk
 include tools/match_unit.mk
+include tools/unit_1_2.mk
 include eco/eco.mk
 include scripts/mutant_timing.mk
+include scripts/release_layouts.mk
 
 # the project's own checks
 CHECKS_DIR := build/checks
