@@ -17,9 +17,16 @@ Release 1.1 changes the slot matching and assignment (R28, R29). Its
 rule was reviewed the same way, from the requirements and the revised
 plan alone, by working cases through it window end by window end. R37 to
 R41 are that review's findings, and R42 to R44 came from building and
-checking the rule. Runs are those of the specification, section
-Verification. The unit testbench of the matcher (``make
-eco-match-unit``) compares the 1.1 RTL with its own reading of the rule
+checking the rule. Release 1.2 adds a power test to the matching (R38)
+and the subtraction guard to the slot loop (R30, R39), and handles frame
+closing symbols (R33). R45 and R46 came from building and checking the
+guard. The revised plan was then reviewed the same way, from the
+requirements and the plan alone, by working cases through the changed
+rules symbol by symbol and window end by window end. R47 to R55 are that
+review's findings. R48's fix and R49's stronger-neighbour case are
+open. Runs are those of the
+specification, section Verification. The unit testbench of the matcher
+(``make eco-match-unit``) compares the RTL with its own reading of the rule
 over 120,000 random window ends at three to eight slots, and measures the
 longest processing.
 
@@ -146,7 +153,9 @@ longest processing.
        aligned by the P2 pilot density, and an extra rotation of
        frac(x/4) cycle before the frame's first symbol. FEF parts are not
        handled, since their length is not seen by the block and the ring
-       has no field for it (listed).
+       has no field for it (listed). In release 1.2 the subtraction guard
+       stops a slot that the missed rotation makes harmful in two symbols
+       in a row.
      - tracking
    * - R16
      - An assignment at a window end can move or restart slots that are
@@ -261,7 +270,11 @@ longest processing.
      - Partly fixed. The fine stage reads the residual, so a tone that
        another slot already subtracts drops out. A weaker tone whose
        fine stage ends before the stronger slot cancels can still be
-       misplaced. Open, listed.
+       misplaced. In release 1.2 such a slot is stopped once its
+       subtraction raises the residual in two updates in a row, and its
+       fine stage then reads a residual without the stronger tone. A
+       misplaced slot whose loop settles on an alias is not seen (R46).
+       Open, listed.
      - none yet
    * - R28
      - Two slots under about 8 carriers apart do not converge: equal
@@ -292,9 +305,21 @@ longest processing.
        2 carriers keeps being subtracted at the wrong place (up to 7 dB
        worse).
      - medium
-     - Open, listed. Restarting the fine stage after several updates at
-       the limit is the proposed fix.
-     - none yet
+     - Fixed in release 1.2 by the subtraction guard: a cancelling slot
+       whose subtraction raised the residual at its window's pilots in
+       two updates in a row stops subtracting, subtracts again only after
+       K - 1 updates in a row without a strike, and K strikes in a row
+       place its tone again. Resuming at the first update without a
+       strike, as first built, raised the residual again while the tone
+       still drifted (+1.20 to +1.74 dB in single symbols). The restart
+       after several updates at the limit was not built, because it
+       needs a count per slot and channel and covers the drift alone. A
+       slot on the 1/(1 + g) alias fits the pilots without a strike (R46)
+       and can resume there.
+     - pilots_sparse (channel 0: drifts of 0.5, 1 and 2 carriers; 1.1
+       gives +0.52, +1.35 and -0.23 dB after the reaction time, 1.2 0.00,
+       0.00 and -0.09 dB), fractions (channel 1: a step of half a
+       carrier; 1.1 +2.89 dB, 1.2 0.00 dB after the reaction time)
    * - R31
      - A settled slot keeps subtracting after a PASS symbol, which
        neither rotates it nor counts a frame, and after a GUARD change.
@@ -303,7 +328,9 @@ longest processing.
      - medium
      - Partly fixed. A complete symbol without pilots in the window, or
        with cancel clear, clears settle. PASS symbols and GUARD changes
-       are open, listed.
+       are open, listed. In release 1.2 the subtraction guard stops a
+       slot that a missed rotation makes harmful in two symbols in a
+       row.
      - protocol (early symbols), random
    * - R32
      - At the band edges a tone beyond the outermost pilot is placed
@@ -319,9 +346,16 @@ longest processing.
        is_p2 rises a symbol early. T2 frames can hold up to about 276
        symbols, beyond the 8-bit FRAME.
      - medium
-     - Open, listed with FEF (R15). Frame closing symbols and frames
-       over 255 symbols are not handled.
-     - none
+     - Fixed in release 1.2. ``FRAME`` has 9 bits (276 symbols at most
+       at 8K). The third dense symbol in a row is taken as the second P2
+       symbol, and once a channel's runs show a dense closing symbol, a
+       dense symbol where the counter expects the frame's last closes
+       the frame (specification, section Frame handling). One P2 symbol
+       with a dense closing symbol, not an 8K frame, stays one symbol off.
+     - pilots_dense (channels 2 and 3: frames of 6 with two P2 symbols
+       and a dense closing symbol in PP1 and PP2; 1.1 raises the
+       interference by up to 1.16 dB), fractions (channel 1: frames of
+       264; 1.1 leaves 0.8 dB of cancellation), ring (nine-bit read-back)
    * - R34
      - Derivation slips: the placement bound at u = 12 is 0.6, not 1.2
        carrier, the loop's residual share depends on the gain fraction
@@ -372,17 +406,27 @@ longest processing.
        position its loop cannot reach. The read-back then shows the
        neighbour's class and power 6.7 carriers from it.
      - medium
-     - Open, listed. Matching only where the located powers agree
-       within a margin, and replacing a slot by a carrier stronger by
-       that margin, is the proposed fix and is not built.
-     - none yet
+     - Fixed in release 1.2 (steps 5b and 5d): a slot matches only a
+       carrier whose located power lies within 24 (9 dB) of its own,
+       and a carrier stronger than every slot within 16 carriers by
+       more than that replaces the nearest one. Where the neighbour's
+       power lies within the margin the slot still matches it, and the
+       subtraction guard stops it after two symbols, so it no longer
+       subtracts at the neighbour's place. Open in release 1.1.
+     - unit testbench of the matcher (powers 24 and 25 apart, the
+       nearer of two slots replaced, a replacement with no slot free),
+       tracking (channel 1: a tracked tone switches off 11.3 carriers
+       from an untracked one; +2.27 dB on 1.1 and +2.10 dB on 1.2 from
+       the switch-off, listed), fractions (channel 1: a tone 18 dB
+       stronger appears 8.9 carriers from a tracked one and replaces its
+       slot at the next window end)
    * - R39
      - A matched slot whose tone drifts more than 3/8 carrier from its
        placement cannot follow it and keeps subtracting, now for as long
        as the tone stays within 16 carriers.
      - medium
-     - Open, listed with R30, which it restates for release 1.1.
-     - none yet
+     - Fixed in release 1.2 with R30.
+     - pilots_sparse, as R30
    * - R40
      - The first 1.1 text said "within 512" in steps c and d but "at
        most 512" in step b, so a distance of exactly 512 could be read
@@ -425,5 +469,159 @@ longest processing.
        gets no slot while the first one's slot lives.
      - medium
      - Accepted, the cost of R37's fix. Such a tone is covered by the
-       CSI weights alone.
+       CSI weights alone. Release 1.2 eases it only where the first
+       tone vanishes and the second is weaker by more than the margin:
+       the first slot is then released at its second miss instead of
+       holding the second tone, which gets a slot at that window end.
      - none
+   * - R45
+     - The subtraction guard as first written restarted a slot on a single
+       harmful update. In the tracking run the slot of the channel-1 pair
+       1.17 carriers apart struck once, because the second tone, which no
+       slot subtracts, beats with the slot's leakage, and the restart
+       raised the pair's residual from -1.66 to -0.64 dB of the
+       uncancelled level.
+     - low
+     - Fixed before release: two harmful updates in a row restart the
+       slot. The beat changes sign from symbol to symbol for most
+       spacings, and noise strikes twice in a row once in about 6,000
+       updates at a leakage-to-noise ratio of 10 dB.
+     - tracking (figures as in release 1.1)
+   * - R46
+     - After a step of close to 1/(1 + g) carrier (0.8 at g = 1/4) the
+       phase steps still agree, and the loop can settle on that alias
+       with the wrong kernel shape. The amplitude fits the pilots, so the
+       subtraction lowers the residual there while the data cells beside
+       the tone are left with the difference of the two shapes.
+     - medium
+     - Open, listed. The guard stops such a slot only if a symbol of the
+       step's transient raises the residual at the pilots twice in a row.
+     - none yet
+   * - R47
+     - The guard as first written restarted a slot at two strikes in a
+       row, so a single phase jump over about 84 degrees (at mu 1/4)
+       restarted it, although the loop alone recovers in about 8
+       symbols. With ``FRAME`` 0 a cancelling tone at 1002.5 loses a P1
+       turn of 135 degrees at every frame start and restarted at each,
+       which cut its cancellation over frames of 100 symbols from about
+       9.7 dB to 3 to 6 dB. The same follows an FEF part, a PASS symbol
+       or a lost rotation.
+     - high
+     - Fixed in release 1.2 before release. The second strike in a row
+       stops the subtraction, the slot subtracts again after K - 1
+       updates in a row without a strike, and K strikes in a row restart
+       the fine stage, K = 2 + floor(ln 2 / -ln(1 - 2^-KP)) (3 at KP 0 and 1, 4
+       at KP 2, 7 from KP 3). A jump alone never restarts a slot at KP 1
+       to 3. From KP 4 on K stays at 7, so jumps above 95 degrees (KP 4)
+       or 74 degrees (KP 5) still restart it when mu is at its least
+       (specification, section Subtraction guard). A jump of 135 degrees
+       then leaves 9.6 S symbols of residual, against 7.8 in release 1.1.
+     - review runs (review_r47: ``FRAME`` 0, frames of 60, tones at
+       1002.5 and 1402.5, no restart, -8.71 and -8.72 dB; -9.86 and
+       -10.01 dB with the guard off)
+   * - R48
+     - A cancelling tone that fades for about 10 to 15 symbols at W 8
+       and returns was never cancelled again: the guard stopped the
+       slot, the fine stage found only noise and placed it with near 0
+       and tracking 1, and no rule places a tracking slot again. Release
+       1.1 cancelled again within a few symbols of the return.
+     - high
+     - Partly fixed in release 1.2. A restart marks the slot with near
+       1, and such a slot ends no pass on a quiet placement: its entries
+       are cleared and X, pass and tracking hold. Open, listed: in the
+       review run the nearest entry filled with seven samples during the
+       fade and ignored the returned tone, so the tone was placed 2.1
+       carriers off and the slot tracks without subtracting (no harm,
+       0 dB of cancellation). Proposed: for a restarted slot, a candidate
+       two octaves above the entry it joins clears the entries first.
+     - review runs (review_r48: a fade of 12 symbols at W 8; fails)
+   * - R49
+     - A second tone that no slot subtracts, 8 to 16 carriers away,
+       keeps the sign of its beat for several symbols at some spacings
+       (9.7, 12.1 and 16.1 carriers at g 1/4), so about half of
+       equal-power pairs restarted the slot, costing up to 1.3 to 1.7
+       dB. A 20 dB stronger slot that stops subtracting set off restarts
+       of weaker slots within about 64 carriers in 75% of cases.
+     - medium
+     - Fixed in release 1.2 by R47's rule: in the model an equal-power
+       tone 8 to 16 carriers away restarts the slot in 2 of 60
+       placements. A 20 dB stronger slot that stops still restarts a
+       weaker one in 27% of placements (8% at 10 dB), stated in the
+       specification as a known weakness and open, listed.
+     - review runs (review_r49: a pair 12.1 carriers apart, which
+       passes, and a weak tone 23 carriers from a 20 dB stronger one that
+       switches off, whose slot restarts at symbol 80: fails)
+   * - R50
+     - A replacement in step d could leave two active slots within 8
+       carriers (slots at 1000.00 and 1012.00, a stronger carrier at
+       1006.5 replaces the second), against the interface's spacing
+       rule, and step c then released the slot of the strong tone.
+     - medium
+     - Fixed in release 1.2 (step 5d): a carrier that replaces its
+       nearest neighbour also releases every other neighbour within 512
+       of its position. Step c leaves active slots more than 512 apart,
+       so this is at most one release write and one cycle.
+     - unit testbench of the matcher (the case in both slot orders, and
+       the spacing after every window end), tracking (spacing check)
+   * - R51
+     - Under a large KP the floors of the guard's terms decide the sign
+       of D: at KP 7 with A = (100, 100) exactly on its tone, D came out
+       -200 in a quarter of updates, so a good slot was stopped every 16
+       to 20 updates.
+     - low
+     - Fixed in release 1.2: V carries 3 sgn(A), which makes up for the
+       floors of dA and V, so a strike needs D < 0 in exact arithmetic
+       too. Harm below ``|A|`` = 3 sqrt(2) / mu goes unseen (17 at KP 2,
+       543 at KP 7).
+     - unit testbench of the update engine (KP 4 and 7, settled slots
+       with noise, against the unrounded D)
+   * - R52
+     - The matcher's worst case left out eight active slots with none
+       matched and 16 carriers, which 1.2's step d takes past every slot
+       (88 cycles more than counted).
+     - low
+     - Counted: that case takes 412 cycles. The bound is 842 cycles
+       (seven slots matched and three replacements that each release a
+       slot), 256 + 842 = 1,098 within 1,500.
+     - unit testbench of the matcher, longest case (layouts of 839, 831,
+       412, 842 and 835 cycles, limit 842)
+   * - R53
+     - A ``closing`` flag left from an earlier stream could misplace one
+       rotation and lose another after ``FRAME`` was turned on or
+       changed, so the counter aligned one run later than specified.
+     - low
+     - Fixed in release 1.2. Every symbol start compares the ``FRAME``
+       that it captures with the previous capture, and a difference
+       marks all four channels. A marked channel's next counted symbol
+       with ``FRAME`` other than 0 clears ``pos``, ``prev_p2``, ``pair``
+       and ``closing`` first. A value written back before any start
+       captured it goes unseen.
+     - unit testbench of the frame counter (the review sequence, random
+       ``FRAME`` changes, PASS and cut symbols, one and two P2 symbols,
+       core resets)
+   * - R54
+     - The margin of 24 rests on steady tones: at W 2 with PP1 a tone 0.3
+       carrier from a pilot swings by about 47 between window ends, and a
+       real tone that rises by over 9 dB does the same, so a tone
+       replaced its own slot and started over.
+     - low
+     - Fixed in release 1.2 (step 5d): a carrier stronger than every
+       neighbour is matched in place to the nearest slot within 512 that
+       step b left unmatched, which keeps its loop. The margin is stated
+       as measured, not as a bound. Open: a tone located more than 8
+       carriers from its slot that rises past the margin still replaces
+       it.
+     - unit testbench of the matcher (matched in place, both slot
+       orders)
+   * - R55
+     - The guard's rule said two updates in a row in one place and two
+       symbols in a row in others, which differ when a PASS symbol
+       falls between two strikes.
+     - low
+     - Fixed in the text: K updates of the slot in a row. A PASS symbol
+       and a cut symbol leave the count, and every other complete
+       update clears it. A complete update with E = 0 also clears settle,
+       so the slot settles afresh.
+     - unit testbench of the update engine (strike, PASS, strike and
+       strike, cut symbol, strike count 2; an E = 0 update clears the
+       row and settle)

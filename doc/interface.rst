@@ -340,14 +340,16 @@ answered with the register's value.
      - RW
    * - 0x07
      - ``FRAME``
-     - [7:0]
-     - symbols per T2 frame, 0 for off
+     - [8:0]
+     - symbols per T2 frame after P1 (P2, data and frame closing
+       symbols), 0 for off
      - 0x0000
      - RW
    * - 0x08
      - ``P2_PILOTS``
      - [12:0]
-     - pilots per symbol at or above which a symbol counts as P2
+     - pilots per symbol at or above which a symbol counts as dense (P2,
+       or a frame closing symbol as dense as P2)
      - 1000 (0x03E8)
      - RW
    * - 0x10 to 0x13
@@ -410,6 +412,18 @@ answered with the register's value.
        while enabled), power (Q5.3 log2)
      - 0
 
+``FRAME`` is 9 bits from release 1.2 and 8 bits in release 1.1, whose
+bit 8 reads 0 and ignores writes. An 8K T2 frame at 8 MHz holds at most
+276 symbols after P1, so every T2 frame length fits. The block follows
+the frame through the dense symbols of each channel's cell stream and
+applies the P1 phase step before the first P2 symbol of each frame. Its
+rule, for frames with and without a frame closing symbol, is in the
+specification, section Frame handling. Every change of ``FRAME`` that a
+symbol start captures restarts the frame counter of all four channels.
+This includes turning it on and the 0 that the ring sends after a ring
+reset. The rotations are then placed correctly from the end of each
+channel's first complete run of dense symbols after the change.
+
 ``SLOT_POS`` and ``SLOT_FRAC`` for ``s`` of ``NUM_SLOTS`` or more read 0.
 A tracked slot keeps its position at a window end when a located carrier
 is matched to it, and only its class and power change. In release 1.0 a
@@ -418,11 +432,24 @@ carriers. In release 1.1 slots are matched to the nearest located carriers
 within 16 carriers first, and a slot within 8 carriers of a slot that
 takes precedence is released, so no two active slots of a channel read
 back within 8 carriers of each other after a window end (the
-specification, section Interferer locator, Processing). The
+specification, section Interferer locator, Processing). In release 1.2 a
+slot is matched only to a carrier whose power lies within the
+specification's margin of the power it reads back, and a carrier stronger
+than every slot near it by more than that is matched in place to the
+nearest slot within 8 carriers that found no carrier, which keeps its
+position and loop, or else takes the nearest slot, which then reads back as
+newly assigned, and any other slot within 8 carriers of it is released.
+The
 position that a slot reads back is the locator's at assignment, then the
 fine stage's placement of each pass, and once tracking is 1 the loop's,
 which stays within 3/8 carrier of the last placement (the specification,
-section Interferer slots).
+section Interferer slots). In release 1.2 a single strike of the
+subtraction guard leaves a slot cancelling. From its second strike in a
+row the slot reads back cancelling 0 until K - 1 updates in a row have
+found no strike (the specification, section Subtraction guard). After K
+strikes in a row it reads back tracking 0 until its fine stage has placed
+the tone again, and its position then follows the fine stage as after an
+assignment.
 The read-only registers are the ring's copy of the core's status image.
 They read 0 after a ring reset until the first image arrives, and they
 keep their last values through a core reset until a new image arrives. A
