@@ -129,7 +129,7 @@ proc label_net {label} {
   if {![dict exists $labels $label]} {
     set name [db_name $label]
     if {[$block findNet $name] ne "NULL"} {
-      set name "eco_$name"
+      set name "$::env(ECO_NAME)_$name"
     }
     dict set labels $label [odb::dbNet_create $block $name]
   }
@@ -254,8 +254,8 @@ foreach item $waiting {
     continue
   }
   set master [$db findMaster [expr {[lindex $words 0] ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
-  set tie [odb::dbInst_create $block $master "eco_tie_[incr ties]"]
-  set net [odb::dbNet_create $block "eco_tie_net_$ties"]
+  set tie [odb::dbInst_create $block $master "$::env(ECO_NAME)_tie_[incr ties]"]
+  set net [odb::dbNet_create $block "$::env(ECO_NAME)_tie_net_$ties"]
   [$tie findITerm [expr {[lindex $words 0] ? "L_HI" : "L_LO"}]] connect $net
   $iterm connect $net
   lappend created $tie
@@ -516,11 +516,11 @@ while {[llength $new_clock_pins] > 0} {
     utl::error FLW 967 "ECO: no clock branch with room for new flops near [[[lindex $first 0] getInst] getName]"
   }
   incr leaves
-  set buffer [odb::dbInst_create $block [$best getMaster] "eco_clock_leaf_$leaves"]
+  set buffer [odb::dbInst_create $block [$best getMaster] "$::env(ECO_NAME)_clock_leaf_$leaves"]
   $buffer setLocation {*}$middle
   $buffer setPlacementStatus PLACED
   lappend created $buffer
-  set leaf_net [odb::dbNet_create $block "eco_clock_leaf_net_$leaves"]
+  set leaf_net [odb::dbNet_create $block "$::env(ECO_NAME)_clock_leaf_net_$leaves"]
   $leaf_net setSigType CLOCK
   dict lappend trees [lindex $first 1] $leaf_net
   foreach term [$buffer getITerms] {
@@ -533,7 +533,7 @@ while {[llength $new_clock_pins] > 0} {
   foreach item $group {
     connect_to [lindex $item 0] $leaf_net
   }
-  puts "eco: eco_clock_leaf_$leaves, a copy of [$best getName], clocks [llength $group] new flops from [$best_branch getName]"
+  puts "eco: [$buffer getName], a copy of [$best getName], clocks [llength $group] new flops from [$best_branch getName]"
 }
 
 # removed registers leave their chains, which close over them

@@ -10,6 +10,7 @@ parser.add_argument("--new", required=True, help="netlist of the changed rtl")
 parser.add_argument("--layout", required=True, help="netlist written from the routed layout")
 parser.add_argument("--liberty", action="append", required=True)
 parser.add_argument("--equivalence", required=True, help="report of the equivalence run between the two netlists")
+parser.add_argument("--prefix", default="eco", help="prefix of the names of copied cells and new nets")
 parser.add_argument("--out", required=True, help="folder for changes.tcl and summary.json")
 args = parser.parse_args()
 
@@ -280,7 +281,7 @@ copied_masters = Counter()
 
 def net_label(net):
     if net not in new_nets:
-        new_nets[net] = f"eco_net_{len(new_nets)}"
+        new_nets[net] = f"{args.prefix}_net_{len(new_nets)}"
     return new_nets[net]
 
 
@@ -322,7 +323,7 @@ def copy_cell(name, pin, net):
     if name in created:
         return label
     master, connections = new.instances[name]
-    created[name] = f"eco_{name.strip('_')}"
+    created[name] = f"{args.prefix}_{name.strip('_')}"
     copied_masters[master] += 1
     lines.append(["cell", created[name], master])
     for output in cells[master]["outputs"]:
