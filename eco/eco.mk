@@ -116,7 +116,7 @@ $(@ECO@_PATCH_RESULTS)/eco_1_edit.odb: $(@ECO@_CHANGES) $(@ECO@_BASE_TARGET) flo
 	$(call @ECO@_STEP,edit,1_edit) || { tail -n 20 $(@ECO@_LOGS)/patch/eco_1_edit.log; exit 1; }
 	grep '^eco:' $(@ECO@_LOGS)/patch/eco_1_edit.log
 
-$(@ECO@_PATCH_RESULTS)/eco_2_place.odb: $(@ECO@_PATCH_RESULTS)/eco_1_edit.odb flow/eco_place.tcl
+$(@ECO@_PATCH_RESULTS)/eco_2_place.odb: $(@ECO@_PATCH_RESULTS)/eco_1_edit.odb flow/eco_place.tcl flow/eco_clock.tcl
 	$(call @ECO@_STEP,place,2_place) || { tail -n 20 $(@ECO@_LOGS)/patch/eco_2_place.log; exit 1; }
 	grep '^eco:' $(@ECO@_LOGS)/patch/eco_2_place.log
 
@@ -341,5 +341,5 @@ ECO2_BASE_TARGET := $(ECO_RESULTS)/6_final.gds
 ECO2_OLD_NETLIST := $(ECO_NETLIST)
 ECO2_CONFIG := signoff/$(TOP)_eco2.toml
 ECO2_NAME := eco2
-ECO2_FLOW_OPTIONS :=
+ECO2_FLOW_OPTIONS := ECO_CLOCK_LEAVES="$(ECO_NAME)_clock_leaf_* $(ECO2_NAME)_clock_leaf_*"
 $(call change_release_rules,eco2,ECO2)

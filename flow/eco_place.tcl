@@ -22,11 +22,24 @@ foreach name [read_list $::env(ECO_NEW_CELLS)] {
   dict set new_cells $name 1
 }
 
+# the clock leaves of earlier changes move with the new logic when this release balances them
+set balanced [dict create]
+if {[info exists ::env(ECO_CLOCK_LEAVES)]} {
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(ECO_CLOCK_LEAVES) {
+      if {[string match $pattern [$inst getName]]} {
+        dict set balanced [$inst getName] 1
+      }
+    }
+  }
+}
+
 # the rest of the layout as the edit left it
 set old_cells [dict create]
 set old_nets [dict create]
 foreach inst [$block getInsts] {
-  if {![dict exists $new_cells [$inst getName]] && ![[$inst getMaster] isFiller]} {
+  set name [$inst getName]
+  if {![dict exists $new_cells $name] && ![dict exists $balanced $name] && ![[$inst getMaster] isFiller]} {
     dict set old_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 }
@@ -65,6 +78,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_PATH)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# clock leaves of the changes, where the release asks for it
+if {[info exists ::env(ECO_CLOCK_LEAVES)]} {
+  source $::env(FLOW_DIR)eco_clock.tcl
+}
 
 set kept {}
 foreach inst [$block getInsts] {
