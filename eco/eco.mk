@@ -125,7 +125,7 @@ $(@ECO@_PATCH_RESULTS)/eco_3_route.odb: $(@ECO@_PATCH_RESULTS)/eco_2_place.odb f
 	$(call @ECO@_STEP,route,3_route) || { tail -n 20 $(@ECO@_LOGS)/patch/eco_3_route.log; exit 1; }
 	grep '^eco:' $(@ECO@_LOGS)/patch/eco_3_route.log
 
-$(@ECO@_PATCH_RESULTS)/6_final.odb: $(@ECO@_PATCH_RESULTS)/eco_3_route.odb flow/eco_timing.tcl flow/eco_spacing.tcl $(ECO_ROUTED_REPAIR)
+$(@ECO@_PATCH_RESULTS)/6_final.odb: $(@ECO@_PATCH_RESULTS)/eco_3_route.odb flow/eco_timing.tcl $(ECO_ROUTED_REPAIR)
 	$(call @ECO@_STEP,timing,4_timing) || { tail -n 20 $(@ECO@_LOGS)/patch/eco_4_timing.log; exit 1; }
 	grep -e '^eco:' $(ECO_TIMING_LINES) $(@ECO@_LOGS)/patch/eco_4_timing.log
 
@@ -341,5 +341,5 @@ ECO2_BASE_TARGET := $(ECO_RESULTS)/6_final.gds
 ECO2_OLD_NETLIST := $(ECO_NETLIST)
 ECO2_CONFIG := signoff/$(TOP)_eco2.toml
 ECO2_NAME := eco2
-ECO2_FLOW_OPTIONS := ECO_CLOCK_LEAVES="$(ECO_NAME)_clock_leaf_* $(ECO2_NAME)_clock_leaf_*" ECO_SPACED_SLACK=0.05
+ECO2_FLOW_OPTIONS := ECO_CLOCK_LEAVES="$(ECO_NAME)_clock_leaf_* $(ECO2_NAME)_clock_leaf_*"
 $(call change_release_rules,eco2,ECO2)

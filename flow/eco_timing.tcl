@@ -83,11 +83,6 @@ foreach net $kept {
   $net setDoNotTouch 0
 }
 
-# unchanged paths near zero, where the release asks for it
-if {[info exists ::env(ECO_SPACED_SLACK)]} {
-  source $::env(FLOW_DIR)eco_spacing.tcl
-}
-
 set moved 0
 dict for {inst state} $held {
   if {[list [[$inst getMaster] getName] {*}[$inst getLocation]] ne $state} {
