@@ -9,7 +9,7 @@ args = parser.parse_args()
 
 FILL = re.compile(r"^sg13g2_(fill|decap)_")
 FLOP = re.compile(r"^sg13g2_(s?dfr|dll)")
-CLOCK_LEAF = re.compile(r"^eco_clock_leaf_\d+$")
+CLOCK_LEAF = re.compile(r"^eco\d*_clock_leaf_\d+$")
 
 
 def components(path):
