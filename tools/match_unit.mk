@@ -1,8 +1,8 @@
-# unit testbench of the 1.1 slot matching, on the patched tree's rtl
-ECO_TREE ?= build/eco/tree
-MATCH_UNIT_DIR := build/eco/match_unit
+# unit testbench of the slot matching, on a patched tree's rtl (release 1.1's unless told otherwise)
+MATCH_UNIT_TREE ?= build/eco/tree
+MATCH_UNIT_DIR ?= build/eco/match_unit
 MATCH_UNIT_TOP := aci_locator_match_tb
-MATCH_UNIT_BENCH = $(ECO_TREE)/tb/aci_locator_match_tb.sv
+MATCH_UNIT_BENCH = $(MATCH_UNIT_TREE)/tb/aci_locator_match_tb.sv
 MATCH_UNIT_RUNS := 20000
 MATCH_UNIT_SEED := 1
 MATCH_UNIT_JOBS := 4
@@ -10,7 +10,7 @@ MATCH_UNIT_JOBS := 4
 # the slowest sizes go first; the longest case is a run of its own at eight slots
 MATCH_UNIT_CASES := 7 6 5 4 3 8 longest
 
-match_unit_sources = $(ECO_TREE)/rtl/ihp/aci_clock_gate.sv $(ECO_TREE)/rtl/aci_locator_match.sv $(MATCH_UNIT_BENCH)
+match_unit_sources = $(MATCH_UNIT_TREE)/rtl/ihp/aci_clock_gate.sv $(MATCH_UNIT_TREE)/rtl/aci_locator_match.sv $(MATCH_UNIT_BENCH)
 match_unit_command = timeout 600 $(call sim_command,$(MATCH_UNIT_DIR)/cache_$(1),$(MATCH_UNIT_TOP),$(IHP_SIM_MODELS),--build-threads 1 -GNUM_SLOTS=$(2) $(match_unit_sources)) \
     +seed=$(MATCH_UNIT_SEED) $(3)
 
