@@ -189,6 +189,28 @@ module cross_kit_tb;
     localparam int LATE_FROM = 10;
     int late_tone = -1;
 
+    // release 1.2's cases (+guard_cases): tones that drift or change level from a symbol of their
+    // channel on, and each tone's position, level and phase in the symbol in hand
+    typedef struct {
+        int  tone;
+        int  first;
+        int  last;
+        real carriers;
+    } drift_t;
+
+    typedef struct {
+        int  tone;
+        int  symbol;
+        real amplitude;
+    } level_t;
+
+    bit     guard_cases = 1'b0;
+    drift_t drifts[$];
+    level_t levels[$];
+    real    tone_position[$];
+    real    tone_level[$];
+    real    tone_cycles[$];
+
     // continual pilots of every symbol, one beside each tone that is to be cancelled: a
     // tone whose two nearest pilots share a symbol is placed in about 2 Dy symbols
     int continual_carriers[5] = '{100, 900, 1701, 2501, 4072};
@@ -215,6 +237,31 @@ module cross_kit_tb;
             tones.push_back('{1, 3700.2, 200.0, 0.05});
             late_tone = tones.size();
             tones.push_back('{1, 3706.5, 200.0, 0.45});
+        end
+        // +guard_cases adds release 1.2's cases once the slots of channels 0 and 1 subtract, from
+        // their symbols 18 and 17. On channel 0 the tone at 100.3 drifts by 2 carriers over symbols
+        // 19 to 22, faster than the loop follows, and the one at 1700.55 switches off at symbol 19,
+        // so the subtraction guard stops both slots and restarts their fine stage. On channel 1 the
+        // tone at 900.45 is off in symbols 19 and 20, which stops its slot until three updates in a
+        // row find no harm. The tone at 2500.7 rises by 14 dB from symbol 20, and the window end
+        // after symbol 23 finds it stronger than its slot by more than the margin and matches it in
+        // place. A tone 11.2 carriers above the tracked one at 3000.7 and 14 dB stronger appears at
+        // channel 0's symbol 8 and replaces that slot. Channel 2's frames close the run.
+        if ($test$plusargs("guard_cases")) begin
+            guard_cases = 1'b1;
+            drifts.push_back('{0, 19, 22, 2.0});
+            levels.push_back('{1, 19, 0.0});
+            levels.push_back('{5, 19, 0.0});
+            levels.push_back('{5, 21, 220.0});
+            levels.push_back('{4, 20, 1300.0});
+            levels.push_back('{tones.size(), 0, 0.0});
+            levels.push_back('{tones.size(), 8, 1000.0});
+            tones.push_back('{0, 3011.9, 1000.0, 0.55});
+        end
+        foreach (tones[t]) begin
+            tone_position.push_back(tones[t].position);
+            tone_level.push_back(tones[t].amplitude);
+            tone_cycles.push_back(tones[t].phase);
         end
         foreach (continual_carriers[i]) begin
             continual[continual_carriers[i]] = 1'b1;
@@ -247,7 +294,13 @@ module cross_kit_tb;
         return rounded > 2047 ? 2047 : (rounded < -2048 ? -2048 : rounded);
     endfunction
 
+    // a P2 or frame closing symbol in PP1 has a pilot on every third carrier
+    bit dense_symbol = 1'b0;
+
     function automatic bit is_pilot(int carrier, int index);
+        if (dense_symbol) begin
+            return carrier == 0 || carrier == LAST_CARRIER || carrier % 3 == 0;
+        end
         return carrier == 0 || carrier == LAST_CARRIER || continual[carrier] || carrier % 12 == 3 * (index % 4);
     endfunction
 
@@ -262,6 +315,10 @@ module cross_kit_tb;
     task automatic leakage(int channel, int index, int carrier, output real leak_re, output real leak_im);
         leak_re = 0.0;
         leak_im = 0.0;
+        if (guard_cases) begin
+            changing_leakage(channel, index, carrier, leak_re, leak_im);
+            return;
+        end
         foreach (tones[t]) begin
             real offset;
             real magnitude;
@@ -283,6 +340,70 @@ module cross_kit_tb;
             end
             leak_re += magnitude * $cos(angle);
             leak_im += magnitude * $sin(angle);
+        end
+    endtask
+
+    // the same with each tone's position, level and phase as tone_state set them for the symbol
+    task automatic changing_leakage(int channel, int index, int carrier, output real leak_re, output real leak_im);
+        leak_re = 0.0;
+        leak_im = 0.0;
+        foreach (tones[t]) begin
+            real offset;
+            real magnitude;
+            real angle;
+            if (tones[t].channel != channel || tone_level[t] == 0.0 || (t == late_tone && index < LATE_FROM)) begin
+                continue;
+            end
+            offset = tone_position[t] - carrier;
+            if (offset > 64.0 || offset < -64.0) begin
+                continue;
+            end
+            angle = 2.0 * PI * tone_cycles[t] + PI * offset;
+            if (offset < 1.0e-9 && offset > -1.0e-9) begin
+                magnitude = tone_level[t];
+            end else begin
+                magnitude = tone_level[t] * $sin(PI * offset) / (PI * offset);
+            end
+            leak_re += magnitude * $cos(angle);
+            leak_im += magnitude * $sin(angle);
+        end
+    endtask
+
+    // position and level of the channel's tones in its symbol index, and the extra turn of a P1
+    // (a quarter of the position, in cycles) before the first P2 symbol of a frame
+    function automatic real fraction(real value);
+        return value - $floor(value);
+    endfunction
+
+    task automatic tone_state(int channel, int index, bit frame_start);
+        foreach (tones[t]) begin
+            if (tones[t].channel != channel) begin
+                continue;
+            end
+            tone_position[t] = tones[t].position;
+            foreach (drifts[i]) begin
+                if (drifts[i].tone == t && index >= drifts[i].first) begin
+                    tone_position[t] += index >= drifts[i].last ? drifts[i].carriers
+                        : drifts[i].carriers * (index - drifts[i].first) / (drifts[i].last - drifts[i].first);
+                end
+            end
+            foreach (levels[i]) begin
+                if (levels[i].tone == t && levels[i].symbol == index) begin
+                    tone_level[t] = levels[i].amplitude;
+                end
+            end
+            if (frame_start) begin
+                tone_cycles[t] = fraction(tone_cycles[t] + fraction(tone_position[t] / 4.0));
+            end
+        end
+    endtask
+
+    // a tone turns by its position times 1.25 cycles from one symbol to the next
+    task automatic tone_turn(int channel);
+        foreach (tones[t]) begin
+            if (tones[t].channel == channel) begin
+                tone_cycles[t] = fraction(tone_cycles[t] + fraction(tone_position[t] * 1.25));
+            end
         end
     endtask
 
@@ -328,10 +449,21 @@ module cross_kit_tb;
         sent_im[channel][carrier] = int'($signed(in_cell_im));
     endtask
 
+    typedef enum {
+        DATA,
+        FIRST_P2,
+        SECOND_P2,
+        CLOSING
+    } symbol_kind_t;
+
     // one whole symbol, with short gaps in valid and, where asked, one carrier out of order
-    task automatic send_symbol(int channel, bit bad_cell);
+    task automatic send_symbol(int channel, bit bad_cell, symbol_kind_t kind = DATA);
         int index;
         index = symbol_index[channel];
+        dense_symbol = kind != DATA;
+        if (guard_cases) begin
+            tone_state(channel, index, kind == FIRST_P2);
+        end
         for (int k = 0; k <= LAST_CARRIER; k++) begin
             send_cell(channel, index, k, k == 0);
             if (k % 1024 == 1023) begin
@@ -341,6 +473,10 @@ module cross_kit_tb;
                 send_cell(channel, index, 1400, 1'b0);
             end
         end
+        if (guard_cases) begin
+            tone_turn(channel);
+        end
+        dense_symbol = 1'b0;
         symbol_index[channel]++;
         window_count[channel] = bad_cell ? 0 : window_count[channel] + 1;
         if (window_count[channel] == window_length[channel]) begin
@@ -415,6 +551,11 @@ module cross_kit_tb;
         $fdisplay(ring_file, "cycle ring_out_valid ring_out_data");
     end
 
+    // FRAME is 260 from the start in the guard-case workload, so that no counter of a channel without
+    // dense symbols reaches it, and 4 for the frames that close the run
+    bit frame_request = 1'b0;
+    bit frame_written = 1'b0;
+
     // ring: windows of 4 symbols (Dy) on channels 0 and 1 and of 2 on the others, the
     // shortest symbols, then polling until the end
     initial begin
@@ -427,8 +568,17 @@ module cross_kit_tb;
             ring_frame(NODE, 1'b1, 8'h10 + 8'(channel), 16'h0000);
         end
         ring_frame(NODE, 1'b1, 8'h03, 16'h0042);
+        if ($test$plusargs("guard_cases")) begin
+            ring_frame(NODE, 1'b1, 8'h07, 16'h0104);
+            ring_frame(NODE, 1'b1, 8'h08, 16'd600);
+        end
         ring_idle();
         forever begin
+            if (frame_request && !frame_written) begin
+                ring_frame(NODE, 1'b1, 8'h07, 16'h0004);
+                ring_idle();
+                frame_written = 1'b1;
+            end
             ring_poll();
         end
     end
@@ -440,8 +590,19 @@ module cross_kit_tb;
     localparam int SYMBOL_CYCLES = LAST_CARRIER + 1 + 12;
     localparam int TAIL_CYCLES = 1500;
 
+    // channel 2's frames of 4 symbols after P1 in PP1 (P2, P2, data, frame closing symbol), from a
+    // frame's closing symbol to the next one's: P2_PILOTS of 600 lies between the 1,367 pilots of a
+    // dense symbol and about 350 of a data symbol. The counter starts over at the change of FRAME,
+    // takes the first closing symbol as a P2 symbol, is aligned by the third dense symbol in a row
+    // and takes the second closing symbol as the frame's last. The ring's poll ends and the write
+    // reaches the core before the wait is over, and the symbols of one channel keep the minimum gap.
+    localparam int FRAME_WAIT = 1200;
+    localparam int GAP_CYCLES = 1540;
+    localparam int FRAME_CYCLES = 5 * SYMBOL_CYCLES + 4 * GAP_CYCLES + FRAME_WAIT;
+
     initial begin
         int channel;
+        int reserve;
         repeat (10) @(posedge core_clk);
         #(CORE_DRIVE);
         core_rst_n = 1'b1;
@@ -458,9 +619,24 @@ module cross_kit_tb;
         send_symbol(1, 1'b0);
         send_symbol(3, 1'b0);
         channel = 0;
-        while (core_cycle + SYMBOL_CYCLES + TAIL_CYCLES < cycles) begin
+        reserve = guard_cases ? FRAME_CYCLES : 0;
+        while (core_cycle + SYMBOL_CYCLES + TAIL_CYCLES + reserve < cycles) begin
             send_symbol(channel, 1'b0);
             channel = 1 - channel;
+        end
+        if (guard_cases) begin
+            frame_request = 1'b1;
+            wait (frame_written);
+            core_idle(320);
+            send_symbol(2, 1'b0, CLOSING);
+            core_idle(GAP_CYCLES);
+            send_symbol(2, 1'b0, FIRST_P2);
+            core_idle(GAP_CYCLES);
+            send_symbol(2, 1'b0, SECOND_P2);
+            core_idle(GAP_CYCLES);
+            send_symbol(2, 1'b0, DATA);
+            core_idle(GAP_CYCLES);
+            send_symbol(2, 1'b0, CLOSING);
         end
         core_idle(1);
     end

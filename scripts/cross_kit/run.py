@@ -39,6 +39,9 @@ KIT_MODELS = {
 WORKLOAD_CYCLES = 50000
 RUN_CYCLES = 200000
 
+# release 1.2's cases start once the slots subtract, and channel 2's frames follow them
+GUARD_RUN_CYCLES = 250000
+
 # the sky130 memory model reports every access
 MEMORY_TRACE = re.compile(r"^\s*\d+\s+(Reading|Writing)\s")
 
@@ -197,11 +200,17 @@ def main():
     parser.add_argument("--reference", type=side, required=True,
                         help="KIT=NETLIST, or KIT=FILES.f for the RTL with that kit's wrappers")
     parser.add_argument("--candidate", type=side, required=True, help="as --reference")
-    parser.add_argument("--cycles", type=int, default=RUN_CYCLES, help="core_clk cycles")
+    parser.add_argument("--cycles", type=int, help=f"core_clk cycles, {RUN_CYCLES} by default and "
+                        f"{GUARD_RUN_CYCLES} with --guard-cases")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds per simulation")
     parser.add_argument("--close-tones", action="store_true",
                         help="add release 1.1's close-tone pairs on channel 1 to the workload")
+    parser.add_argument("--guard-cases", action="store_true",
+                        help="add release 1.2's cases to the workload: drift, switch-off and steps of tracked "
+                             "tones, a stronger tone beside a tracked one, frames with closing symbols on channel 2")
     args = parser.parse_args()
+    if args.cycles is None:
+        args.cycles = GUARD_RUN_CYCLES if args.guard_cases else RUN_CYCLES
 
     out = Path(os.path.abspath(args.out))
     failures = []
@@ -220,7 +229,8 @@ def main():
         stems[role] = str(folder / "stream")
         status, seconds, log_path = simulate(args.simulate, folder,
                                              [f"+stream={stems[role]}", f"+cycles={args.cycles}"]
-                                             + (["+close_tones"] if args.close_tones else []),
+                                             + (["+close_tones"] if args.close_tones else [])
+                                             + (["+guard_cases"] if args.guard_cases else []),
                                              args.timeout)
         print(f"{role}: {kit} {path}, simulator exit {status} after {seconds:.0f} s, log {log_path}")
         figures[role] = workload(log_path)
@@ -239,6 +249,10 @@ def main():
           f"It goes on because a slot subtracts only once its fine stage has placed the tone and its loop "
           f"has settled, 13 symbols of its channel after the assignment in this run, and every symbol takes "
           f"at least 4,109 cycles.")
+    if args.guard_cases:
+        print("release 1.2's cases change tracked tones from symbol 19 of channels 0 and 1, two symbols after "
+              "their slots first subtract, and the subtraction guard needs up to four updates of a slot to stop "
+              "and restart it. Channel 2's five frame symbols follow.")
     if len(stems) == 2:
         failures += compare(stems["reference"], stems["candidate"], args.cycles)
     else:
