@@ -279,12 +279,21 @@ foreach item $waiting {
     dict lappend anchors [$inst getName] [centre [$driver getInst]]
   }
 }
-for {set round 0} {$round < 30} {incr round} {
+# a deep cone can hold cells that 30 rounds do not reach from a placed cell, or that reach one only
+# through a net of high fanout, so the rounds go on, with such nets taken in too, until every new
+# cell has a place
+set unplaced [llength $created]
+set fanout_limit [expr {4 * $max_fanout}]
+for {set round 0} {$round < 30 || ($unplaced > 0 && $round < 1000)} {incr round} {
+  if {$round >= 30} {
+    set fanout_limit 1000000
+  }
+  set unplaced 0
   foreach inst $created {
     set points [expr {[dict exists $anchors [$inst getName]] ? [dict get $anchors [$inst getName]] : {}}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 4 * $max_fanout} {
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $fanout_limit} {
         continue
       }
       foreach other [$net getITerms] {
@@ -310,6 +319,8 @@ for {set round 0} {$round < 30} {incr round} {
         incr sum_y [lindex $point 1]
       }
       dict set place [$inst getName] [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+    } else {
+      incr unplaced
     }
   }
 }
