@@ -229,21 +229,23 @@ $(@ECO@_SKY130_NETLIST): $(@ECO@_SYNTH_SKY130_DIR)/run/done
 	    --out $(@ECO@_CHECKS_DIR)/reset_netlist || failed=1; \
 	[ $$failed -eq 0 ]
 
-# the workload with release 1.1's close-tone pairs, whose reach @eco@-cross-kit-reach measures
+# the workload with the cases of the release (1.1's close-tone pairs, and 1.2's guard, matching and
+# frame cases), whose reach @eco@-cross-kit-reach measures
 @eco@-cross-kit: $(@ECO@_SKY130_NETLIST) $(@ECO@_RESULTS)/6_final.gds | build
 	python3 scripts/cross_kit/run.py --simulate '$(checks_simulate)' --out $(@ECO@_CHECKS_DIR)/cross_kit \
-	    --close-tones --reference sky130=$(@ECO@_SKY130_NETLIST) --candidate ihp=$(@ECO@_NETLIST_FINAL)
+	    $(@ECO@_CROSS_KIT_OPTIONS) --reference sky130=$(@ECO@_SKY130_NETLIST) --candidate ihp=$(@ECO@_NETLIST_FINAL)
 
-# the same workload on a copy of the patched RTL that prints the matcher's decisions: it must
-# reach a match where 1.1's rule and 1.0's differ (R29) and a carrier kept from a slot by one
-# under 8 carriers away (R28)
+# the same workload on a copy of the patched RTL that prints the changed logic's decisions: for 1.1
+# it must reach a match where 1.1's rule and 1.0's differ (R29) and a carrier kept from a slot by
+# one under 8 carriers away (R28); for 1.2 a guard stop and restart, a replacement or match in
+# place, and a frame aligned after a dense closing symbol
 @ECO@_REACH_DIR := $(@ECO@_DIR)/reach
 .PHONY: @eco@-cross-kit-reach
 @eco@-cross-kit-reach: @eco@-tree | build
-	python3 scripts/eco_reach.py prepare $(@ECO@_TREE) $(@ECO@_REACH_DIR)/rtl_copy
+	python3 $(@ECO@_REACH_SCRIPT) prepare $(@ECO@_TREE) $(@ECO@_REACH_DIR)/rtl_copy
 	python3 scripts/cross_kit/run.py --simulate '$(checks_simulate)' --out $(@ECO@_REACH_DIR)/cross_kit \
-	    --close-tones --reference ihp=$(@ECO@_REACH_DIR)/rtl_copy/files_ihp.f --candidate ihp=$(@ECO@_REACH_DIR)/rtl_copy/files_ihp.f
-	python3 scripts/eco_reach.py report $(@ECO@_REACH_DIR)/cross_kit/reference/simulation.log
+	    $(@ECO@_CROSS_KIT_OPTIONS) --reference ihp=$(@ECO@_REACH_DIR)/rtl_copy/files_ihp.f --candidate ihp=$(@ECO@_REACH_DIR)/rtl_copy/files_ihp.f
+	python3 $(@ECO@_REACH_SCRIPT) report $(@ECO@_REACH_DIR)/cross_kit/reference/simulation.log
 
 @eco@-port-record: $(@ECO@_SKY130_NETLIST) $(@ECO@_FILL_GDS)
 	mkdir -p $(@ECO@_CHECKS_DIR)
@@ -328,6 +330,8 @@ ECO_BASE := $(FLOW_ECO)
 ECO_BASE_TARGET := $(FLOW_ECO)/6_final.odb
 ECO_OLD_NETLIST := $(SYNTH_DIR)/$(TOP).v
 ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_CROSS_KIT_OPTIONS := --close-tones
+ECO_REACH_SCRIPT := scripts/eco_reach.py
 ECO_NAME := eco
 ECO_FLOW_OPTIONS :=
 $(call change_release_rules,eco,ECO)
@@ -340,6 +344,8 @@ ECO2_BASE := $(ECO_RESULTS)
 ECO2_BASE_TARGET := $(ECO_RESULTS)/6_final.gds
 ECO2_OLD_NETLIST := $(ECO_NETLIST)
 ECO2_CONFIG := signoff/$(TOP)_eco2.toml
+ECO2_CROSS_KIT_OPTIONS := --close-tones --guard-cases
+ECO2_REACH_SCRIPT := scripts/eco2_reach.py
 ECO2_NAME := eco2
 ECO2_FLOW_OPTIONS := ECO_CLOCK_LEAVES="$(ECO_NAME)_clock_leaf_* $(ECO2_NAME)_clock_leaf_*"
 $(call change_release_rules,eco2,ECO2)
