@@ -262,17 +262,50 @@ ci: | build
 	after_both flow eco-synthesis eco-flow $(MAKE) --no-print-directory eco-repair; \
 	after eco-flow eco-flow-reports $(MAKE) --no-print-directory eco-flow-reports ECO_CHECKS_DIR=$(CI_DIR)/eco; \
 	after eco-flow eco-equivalence $(MAKE) --no-print-directory eco-equiv; \
+	step eco2-tree $(MAKE) --no-print-directory eco2-tree; \
+	after eco2-tree eco2-units $(MAKE) --no-print-directory -j 3 eco2-match-unit unit-update unit-frame; \
+	after eco2-tree eco2-sign-off $(SIGNOFF) run $(ECO2_CONFIG) --only $(ECO_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_eco2; \
+	after eco2-tree eco2-synthesis $(MAKE) --no-print-directory eco2-synth; \
+	after_both eco-flow eco2-synthesis eco2-flow $(MAKE) --no-print-directory eco2-repair; \
+	after eco2-flow eco2-flow-reports $(MAKE) --no-print-directory eco2-flow-reports ECO2_CHECKS_DIR=$(CI_DIR)/eco2; \
+	after eco2-flow eco2-equivalence $(MAKE) --no-print-directory eco2-equiv; \
 	$(call close_steps,$(CI_DIR))
 
-# whole sign-off: every build, the command, and the project's own checks
+# whole sign-off of the current release, 1.2: every build from a clean checkout, releases 1.0 and 1.1
+# shown equal to their signed-off layouts, then release 1.2's sign-off, its project checks, and its
+# release bars when nothing is open. The whole sign-offs of 1.0 and 1.1 are make signoff-1.0 and
+# make signoff-1.1.
 SIGNOFF_DIR := build/signoff
 PROJECT_CHECKS := flow-reports flow-check scan-sim equiv-scan reset-sim cross-kit port-record views-1.0 integration-figures
+ECO2_UNITS := eco2-match-unit unit-update unit-frame review-runs
 # a release run records its figures in runs/signoff.csv: make signoff SIGNOFF_RECORD=--record
 SIGNOFF_RECORD ?=
 
 signoff: | build
 	@mkdir -p $(SIGNOFF_DIR)
 	@$(call steps,$(SIGNOFF_DIR)); \
+	step synthesis $(MAKE) --no-print-directory synth; \
+	after synthesis flow $(MAKE) --no-print-directory $(FLOW_LAST_TARGET); \
+	after flow eco $(MAKE) --no-print-directory flow-eco; \
+	after eco fill $(MAKE) --no-print-directory flow-fill; \
+	step eco-tree $(MAKE) --no-print-directory eco-tree; \
+	after eco-tree eco-synthesis $(MAKE) --no-print-directory eco-synth; \
+	after_both fill eco-synthesis eco-layout $(MAKE) --no-print-directory eco-layout; \
+	after eco-layout release-layouts $(MAKE) --no-print-directory release-layouts; \
+	step eco2-tree $(MAKE) --no-print-directory eco2-tree; \
+	for check in $(ECO2_UNITS); do after eco2-tree $$check $(MAKE) --no-print-directory $$check; done; \
+	after eco2-tree eco2-synthesis $(MAKE) --no-print-directory eco2-synth; \
+	after eco2-synthesis eco2-sky130-synthesis $(MAKE) --no-print-directory eco2-synth-sky130; \
+	after_both eco-layout eco2-synthesis eco2-layout $(MAKE) --no-print-directory eco2-layout; \
+	after eco2-layout eco2-sign-off $(SIGNOFF) run $(ECO2_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_DIR); \
+	for check in $(ECO2_PROJECT_CHECKS); do after eco2-layout $$check $(MAKE) --no-print-directory $$check; done; \
+	after eco2-sign-off eco2-release $(MAKE) --no-print-directory eco2-signoff-release; \
+	$(call close_steps,$(SIGNOFF_DIR))
+
+# release 1.0's whole sign-off and project checks, and its release bars when nothing is open
+signoff-1.0: | build
+	@mkdir -p $(SIGNOFF_DIR)/1.0
+	@$(call steps,$(SIGNOFF_DIR)/1.0); \
 	step synthesis $(MAKE) --no-print-directory synth; \
 	step sky130-synthesis $(MAKE) --no-print-directory synth-sky130; \
 	after synthesis flow $(MAKE) --no-print-directory $(FLOW_LAST_TARGET); \
@@ -281,15 +314,31 @@ signoff: | build
 	after fill sign-off $(SIGNOFF) run $(CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP); \
 	for check in $(PROJECT_CHECKS); do after fill $$check $(MAKE) --no-print-directory $$check; done; \
 	step cross-kit-rtl $(MAKE) --no-print-directory cross-kit-rtl; \
+	after sign-off release $(MAKE) --no-print-directory signoff-release; \
+	$(call close_steps,$(SIGNOFF_DIR)/1.0)
+
+# release 1.1's whole sign-off and project checks on its layout, and its release bars when nothing is open
+signoff-1.1: | build
+	@mkdir -p $(SIGNOFF_DIR)/1.1
+	@$(call steps,$(SIGNOFF_DIR)/1.1); \
+	step synthesis $(MAKE) --no-print-directory synth; \
+	after synthesis flow $(MAKE) --no-print-directory $(FLOW_LAST_TARGET); \
+	after flow eco $(MAKE) --no-print-directory flow-eco; \
+	after eco fill $(MAKE) --no-print-directory flow-fill; \
 	step eco-tree $(MAKE) --no-print-directory eco-tree; \
 	after eco-tree eco-match-unit $(MAKE) --no-print-directory eco-match-unit; \
-	step eco-synthesis $(MAKE) --no-print-directory eco-synth; \
+	after eco-tree eco-synthesis $(MAKE) --no-print-directory eco-synth; \
 	after eco-synthesis eco-sky130-synthesis $(MAKE) --no-print-directory eco-synth-sky130; \
 	after_both fill eco-synthesis eco-layout $(MAKE) --no-print-directory eco-layout; \
 	after eco-layout eco-sign-off $(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_DIR); \
 	for check in $(ECO_PROJECT_CHECKS); do after eco-layout $$check $(MAKE) --no-print-directory $$check; done; \
 	after eco-sign-off eco-release $(MAKE) --no-print-directory eco-signoff-release; \
-	$(call close_steps,$(SIGNOFF_DIR))
+	$(call close_steps,$(SIGNOFF_DIR)/1.1)
+
+# the matcher's unit testbench on release 1.2's tree
+.PHONY: eco2-match-unit signoff-1.0 signoff-1.1
+eco2-match-unit: eco2-tree
+	$(MAKE) --no-print-directory eco-match-unit MATCH_UNIT_TREE=$(ECO2_TREE) MATCH_UNIT_DIR=$(ECO2_DIR)/match_unit
 
 # the release bars, run only when the whole sign-off left nothing open
 signoff-release: | build

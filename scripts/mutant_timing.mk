@@ -36,7 +36,7 @@ mutant-timing: eco-tree
 	    wait; \
 	done
 	@for copy in design mutant; do \
-	    $(MAKE) --no-print-directory eco-match-unit ECO_TREE=$(MUTANT_TIMING_DIR)/$$copy \
+	    $(MAKE) --no-print-directory eco-match-unit MATCH_UNIT_TREE=$(MUTANT_TIMING_DIR)/$$copy \
 	        MATCH_UNIT_DIR=$(MUTANT_TIMING_DIR)/$$copy/unit MATCH_UNIT_CASES="$(MUTANT_TIMING_UNIT_CASES)" \
 	        > $(MUTANT_TIMING_DIR)/$$copy/unit.log 2>&1 || true; \
 	    for run in $(MUTANT_TIMING_UNIT_CASES); do \
