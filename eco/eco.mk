@@ -1,16 +1,6 @@
-# a functional change on a routed layout: a patched copy of the tree, its synthesis, the logic that
-# changed, and that logic edited into the base release's routed database. The rules below are a
-# template instantiated once a release, with @eco@ standing for its target prefix and @ECO@ for
-# its variable prefix; each release sets its inputs before the instance:
-#   @ECO@_PATCHES      folders of patches, applied in the order given
-#   @ECO@_DIR          build folder
-#   @ECO@_DESIGN       committed design description of the patched copy
-#   @ECO@_BASE         results folder of the routed layout that the change edits
-#   @ECO@_BASE_TARGET  the file of that folder on which the change depends
-#   @ECO@_OLD_NETLIST  synthesized netlist of the base release, for the equivalence sweep
-#   @ECO@_CONFIG       sign-off configuration
-#   @ECO@_NAME         prefix of the cells and nets that the change creates
-#   @ECO@_FLOW_OPTIONS further variables for the change's flow steps
+# a functional change on a routed layout, as a template instantiated once a release at the end:
+# @eco@ stands for the release's target prefix and @ECO@ for its variable prefix, and each release
+# sets its patch folders, base layout and netlist, build folder and name prefix before its instance
 ECO_TREE_SOURCES := rtl model tb tests/cases constraints design.json
 ECO_THREADS ?= 8
 
