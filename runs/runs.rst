@@ -338,6 +338,7 @@ swap it was 66.06 % for the 93,915-cell netlist and 66.00 % for the
 * ``mutants.rst``: the surviving mutants of the release run, the cases that catch two, and why the seven others are unreachable.
 * ``eco_matching.rst``: the close-tone and matching cases on releases 1.0 and 1.1.
 * ``release_1_1.rst``: the functional change on the 1.0 layout, its timing closure and its sign-off.
+* ``release_1_2_flow.rst``: the change flow as one template for 1.1 and 1.2, the balancing of the changes' clock leaves, and the attempts at 1.1's open setup row.
 
 ``floorplan.png`` shows the release layout's cells and SRAMs, ``placed.png`` an earlier placement, ``routed.png`` the routed layout and
 ``congestion.png`` the global route's congestion over it.

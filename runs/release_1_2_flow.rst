@@ -1,0 +1,321 @@
+Release 1.2 change flow
+=======================
+
+Release 1.2 will be a functional change on the routed 1.1 layout. Its RTL
+patches are not written yet, so the flow was built and exercised with an
+empty patch set (``eco/patches_1_2`` holds no patch). This record covers
+the flow itself, the balancing of the change's clock leaves, and the setup
+row that release 1.1 left open.
+
+Flow
+----
+
+The change flow is one make template in ``eco/eco.mk``, instantiated once
+a release. Each instance names its patch folders, its build folder, its
+design description, the routed layout that it edits, the base release's
+synthesized netlist for the equivalence sweep, its sign-off configuration
+and the prefix of the cells and nets that it creates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Input
+     - Release 1.1
+     - Release 1.2
+   * - patches, in order
+     - ``eco/patches``
+     - ``eco/patches``, then ``eco/patches_1_2``
+   * - routed layout edited
+     - 1.0 after its repair stage
+     - 1.1 after its repair stage
+   * - old netlist of the sweep
+     - 1.0 synthesis
+     - 1.1 synthesis
+   * - layout netlist
+     - 1.0 final
+     - 1.1 final
+   * - targets, build folder
+     - ``eco-*``, ``build/eco``
+     - ``eco2-*``, ``build/eco2``
+   * - design description
+     - ``eco/design.json``
+     - ``eco/design_1_2.json``
+   * - name prefix
+     - ``eco``
+     - ``eco2``
+   * - clock leaves balanced
+     - no
+     - 1.1's and its own
+
+``make eco2-layout`` runs the whole change: patched copy, synthesis,
+equivalence sweep against 1.1's netlist, edit, placement with the clock
+step, route, routed repair, 1.1's repair stage and the density fill. The
+project checks follow 1.1's (``make eco2-checks``), and ``make
+eco2-frozen`` and ``make eco2-image`` write the frozen except list and the
+picture of the change against the 1.1 layout. When the patches arrive, ``make
+eco2-design`` writes the design description of the patched copy again if
+they change its file lists.
+
+Release 1.1 built through the template gives its released layout byte for
+byte. It was rebuilt from its synthesis on, at four threads instead of
+eight, after the template and again after the last script change:
+
+.. code-block:: text
+
+   eco: 115 registers added, 0 removed, 149 changed; 1911 cells copied, 0 nets reused, 494 ends rewired
+   sha256 build/eco/flow/results/ihp-sg13g2/pyrite_aci/eco/6_final.def
+   0e819a6430f715af6edf5503726c2955d5a6a5652533f457b7e1f8c7b7b31390
+
+The synthesized netlist and the change list were also the same as those
+of the 1.1 build that the rebuild replaced. With the empty patch set and no balancing, the 1.2 flow
+passed the 1.1 layout through unchanged (the same final DEF), which shows
+that it starts from the 1.1 routed database.
+
+An empty patch set leaves the edit with nothing to do. To exercise it, a
+throwaway patch (not committed) that adds an 8-bit register to the weight
+unit's noise selection was applied after 1.1's in a copy of the tree, and
+``make eco2-repair`` was run on it with its own 1.2 build folder:
+
+.. code-block:: text
+
+   eco: 8 registers added, 0 removed, 16 changed; 112 cells copied, 0 nets reused, 40 ends rewired
+   eco: eco2_clock_leaf_1, a copy of clkbuf_leaf_399_core_clk, clocks 8 new flops from clknet_11_44__f_core_clk
+   eco: eco2_clock_leaf_1 round 1, from clknet_11_44__f_core_clk to clknet_11_46__f_core_clk, sg13g2_buf_8:
+        flops at 2.270 ns, were 2.344 ns, against 2.263 ns of 52 registers within 100 um
+   eco: 281 nets to route again
+   finish report: worst slack max -0.03, tns max -0.05 (the slot 4 path below)
+
+The copied cells, ties and leaves took the prefix ``eco2``, and the route
+left no violation. It took 3 min 34 s from the patched copy to the final
+report.
+
+Clock leaves
+------------
+
+Release 1.1 hung each group of up to eight new flops on a copy of the
+nearest leaf buffer whose branch had room. Two of those leaves (2 and 15)
+were copies of leaves that feed clock gates, a stage earlier than the
+flops around them, and their flops were clocked at 1.78 ns against 2.08
+ns at the least in 1.0. Three branches took three new leaves each, and
+their far wires tripled the branch nets (``clknet_11_68__f_core_clk`` from
+26 to 68 fF), which made the old leaves on them up to 0.13 ns later. The
+skew of the registers rose from 0.266 to 0.639 ns at the slow corner.
+
+In the 1.2 flow, the placement step (``flow/eco_clock.tcl``) takes every
+leaf of the changes, by name, and measures at the placement's estimate the
+median insertion of the registers around it. It tries its own branch and
+the twelve branches within 600 um whose insertion with its own stage added
+comes nearest, in the two leaf sizes that most of the tree's leaves have
+(``sg13g2_buf_4`` and ``_8``). Another branch qualifies when it feeds leaves
+only, has room under the fanout limit of 8 and holds no other leaf of the
+changes. The score is the leaf's error plus the shift that it gives the
+branch's other loads, and a leaf stays where nothing scores better. Two
+rounds are made. On the 1.1 layout, leaves 2 and 15 moved to branches of
+flop leaves, and the thirteen others ended on their own branches in the
+larger size, where the shorter stage brought their flops to their
+neighbours' insertion.
+
+.. list-table:: ``core_clk`` register insertion, integration figures (ns)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Layout
+     - slow min
+     - slow mean
+     - slow max
+     - slow skew
+     - typical skew
+     - fast skew
+   * - 1.0
+     - 2.076
+     - 2.217
+     - 2.342
+     - 0.266
+     - 0.200
+     - 0.170
+   * - 1.1
+     - 1.780
+     - 2.230
+     - 2.419
+     - 0.639
+     - 0.437
+     - 0.318
+   * - 1.2, empty patch set
+     - 2.076
+     - 2.230
+     - 2.415
+     - 0.339
+     - 0.247
+     - 0.214
+
+The minimum is 1.0's again. The maximum is still 1.1's, on slot 4's bank
+gates (``g_slot[4].u_slot.u_update.g_bank[3]``), which were 1.0's latest
+registers too. Their branch ``clknet_8_21__f_core_clk`` lost leaf 15 but
+was routed again among 1.1's wires, and came to 105 fF against 81 fF in
+1.0 at about the same length, while the trunk above it carries the new
+leaves' load. The placement's estimate, which the step reads, puts the
+shift of a new leaf on its branch at 0.01 to 0.03 ns, where the routed
+branches of 1.1 moved by 0.1 ns.
+
+Runs made while the step was developed, each judged at placement, then
+routed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step
+     - Leaves' flops at placement (ns)
+     - Flow setup, WNS / TNS (ns)
+     - Slow skew (ns)
+   * - 1.1 leaves as they are
+     - 1.80 to 2.47
+     - -0.03 / -0.05
+     - 0.639
+   * - any tree net as a branch
+     - 2.27 to 2.40
+     - -0.13 / -1.03
+     - not measured
+   * - leaf-feeding branches only, no second new leaf on a branch (kept)
+     - 2.275 to 2.333
+     - -0.03 / -0.05
+     - 0.339
+   * - each leaf taken off first, branch shift counted six times
+     - 2.275 to 2.383
+     - -0.06 / -0.16
+     - 0.339
+   * - the same, no branch whose registers launch paths under 0.4 ns
+     - 1.81 to 2.42
+     - not routed
+     - not routed
+
+The second run hung six leaves on an inner net with one load and one on
+``clknet_11_66_0_core_clk``, the launch side of slot 4's write-back path,
+whose clock came 90 ps later. The fourth put leaf 7 on
+``clknet_12_28__f_core_clk``, the same path's launch branch. The fifth
+left leaf 7 on a branch that feeds clock gates at 1.81 ns, and was not
+routed.
+
+The setup row of slot 4
+-----------------------
+
+Release 1.1's flow report reads -0.03 ns on an unchanged 1.0 path, from
+``g_slot[4].u_slot.u_update.wb_channel[0]`` into
+``g_slot[4].u_slot.g_context[1].left[27]``. Read stage by stage against
+the 1.0 layout, with the same extraction:
+
+.. code-block:: text
+
+                         1.0      1.1
+   launch clock          2.396    2.439   clkbuf_8_21 +15 ps, clkbuf_leaf_94 +22 ps
+   _185298_/Y  nor3_1    0.330    0.405   load 15 -> 20 fF
+   _185313_/Y  a21oi_1   0.359    0.439   load 20 -> 24 fF
+   data arrival          9.173    9.529
+   slack                 +0.331   -0.010
+
+The two nets ``_093235_`` and ``_093250_`` kept their own wires; their
+extraction gained 4 to 5 fF of coupling to ``net38051``, ``net37744`` and
+``net37891``, wires of 1.1's routed repair that run on Metal5 beside
+them. The flow's extraction counts that coupling as load, sign-off's less
+so. The launch clock lost 43 ps, the capture 18 ps.
+
+Three attempts were made at that cause:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Change
+     - Routed step's reading (ns)
+     - Flow's final report, WNS / TNS (ns)
+   * - 1. Clock leaves balanced (above), leaf 15 off the path's launch branch
+     - -0.032
+     - -0.03 / -0.05
+   * - 2. Nets of the unchanged paths under 0.05 ns (254 nets, 36 paths) and the
+       clock nets that the change routes again, routed again with double spacing
+     - -0.142 before, -0.283 after
+     - -0.28 / -3.27
+   * - 3. Nets coupling 1 fF or more onto those paths, with 0.3 ns to spare,
+       routed again with double spacing (at most 50)
+     - -0.056 to -0.031; on the kept leaves -0.032 to -0.049
+     - -0.03 / -0.14; -0.05 / -0.09
+
+The first left the launch at 2.44 ns, since the path's branch, routed
+again, came to 105 fF. The second forced the path's own nets into detours
+through full channels: slot 0's and slot 4's multiplier paths fell to
+-0.28 ns. The third moved the coupling wires off the path but not reliably:
+the same rule, with the path's launch clock nets added, read -0.085 ns.
+The second and third were taken out of the flow again. The row stays open
+as ``eco2-flow/setup_slack`` at -0.03 ns, the same path and figure as
+1.1's.
+
+Stage times
+-----------
+
+The 1.2 flow with the empty patch set, four threads on four pinned cores:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Stage
+     - Wall time
+   * - patched copy and synthesis
+     - 48 s
+   * - equivalence sweep against 1.1's netlist
+     - 17 s
+   * - edit
+     - 5 s
+   * - placement with the clock step
+     - 38 s
+   * - route
+     - 7 s
+   * - routed repair
+     - 25 s
+   * - repair stage, final report and GDS
+     - 58 s
+   * - density fill
+     - 563 s
+
+Project checks
+--------------
+
+``make eco2-checks`` on the 1.2 layout of the empty patch set:
+
+.. code-block:: text
+
+   == eco2-flow-reports passed, 50 s         9 passed, 1 listed as pending (setup_slack)
+   == eco2-flow-check passed, 213 s
+   == eco2-scan-sim passed, 4 s              16 chains pass, 19931 of 19931 scan flops
+   == eco2-equiv passed, 154 s               Verdict: EQUIVALENT
+   == eco2-reset-sim passed, 9 s
+   == eco2-cross-kit passed, 70 s            200000 core_clk cycles, 0 mismatches
+   == eco2-cross-kit-reach passed, 16 s      R29: 1, R28: 1 (of 28 matches)
+   == eco2-port-record passed, 25 s
+   == eco2-views passed, 177 s
+   == eco2-integration-figures passed, 665 s  clock insertion and port timing at three corners
+   10 passed, 0 failed
+
+The flow report check failed on ``setup_slack`` before its row was added
+to ``signoff/pending``. ``make eco2-frozen`` lists the ten leaves that the
+clock step moved, and ``make eco2-image`` finds 14 cells moved or resized
+and none added or removed against the 1.1 layout.
+
+Not run, and weaknesses
+-----------------------
+
+* The real 1.2 patches. The edit's path was exercised by one throwaway
+  patch only, through the repair stage, without fill or project checks.
+* Release 1.2 has no sign-off configuration yet (``signoff/pyrite_aci_eco2.toml``,
+  with its limits and ``[frozen]`` table), and ``make signoff`` and the CI
+  run do not build it. ``make eco2-frozen`` writes the except list from
+  placement. Leaf 2, which changed branch and size without moving, and
+  leaves 1, 3 and 4, which changed size in place, are not on it, and whether
+  sign-off's clock tree item counts them was not seen.
+* The matcher's unit testbench has no 1.2 target.
+* The clock step judges at the placement's estimate, which reads a branch's
+  shift about three times smaller than the routed layout does, and it
+  cannot keep a branch that it routes again at its old capacitance. Skew
+  is 0.339 ns against 1.0's 0.266 ns.
+* The setup row of slot 4 is open (above).
