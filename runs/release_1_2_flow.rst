@@ -174,7 +174,7 @@ routed:
      - -0.03 / -0.05
      - 0.639
    * - any tree net as a branch
-     - 2.27 to 2.40
+     - 2.270 to 2.336
      - -0.13 / -1.03
      - not measured
    * - leaf-feeding branches only, no second new leaf on a branch (kept)
@@ -182,20 +182,22 @@ routed:
      - -0.03 / -0.05
      - 0.339
    * - each leaf taken off first, branch shift counted six times
-     - 2.275 to 2.383
+     - 2.257 to 2.374
      - -0.06 / -0.16
      - 0.339
    * - the same, no branch whose registers launch paths under 0.4 ns
-     - 1.81 to 2.42
-     - not routed
-     - not routed
+     - 1.808 to 2.416
+     - -0.014 in the routed step
+     - not measured
 
-The second run hung six leaves on an inner net with one load and one on
-``clknet_11_66_0_core_clk``, the launch side of slot 4's write-back path,
-whose clock came 90 ps later. The fourth put leaf 7 on
+The second run hung leaves on inner nets of the tree, which feed one
+buffer each (``clknet_11_39_0_core_clk`` took six in its first round), and
+leaf 7 on ``clknet_11_66_0_core_clk``, the launch side of slot 4's
+write-back path, whose clock came 90 ps later. The fourth put leaf 7 on
 ``clknet_12_28__f_core_clk``, the same path's launch branch. The fifth
-left leaf 7 on a branch that feeds clock gates at 1.81 ns, and was not
-routed.
+left leaf 7 on ``clknet_8_22__f_core_clk``, ahead of the clock gates of
+that path's capture side, with its flops at 1.81 ns: it read better setup
+for that reason alone, and was not kept.
 
 The setup row of slot 4
 -----------------------
