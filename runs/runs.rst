@@ -302,6 +302,19 @@ was run.
      - 0
      - 2,334,674
      - 68.0 %
+   * - 1.2 change, no 1.2 patch, clock leaves balanced
+     - 1.1 patched netlist, 112,673 cells
+     - GDS with fill
+     - -0.03
+     - -0.05
+     - +0.075
+     - not read
+     - 0
+     - 2,334,770
+     - 68.0 %
+
+The 1.2 row gives the flow's final report of the 1.2 change flow on the
+1.1 layout with an empty patch set (run record Release 1.2 change flow).
 
 The seven rows of the 1.1 change give the flow's final report of each
 layout of the change on the 1.0 database (run record Release 1.1); sign-off
