@@ -302,6 +302,19 @@ was run.
      - 0
      - 2,334,674
      - 68.0 %
+   * - 1.2 change, no 1.2 patch, clock leaves balanced
+     - 1.1 patched netlist, 112,673 cells
+     - GDS with fill
+     - -0.03
+     - -0.05
+     - +0.075
+     - not read
+     - 0
+     - 2,334,770
+     - 68.0 %
+
+The 1.2 row gives the flow's final report of the 1.2 change flow on the
+1.1 layout with an empty patch set (run record Release 1.2 change flow).
 
 The seven rows of the 1.1 change give the flow's final report of each
 layout of the change on the 1.0 database (run record Release 1.1); sign-off
@@ -338,6 +351,7 @@ swap it was 66.06 % for the 93,915-cell netlist and 66.00 % for the
 * ``mutants.rst``: the surviving mutants of the release run, the cases that catch two, and why the seven others are unreachable.
 * ``eco_matching.rst``: the close-tone and matching cases on releases 1.0 and 1.1.
 * ``release_1_1.rst``: the functional change on the 1.0 layout, its timing closure and its sign-off.
+* ``release_1_2_flow.rst``: the change flow as one template for 1.1 and 1.2, the balancing of the changes' clock leaves, and the attempts at 1.1's open setup row.
 
 ``floorplan.png`` shows the release layout's cells and SRAMs, ``placed.png`` an earlier placement, ``routed.png`` the routed layout and
 ``congestion.png`` the global route's congestion over it.
