@@ -349,8 +349,10 @@ signoff-release: | build
 	    echo "release not run: the whole sign-off ended $$verdict"; exit 1; \
 	fi
 
-# hand-off views of release 1.1, from the changed layout
-views: eco-views
+# hand-off views of release 1.2, from its layout; views-1.1 and views-1.0 build the earlier releases'
+.PHONY: views-1.1
+views: eco2-views
+views-1.1: eco-views
 
 # release 1.0's hand-off views, built by the flow, and read back by OpenROAD and KLayout
 views-1.0: gds lef liberty netlist spef sdc

@@ -105,6 +105,38 @@ The pin, port timing, clock and chain tables below are release 1.0's.
 ``make eco-integration-figures`` measures the same figures on the 1.1
 layout into ``build/eco/integration/``.
 
+Release 1.2
+===========
+
+Release 1.2 adds the subtraction guard to the slots' loop update, a power
+test to the locator's slot matching and the handling of frame closing
+symbols with a nine-bit ``FRAME`` (the specification, sections Subtraction
+guard, Interferer locator and Frame handling). It is built as a functional
+change on the routed 1.1 layout. For the chip it changes this:
+
+* Software must write ``FRAME`` as a nine-bit value (register 0x07, bits
+  8:0, up to 276 symbols of an 8K frame). Bits 15:9 read 0. A value above
+  255 written to release 1.1 keeps only its low eight bits, so the same
+  software on release 1.1 misplaces the frame start.
+* A slot whose subtraction raises the residual at its pilots in two
+  updates in a row reads back cancelling 0 until it has fitted again, and
+  after K such updates in a row it reads back tracking 0 while its fine
+  stage places the tone again (interface description, slot registers).
+* The outline, the pins and their order, the power grid, the SRAMs and the
+  clock tree's buffers are those of release 1.1, as the 1.2 sign-off's
+  frozen check compares them with the 1.1 DEF. The change rebuilt most of
+  the slots' update engines: the figures of cells removed, added and moved
+  are in the run record Release 1.2.
+* The clock leaves that release 1.1 added, and release 1.2's own, are fed
+  from tree nets whose insertion delay matches the registers around them,
+  which takes the registers' skew at the slow corner from 0.639 ns in 1.1
+  back towards release 1.0's 0.266 ns.
+* Scan patterns and the chain table must be taken from the 1.2 netlist.
+* ``make views`` builds the hand-off views from the 1.2 layout; ``make
+  views-1.1`` and ``make views-1.0`` build the earlier releases'.
+  ``make eco2-integration-figures`` measures the tables below on the 1.2
+  layout into ``build/eco2/integration/``.
+
 
 Outline and pins
 ================
