@@ -523,8 +523,14 @@ while {[llength $new_clock_pins] > 0} {
       set best_distance $d
     }
   }
+  # a gated clock whose leaves all sit on full branches takes the new flops on its nearest leaf net
   if {$best eq ""} {
-    utl::error FLW 967 "ECO: no clock branch with room for new flops near [[[lindex $first 0] getInst] getName]"
+    foreach item $group {
+      set net [nearest_net [dict get $trees [lindex $item 1]] [lindex $item 0]]
+      connect_to [lindex $item 0] $net
+      puts "eco: [[[lindex $item 0] getInst] getName] clocked from leaf net [$net getName], no branch with room"
+    }
+    continue
   }
   incr leaves
   set buffer [odb::dbInst_create $block [$best getMaster] "$::env(ECO_NAME)_clock_leaf_$leaves"]
