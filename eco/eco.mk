@@ -106,7 +106,7 @@ $(@ECO@_PATCH_RESULTS)/eco_1_edit.odb: $(@ECO@_CHANGES) $(@ECO@_BASE_TARGET) flo
 	$(call @ECO@_STEP,edit,1_edit) || { tail -n 20 $(@ECO@_LOGS)/patch/eco_1_edit.log; exit 1; }
 	grep '^eco:' $(@ECO@_LOGS)/patch/eco_1_edit.log
 
-$(@ECO@_PATCH_RESULTS)/eco_2_place.odb: $(@ECO@_PATCH_RESULTS)/eco_1_edit.odb flow/eco_place.tcl flow/eco_clock.tcl
+$(@ECO@_PATCH_RESULTS)/eco_2_place.odb: $(@ECO@_PATCH_RESULTS)/eco_1_edit.odb flow/eco_place.tcl flow/eco_clock.tcl $(ECO_PLACE_REPAIR)
 	$(call @ECO@_STEP,place,2_place) || { tail -n 20 $(@ECO@_LOGS)/patch/eco_2_place.log; exit 1; }
 	grep '^eco:' $(@ECO@_LOGS)/patch/eco_2_place.log
 
@@ -336,6 +336,9 @@ ECO2_OLD_NETLIST := $(ECO_NETLIST)
 ECO2_CONFIG := signoff/$(TOP)_eco2.toml
 ECO2_CROSS_KIT_OPTIONS := --close-tones --guard-cases
 ECO2_REACH_SCRIPT := scripts/eco2_reach.py
+# the new nets' extracted wire capacitance over the placement's estimate, on the first 1.2 route
+ECO2_WIRE_CAP_SCALE := 1.29
 ECO2_NAME := eco2
-ECO2_FLOW_OPTIONS := ECO_CLOCK_LEAVES="$(ECO_NAME)_clock_leaf_* $(ECO2_NAME)_clock_leaf_*"
+ECO2_FLOW_OPTIONS := ECO_CLOCK_LEAVES="$(ECO_NAME)_clock_leaf_* $(ECO2_NAME)_clock_leaf_*" \
+    ECO_WIRE_CAP_SCALE=$(ECO2_WIRE_CAP_SCALE) ECO_PLACE_REPAIR=$(ECO_PLACE_REPAIR) ECO_PLACE_TIMING_DRIVEN=1
 $(call change_release_rules,eco2,ECO2)

@@ -79,6 +79,18 @@ read_sdc $::env(FLOW_SDC_PATH)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# where the release asks for it, the estimate takes the signal wires' capacitance as the new nets
+# get it once routed and extracted, times each corner's scale in the final report. The values are
+# read back in SI units and set again in the kit's pF and kohm per um
+if {[info exists ::env(ECO_WIRE_CAP_SCALE)]} {
+  foreach corner_name $::env(CORNERS) {
+    set corner [sta::find_corner $corner_name]
+    set scale [expr {$::env(ECO_WIRE_CAP_SCALE) * [dict get $::env(CORNER_CAP_SCALE) $corner_name]}]
+    set_wire_rc -corner $corner_name -signal -resistance [expr {[est::wire_signal_resistance $corner] * 1e-9}] \
+      -capacitance [expr {[est::wire_signal_capacitance $corner] * 1e6 * $scale}]
+  }
+}
+
 # clock leaves of the changes, where the release asks for it
 if {[info exists ::env(ECO_CLOCK_LEAVES)]} {
   source $::env(FLOW_DIR)eco_clock.tcl
@@ -110,11 +122,37 @@ foreach net [$block getNets] {
     lappend kept $net
   }
 }
+
+# where the release asks for it, the new cells are placed again, timing-driven, around the held
+# ones, as the base flow placed its logic; the clock leaves stay where the clock step put them
+if {[dict size $new_cells] > 0 && [info exists ::env(ECO_PLACE_TIMING_DRIVEN)]} {
+  set leaves {}
+  foreach name [dict keys $balanced] {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend leaves $inst
+    }
+  }
+  estimate_parasitics -placement
+  report_worst_slack -max
+  global_placement -incremental -timing_driven -density $::env(ECO_PLACE_DENSITY)
+  detailed_placement
+  foreach inst $leaves {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 if {[dict size $new_cells] > 0} {
   estimate_parasitics -placement
   report_checks -path_delay max -group_path_count 1 -format end
   repair_design
-  repair_timing -setup -setup_margin 1.0 -skip_cell_moves -skip_placing_again -skip_last_gasp
+  if {[info exists ::env(ECO_PLACE_REPAIR)]} {
+    source $::env(ECO_PLACE_REPAIR)
+    eco_place_repair $::env(ECO_SETUP_MARGIN)
+  } else {
+    repair_timing -setup -setup_margin 1.0 -skip_cell_moves -skip_placing_again -skip_last_gasp
+  }
   report_checks -path_delay max -group_path_count 1 -format end
 }
 foreach object $kept {
