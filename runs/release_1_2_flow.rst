@@ -1,11 +1,11 @@
 Release 1.2 change flow
 =======================
 
-Release 1.2 will be a functional change on the routed 1.1 layout. Its RTL
-patches are not written yet, so the flow was built and exercised with an
-empty patch set (``eco/patches_1_2`` holds no patch). This record covers
-the flow itself, the balancing of the change's clock leaves, and the setup
-row that release 1.1 left open.
+Release 1.2 is a functional change on the routed 1.1 layout. The flow was
+built and exercised with an empty patch set before the RTL patches
+(``eco/patches_1_2``) were written. This record covers the flow itself,
+the balancing of the change's clock leaves, the setup row that release 1.1
+left open, and setup of the real 1.2 change.
 
 Flow
 ----
@@ -252,33 +252,169 @@ The second and third were taken out of the flow again. The row stays open
 as ``eco2-flow/setup_slack`` at -0.03 ns, the same path and figure as
 1.1's.
 
-Stage times
------------
+Setup of the 1.2 change
+-----------------------
 
-The 1.2 flow with the empty patch set, four threads on four pinned cores:
+The 1.2 patches change far more than the trial patch did. The equivalence
+sweep against 1.1's netlist and the edit read:
+
+.. code-block:: text
+
+   eco: 58 registers added, 20 removed, 2582 changed; 19834 cells copied, 0 nets reused, 2756 ends rewired
+   eco: 19892 cells created, 58 of them flops, 20 registers to remove
+   eco: 19921 cells added, 27725 nets with other pins
+
+The subtraction guard rescheduled the datapath of each slot's update
+engine. With the placement step as it was, the change routed with no
+router violation but missed setup by 1.91 ns in the flow's final report.
+The worst path runs from ``g_slot[1].u_slot.u_update.step[1]`` through the
+step decode, the ``scale_value`` multiplexer and the shift and saturation
+logic into ``b_first[15]``: 40 levels of nearly all new cells and 8.5 ns of
+data path. Synthesis already reads -1.38 ns at this end.
+
+The same cells read stage by stage on the placement's estimate and in the
+final report:
+
+.. code-block:: text
+
+                             placement   final report
+   eco2_173338/Y a22oi_1     21 fF 0.35 ns   30 fF 0.45 ns
+   eco2_173410/Y a22oi_1     22 fF 0.32 ns   30 fF 0.44 ns
+   eco2_186532/X a21o_2      47 fF 0.25 ns   80 fF 0.32 ns
+   data arrival              9.67 ns         11.35 ns
+
+Every load is larger once routed. Over 473 new nets of that first route,
+the extracted wire capacitance was 1.29 times the placement's estimate,
+and the final report scales the slow corner by 1.12 on top. The wires were
+only 5 to 15% longer than their nets' bounding boxes, so detours are not
+the cause. The path's 37 cells lie over 250 by 230 um and its wires add up
+to 1,430 um, since the edit puts each new cell at the centre of what it
+connects to and spreads them by a placement that does not see timing. The
+placement step's repair aimed 1.0 ns past zero on the plain estimate to
+allow for the wires, read the path at -0.61 ns and ended there. The routed
+repair took it only from -1.71 to -1.49 ns.
+
+Three attempts were made, each judged at the placement step first, on an
+estimate with the routed capacitance (``ECO_WIRE_CAP_SCALE``), which
+reads about as the final report does:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 20 20 20
+
+   * - Placement step
+     - After its repair, WNS / TNS (ns)
+     - Routed step, before and after its repair (ns)
+     - Final report, WNS / TNS (ns), failing ends
+   * - as it was (plain estimate, repair aimed at +1.0 ns)
+     - -0.61 / -33 (plain estimate)
+     - -1.709 / -179.5, -1.494 / -173.3
+     - -1.91 / -259.1, 360
+   * - 1. estimate with the routed capacitance, the base flow's placement repair
+     - -2.07 / -407
+     - not routed
+     -
+   * - 2. as 1, repair aimed at -1.0, -0.5 and then +0.05 ns, area priced
+       higher, ends within reach closed too
+     - -2.28 / -406
+     - not routed
+     -
+   * - 3. as 1, the new cells placed again, timing-driven, around the held
+       layout (kept)
+     - -1.29 / -251
+     - -1.144 / -109.6, -0.312 / -30.6
+     - -0.61 / -83.2, 231
+
+The first read the new paths as they would route, but the repair found
+the target out of reach, took fewer steps and took its logic rebuilds back
+for their area. The second followed the repair's own notes on those
+points, took 4 minutes, and left the worst path where it was: sizing and
+buffering gain little on a chain of small gates whose loads are mostly
+wire. It was taken out again.
+
+The base flow closed release 1.0's -1.37 ns paths in its timing-driven
+global placement (+0.03 ns there, before any repair), while the change
+flow placed its new cells without timing. The third attempt places the
+new cells again, timing-driven, at the change's density of 0.9, with every
+held cell and clock leaf locked. That gained 0.8 ns at placement and 1.3
+ns in the final report. The new cells moved 79 um on average from the
+edit's places, 2,074 um at most, and no held cell changed.
+
+With the third attempt, the final report reads -0.61 ns and TNS -83.2 ns
+over 231 ends, all on the update engines' ``b_first`` and ``b_second``
+registers behind ``step``. Hold is met (+0.085 ns at the fast corner), the
+router left no violation, and slew and capacitance are within limits. The
+routed repair ends 0.3 ns better in its own reading (-0.31 ns) than the
+final report does: on these 40-level paths, its allowance for the slow
+corner's 12% falls short. Four leaves of gated clocks
+(``clkbuf_leaf_11__001089_`` and three more) drive 9 loads against the
+fanout limit of 8. They come from the edit's fallback that clocks the new
+``strike`` registers from their gate's nearest leaf net, and the layout
+before the three attempts had the same four.
+
+The change as the flow now leaves it, against the 1.1 layout
+(``make eco2-frozen``, ``make eco2-image`` and the step logs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Figure
+     - Count
+   * - cells copied by the edit
+     - 19,834
+   * - new cells after the placement step
+     - 21,968
+   * - cells of 1.1 removed (20 registers, the rest left without loads)
+     - 12,129
+   * - cells of 1.1 moved or resized
+     - 54
+   * - flops and clock leaves added
+     - 58 and 3
+   * - nets routed again
+     - 29,762
+
+Release 1.1, rebuilt from its synthesis on after these changes, gives the
+same final DEF (SHA-256 ``0e819a64...``), since it sets none of the new
+options.
+
+Stage times
+-----------
+
+The 1.2 flow with the empty patch set ran at four threads on four pinned
+cores, and the 1.2 change at eight threads, unpinned:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
 
    * - Stage
-     - Wall time
+     - Empty patch set
+     - 1.2 change
    * - patched copy and synthesis
      - 48 s
+     - 42 s
    * - equivalence sweep against 1.1's netlist
      - 17 s
+     - 24 s
    * - edit
      - 5 s
+     - 9 s
    * - placement with the clock step
      - 38 s
+     - 57 s
    * - route
      - 7 s
+     - 11 s
    * - routed repair
      - 25 s
+     - 34 s
    * - repair stage, final report and GDS
      - 58 s
+     - 42 s
    * - density fill
      - 563 s
+     - not run
 
 Project checks
 --------------
@@ -307,8 +443,13 @@ and none added or removed against the 1.1 layout.
 Not run, and weaknesses
 -----------------------
 
-* The real 1.2 patches. The edit's path was exercised by one throwaway
-  patch only, through the repair stage, without fill or project checks.
+* Setup of the 1.2 change is open at -0.61 ns in the flow's final report,
+  and four gated clock leaves break the fanout limit (above). The density
+  fill and the project checks were not run on the 1.2 change.
+* The estimate's scale of 1.29 was measured once, on the first route of
+  the change, and is set as a number for the release. The base flow's
+  placement repair was not tried without the timing-driven placement on
+  the routed layout, nor the timing-driven placement with the old repair.
 * Release 1.2 has no sign-off configuration yet (``signoff/pyrite_aci_eco2.toml``,
   with its limits and ``[frozen]`` table), and ``make signoff`` and the CI
   run do not build it. ``make eco2-frozen`` writes the except list from
