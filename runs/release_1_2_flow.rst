@@ -148,8 +148,16 @@ neighbours' insertion.
      - 0.339
      - 0.247
      - 0.214
+   * - 1.2
+     - 2.081
+     - 2.243
+     - 2.455
+     - 0.374
+     - 0.244
+     - 0.212
 
-The minimum is 1.0's again. The maximum is still 1.1's, on slot 4's bank
+The 1.2 row is the real change, with its 58 new flops and three new
+leaves. The minimum is 1.0's again. The maximum is still 1.1's, on slot 4's bank
 gates (``g_slot[4].u_slot.u_update.g_bank[3]``), which were 1.0's latest
 registers too. Their branch ``clknet_8_21__f_core_clk`` lost leaf 15 but
 was routed again among 1.1's wires, and came to 105 fF against 81 fF in
