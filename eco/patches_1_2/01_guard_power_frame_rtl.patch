@@ -493,7 +493,7 @@ index 7d0eea3..86a5e7f 100644
          assign ctx_near[ch] = near;
          assign ctx_settle[3*ch +: 3] = settle;
 diff --git a/rtl/aci_slot_update.sv b/rtl/aci_slot_update.sv
-index 0069f69..ca6a47f 100644
+index 0069f69..82d996d 100644
 --- a/rtl/aci_slot_update.sv
 +++ b/rtl/aci_slot_update.sv
 @@ -223,6 +223,16 @@ module aci_slot_update (
@@ -513,7 +513,45 @@ index 0069f69..ca6a47f 100644
      // 16 msb(x) + four bits below the msb, x < 128
      function automatic logic [6:0] log_small(input logic [6:0] value);
          logic [2:0] top;
-@@ -499,6 +509,7 @@ module aci_slot_update (
+@@ -435,6 +445,11 @@ module aci_slot_update (
+         end
+     end
+ 
++    // the scaler's operand and shift choices follow step, decoded a step ahead
++    logic scale_product;
++    logic scale_im;
++    logic scale_turn;
++
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+             busy <= 1'b0;
+@@ -442,16 +457,25 @@ module aci_slot_update (
+             abort <= 1'b0;
+             step <= 5'd0;
+             channel <= 2'd0;
++            scale_product <= 1'b0;
++            scale_im <= 1'b0;
++            scale_turn <= 1'b0;
+         end else if (start) begin
+             busy <= start_loop | start_fine;
+             fine <= start_fine;
+             abort <= cancel_valid && (cancel_channel == select);
+             step <= 5'd0;
+             channel <= select;
++            scale_product <= 1'b0;
++            scale_im <= 1'b0;
++            scale_turn <= 1'b0;
+         end else if (busy) begin
+             busy <= !last_step;
+             abort <= abort || (cancel_valid && (cancel_channel == channel));
+             step <= step + 5'd1;
++            scale_product <= (step == 5'd2) || (step == 5'd3);
++            scale_im <= step == 5'd5;
++            scale_turn <= step == 5'd9;
+         end
+     end
+ 
+@@ -499,6 +523,7 @@ module aci_slot_update (
      logic               nonzero;
      logic               keep;
      logic               steady;
@@ -521,7 +559,7 @@ index 0069f69..ca6a47f 100644
      logic               flip;
      logic               inserted;
      logic signed [2:0]  vote_work;
-@@ -546,14 +557,24 @@ module aci_slot_update (
+@@ -546,15 +571,25 @@ module aci_slot_update (
          end
      end
  
@@ -535,20 +573,22 @@ index 0069f69..ca6a47f 100644
      logic signed [15:0] scale_result;
  
 -    assign scale_value = (step == 5'd5) ? acc_im : acc_re;
+-    assign scale_amount = (step == 5'd10) ? shift_turn : shift_gradient;
 +    // the slot's own fit at steps 3 and 4 is scaled straight from the product
 +    always_comb begin
-+        if ((step == 5'd3) || (step == 5'd4)) begin
++        if (scale_product) begin
 +            scale_value = product;
-+        end else if (step == 5'd6) begin
++        end else if (scale_im) begin
 +            scale_value = acc_im;
 +        end else begin
 +            scale_value = acc_re;
 +        end
 +    end
-     assign scale_amount = (step == 5'd10) ? shift_turn : shift_gradient;
++    assign scale_amount = scale_turn ? shift_turn : shift_gradient;
      assign scale_wide = {scale_value, 13'd0};
      assign scale_shifted = scale_wide >>> scale_amount;
-@@ -571,7 +592,6 @@ module aci_slot_update (
+ 
+@@ -571,7 +606,6 @@ module aci_slot_update (
      // shared multiplier, product two steps after its operands
      logic signed [15:0] multiply_a;
      logic signed [17:0] multiply_b;
@@ -556,7 +596,7 @@ index 0069f69..ca6a47f 100644
      logic signed [17:0] guard_operand;
      logic               guard_alone;
  
-@@ -597,9 +617,10 @@ module aci_slot_update (
+@@ -597,9 +631,10 @@ module aci_slot_update (
              pick_second <= step_next == 5'd1;
              pick_guard <= 1'b0;
          end else begin
@@ -570,7 +610,7 @@ index 0069f69..ca6a47f 100644
              pick_guard <= (step_next == 5'd12) || (step_next == 5'd13) || (step_next == 5'd14);
          end
      end
-@@ -659,6 +680,13 @@ module aci_slot_update (
+@@ -659,6 +694,13 @@ module aci_slot_update (
                      next_to_im = 1'b1;
                      next_negate = 1'b1;
                  end
@@ -584,7 +624,7 @@ index 0069f69..ca6a47f 100644
                  5'd8, 5'd16: begin
                      next_negate = 1'b1;
                  end
-@@ -706,6 +734,8 @@ module aci_slot_update (
+@@ -706,6 +748,8 @@ module aci_slot_update (
              addend = product >>> 12;
          end else if (!fine && ((step == 5'd3) || (step == 5'd4))) begin
              addend = {product[33:3], 3'd0};
@@ -593,7 +633,7 @@ index 0069f69..ca6a47f 100644
          end else begin
              addend = product;
          end
-@@ -858,6 +888,25 @@ module aci_slot_update (
+@@ -858,6 +902,25 @@ module aci_slot_update (
  
      assign take_pos = held | ctx_pass[channel];
  
@@ -619,7 +659,7 @@ index 0069f69..ca6a47f 100644
      always_ff @(posedge engine_clk) begin
          // residuals of the nearest pilots for the fine stage's sign test, or the amplitude
          if (start && start_fine) begin
-@@ -884,25 +933,36 @@ module aci_slot_update (
+@@ -884,25 +947,36 @@ module aci_slot_update (
              acc_im <= {g_im[29], g_im, 3'd0};
          end
  
@@ -661,7 +701,7 @@ index 0069f69..ca6a47f 100644
          // position step and its limits, then X in two parts for the phase step
          if (!fine && step == 5'd10) begin
              a_re <= (gradient && nonzero) ? scale_result : 16'sd0;
-@@ -1024,29 +1084,53 @@ module aci_slot_update (
+@@ -1024,29 +1098,53 @@ module aci_slot_update (
          if (!fine) begin
              wb_position = x_work;
          end
