@@ -460,16 +460,21 @@ while {[llength $new_clock_pins] > 0} {
   }}} $new_clock_pins]
   set first [lindex $pending 0]
   set from [centre [[lindex $first 0] getInst]]
+  # a group shares one leaf, so it takes flops of the first one's clock tree only
   set ranked {}
+  set new_clock_pins {}
   foreach item $pending {
-    lappend ranked [list [distance_between $from [centre [[lindex $item 0] getInst]]] $item]
+    if {[lindex $item 1] eq [lindex $first 1]} {
+      lappend ranked [list [distance_between $from [centre [[lindex $item 0] getInst]]] $item]
+    } else {
+      lappend new_clock_pins $item
+    }
   }
   set ranked [lsort -integer -index 0 $ranked]
   set group {}
   foreach entry [lrange $ranked 0 [expr {$max_fanout - 1}]] {
     lappend group [lindex $entry 1]
   }
-  set new_clock_pins {}
   foreach entry [lrange $ranked $max_fanout end] {
     lappend new_clock_pins [lindex $entry 1]
   }
