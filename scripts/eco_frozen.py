@@ -1,7 +1,7 @@
 import argparse
 import re
 
-parser = argparse.ArgumentParser(description="cells of the start layout that a change removed or moved, and flops and clock leaves it added, as the except list of [frozen]")
+parser = argparse.ArgumentParser(description="cells of the start layout that a change removed, moved or resized, and flops and clock leaves it added, as the except list of [frozen]")
 parser.add_argument("--start", required=True, help="DEF of the layout the change started from")
 parser.add_argument("--final", required=True, help="DEF of the changed layout")
 parser.add_argument("--out", required=True)
@@ -42,13 +42,15 @@ final = components(args.final)
 removed = sorted(name for name, (master, place) in start.items() if not FILL.match(master) and name not in final)
 moved = sorted(name for name, (master, place) in start.items()
                if not FILL.match(master) and name in final and final[name][1] != place)
+resized = sorted(name for name, (master, place) in start.items()
+                 if not FILL.match(master) and name in final and final[name][1] == place and final[name][0] != master)
 added_flops = sorted(name for name, (master, place) in final.items() if FLOP.match(master) and name not in start)
 added_leaves = sorted(name for name in final if CLOCK_LEAF.match(name) and name not in start)
 
-names = removed + moved + added_flops + added_leaves
+names = removed + moved + resized + added_flops + added_leaves
 with open(args.out, "w") as out:
     out.write("except = [\n")
     for name in names:
         out.write(f'    "{name}",\n')
     out.write("]\n")
-print(f"frozen: {len(removed)} start cells removed, {len(moved)} moved, {len(added_flops)} flops and {len(added_leaves)} clock leaves added")
+print(f"frozen: {len(removed)} start cells removed, {len(moved)} moved, {len(resized)} resized, {len(added_flops)} flops and {len(added_leaves)} clock leaves added")
