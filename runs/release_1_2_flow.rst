@@ -386,6 +386,34 @@ Release 1.1, rebuilt from its synthesis on after these changes, gives the
 same final DEF (SHA-256 ``0e819a64...``), since it sets none of the new
 options.
 
+A fourth attempt changed the RTL. The step decode (about 1.2 ns of the
+worst path) now sits in three registers per update engine, set a step
+ahead, so the scaler's operand and shift choices leave the path. The
+bench and the update engine's unit testbench pass unchanged, and the
+equivalence sweep then reads 73 registers added and 2,662 changed, with
+25,516 cells copied. The final report moved to -0.89 ns, TNS -111.7 ns:
+the ``b_first`` paths are gone from the top, and the worst path now runs
+from ``wb_channel[0]``, an unchanged 1.1 register, through the channel
+selection of the context and the amplitude's sum into ``a_re[11]``, again
+almost all new cells placed by the change. The third attempt's -0.61 ns
+stays the best figure, on the RTL without the select registers.
+
+The same run found a fault of the edit that the trial patch had not
+reached. New flops were grouped for a clock leaf by distance alone, so
+the new bit of the configuration image held on the ring clock
+(``u_ring_sync.cfg_held[134]``) was clocked from a core clock leaf, and
+sign-off's crossing check read an unlisted crossing from
+``u_ring.frame[8]``. Groups now take flops of one clock tree only, and the
+crossing check passes. Release 1.1's new flops all share one tree, so its
+final DEF is unchanged (``0e819a64...``, rebuilt after the fix).
+
+The edit's fallback for a gated clock whose leaves all sit on full
+branches (the update engines' ``strike`` registers) clocks the new flop
+from the gate's nearest leaf net. Four such leaves then drive 9 loads
+against the fanout limit of 8, which sign-off's electrical check reports.
+The trees of those gates were built for exactly their sinks, so no leaf
+or branch has room; a leaf split or a new branch level would be needed.
+
 Stage times
 -----------
 

@@ -312,9 +312,41 @@ was run.
      - 0
      - 2,334,770
      - 68.0 %
+   * - 1.2 change, 1.2 patches, placement as in 1.1
+     - 1.2 patched netlist
+     - GDS
+     - -1.91
+     - -259.1
+     - met
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.2 change, new cells placed again timing-driven
+     - 1.2 patched netlist
+     - GDS
+     - -0.61
+     - -83.2
+     - +0.085
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.2 change, scaler selects in registers
+     - 1.2 patched netlist, 115,545 cells
+     - GDS with fill
+     - -0.89
+     - -111.7
+     - met
+     - not read
+     - 0
+     - not read
+     - not read
 
-The 1.2 row gives the flow's final report of the 1.2 change flow on the
-1.1 layout with an empty patch set (run record Release 1.2 change flow).
+The 1.2 rows give the flow's final report of the 1.2 change flow on the
+1.1 layout, first with an empty patch set and then with the 1.2 patches
+(run records Release 1.2 change flow and Release 1.2). Sign-off read
+-0.80 ns on the last one.
 
 The seven rows of the 1.1 change give the flow's final report of each
 layout of the change on the 1.0 database (run record Release 1.1); sign-off
@@ -351,7 +383,10 @@ swap it was 66.06 % for the 93,915-cell netlist and 66.00 % for the
 * ``mutants.rst``: the surviving mutants of the release run, the cases that catch two, and why the seven others are unreachable.
 * ``eco_matching.rst``: the close-tone and matching cases on releases 1.0 and 1.1.
 * ``release_1_1.rst``: the functional change on the 1.0 layout, its timing closure and its sign-off.
-* ``release_1_2_flow.rst``: the change flow as one template for 1.1 and 1.2, the balancing of the changes' clock leaves, and the attempts at 1.1's open setup row.
+* ``release_1_2_flow.rst``: the change flow as one template for 1.1 and 1.2, the balancing of the changes' clock leaves, the attempts at 1.1's open setup row, and setup of the 1.2 change.
+* ``cases_1_2.rst``: the cases of release 1.2's findings on releases 1.1 and 1.2, and the review runs of the guard.
+* ``release_1_2.rst``: release 1.2's rules, design rounds, checks, layout and its sign-off in the working tree.
+* ``release_layouts.txt``: digests of the signed-off 1.0 and 1.1 layouts (``make release-layouts-record``).
 
-``floorplan.png`` shows the release layout's cells and SRAMs, ``placed.png`` an earlier placement, ``routed.png`` the routed layout and
+``eco2_change.png`` shows what release 1.2 changed on the 1.1 layout (``make eco2-image``). ``floorplan.png`` shows the release layout's cells and SRAMs, ``placed.png`` an earlier placement, ``routed.png`` the routed layout and
 ``congestion.png`` the global route's congestion over it.
