@@ -1,7 +1,7 @@
 import argparse
 import re
 
-parser = argparse.ArgumentParser(description="cells of the start layout that a change removed, moved or resized, and flops and clock leaves it added, as the except list of [frozen]")
+parser = argparse.ArgumentParser(description="cells of the start layout that a change removed or moved, clock buffers it resized, and flops and clock leaves it added, as the except list of [frozen]")
 parser.add_argument("--start", required=True, help="DEF of the layout the change started from")
 parser.add_argument("--final", required=True, help="DEF of the changed layout")
 parser.add_argument("--out", required=True)
@@ -10,6 +10,7 @@ args = parser.parse_args()
 FILL = re.compile(r"^sg13g2_(fill|decap)_")
 FLOP = re.compile(r"^sg13g2_(s?dfr|dll)")
 CLOCK_LEAF = re.compile(r"^eco\d*_clock_leaf_\d+$")
+CLOCK_BUFFER = re.compile(r"^(clkbuf_|clkload|eco\d*_clock_leaf_)")
 
 
 def components(path):
@@ -42,8 +43,9 @@ final = components(args.final)
 removed = sorted(name for name, (master, place) in start.items() if not FILL.match(master) and name not in final)
 moved = sorted(name for name, (master, place) in start.items()
                if not FILL.match(master) and name in final and final[name][1] != place)
+# a cell resized in place changes the clock tree only if it is one of its buffers
 resized = sorted(name for name, (master, place) in start.items()
-                 if not FILL.match(master) and name in final and final[name][1] == place and final[name][0] != master)
+                 if CLOCK_BUFFER.match(name) and name in final and final[name][1] == place and final[name][0] != master)
 added_flops = sorted(name for name, (master, place) in final.items() if FLOP.match(master) and name not in start)
 added_leaves = sorted(name for name in final if CLOCK_LEAF.match(name) and name not in start)
 

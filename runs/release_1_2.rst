@@ -1,0 +1,283 @@
+Release 1.2
+===========
+
+Release 1.2 stops a settled slot from making the interference worse when
+its tone drifts, steps, vanishes or meets a frame closing symbol. It is a
+functional change on the routed 1.1 layout: two patches in
+``eco/patches_1_2``, applied after release 1.1's, and the change flow of
+release 1.1 made into one template that takes its base release and patch
+set as inputs (run record Release 1.2 change flow). Releases 1.0 and 1.1
+stay as they were signed off.
+
+Release 1.2 is not signed off. No clean-checkout ``make signoff`` of it
+has run. Its whole sign-off ran once in the working tree, on the layout
+of the commit that this record names (section Sign-off in the working
+tree), and left setup, the fanout of four clock leaves and the goal on
+the testbench time open.
+
+Rules
+-----
+
+Three rules change, each derived in the specification beside release
+1.1's, modelled, and then built:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Rule (specification)
+     - Release 1.2
+     - Findings
+   * - Subtraction guard (Interferer slots)
+     - At every loop update of a cancelling slot the update engine forms
+       the change of residual power that the slot's own subtraction
+       makes, ``D = A (2 dA + V)``, from the loop's sums. A strike is
+       ``D < 0``. The second strike in a row stops the subtraction, K - 1
+       updates in a row without a strike resume it, and K strikes in a
+       row place the tone again (K = 4 at the reset gain).
+     - R30, R39, R38's harm, R47 to R49, R51, R55; R27 in part
+   * - Power test (Interferer locator, step 5)
+     - A slot matches only a carrier whose located power lies within 24
+       (9 dB) of its own. A carrier stronger than every slot within 16
+       carriers by more than that is matched in place to the nearest
+       unmatched slot within 8 carriers, or replaces the nearest slot and
+       releases any other within 8 carriers.
+     - R38, R50, R52, R54; R44 in part
+   * - Frame handling
+     - The third dense symbol in a row is the second P2 symbol, a dense
+       symbol where the counter expects the frame's last closes the
+       frame, a changed ``FRAME`` restarts the counter, and ``FRAME`` has
+       nine bits (276 symbols of an 8K frame at most).
+     - R33, R53
+
+The guard needs one register per slot, the power test eight and the frame
+counter sixteen. No update or window-end bound grows beyond the
+specification's: a loop job keeps its 26 steps, and the matcher's longest
+window end is 842 cycles after its wait (1,098 of 1,500).
+
+Design rounds
+-------------
+
+Each rule was written, modelled and built, then the revised specification
+went to a reviewer who had only the requirements and the plan, and the
+findings (design review R47 to R55) were fixed before the layout:
+
+* The guard first restarted a slot at two strikes in a row. The review
+  showed that a single phase jump (a frame start with ``FRAME`` 0, an FEF
+  part, a missed rotation) then restarts half of all tones (R47), that
+  slow beats with an unsubtracted neighbour do the same (R49), and that a
+  tone fading for 10 to 15 symbols was never cancelled again (R48). The
+  second version stopped at the second strike, resumed at the first
+  update without one and restarted at K. The testbench then showed the
+  slot resuming while a tone still drifted (+1.20 to +1.74 dB in single
+  symbols). The third version resumes after K - 1 clean updates in a row.
+* The power test first let a replacement leave two slots within 8
+  carriers (R50), left out a longest case (R52), and let a tone whose
+  located power swings replace its own slot (R54).
+* The frame counter kept a stale flag across a change of ``FRAME`` (R53).
+
+R48's fix is partial and R49's stronger-neighbour case stays a known
+weakness: both review runs fail (section Checks), and neither raises the
+interference.
+
+Cases before and after
+----------------------
+
+Every finding's failing case is a scenario of the twelve runs, on channels
+that already run (run record Release 1.2 cases, with the figures of each
+tone on both releases). On the release 1.1 RTL and model five runs fail;
+on release 1.2 all twelve pass, and the worst increase over every run and
+tone is 0.0 dB:
+
+.. code-block:: text
+
+   1.1  FAIL  bench  11 of 16 items passed  pilots_sparse, pilots_dense, fractions, ring, tracking
+   1.2  PASS  bench  16 of 16 items passed
+   1.2  bench_max_increase_db=0.0 bench_min_cancellation_db=26.4
+
+For a tone that changes, the bench judges the increase after the reaction
+time, the symbol in which the change first raises the residual and the
+one after it, and prints the increase over the reaction time apart: +1.90
+to +11.45 dB over those two symbols in the drift, step and switch-off
+cases, on both releases. A causal canceller subtracts in the symbol of
+the change with the previous symbol's estimate, so that harm cannot be
+avoided; release 1.1 keeps subtracting after it (+0.34 to +2.89 dB) and
+release 1.2 does not (0.00 dB).
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Check
+     - Result
+     - Status
+   * - Unit testbench of the matcher
+     - three to eight slots, 20,000 window ends each, longest 842 cycles
+       (limit 842)
+     - pass
+   * - Unit testbench of the update engine
+     - 24,278 updates and 506 directed checks against the
+       specification's guard, no strike with an unrounded D of 0 or more
+     - pass
+   * - Unit testbench of the frame counter
+     - 4,386 symbol ends, 576 frame starts, no misplaced rotation
+     - pass
+   * - Review runs (``make review-runs``)
+     - review_r47 passes (no restart after 135-degree jumps, -8.71 and
+       -8.72 dB); review_r48 and review_r49 fail (R48, R49)
+     - 1 of 3, listed
+   * - Cross-kit reach on the patched RTL
+     - 250,000 cycles, 0 mismatches; strikes 10, stops 3, resumes 1,
+       restarts 2, power-test rejections 6, match in place 1, replacement
+       1, closing-symbol alignments 1
+     - pass
+
+Each unit testbench was seen to fail on a deliberately wrong copy of the
+RTL, and the reach check on the workload without the 1.2 cases.
+
+Layout
+------
+
+The change flow (run record Release 1.2 change flow) applied both patch
+sets to a copy of the tree, synthesized it with release 1.1's script and
+edited the routed 1.1 database after its repair stage:
+
+.. code-block:: text
+
+   eco: 73 registers added, 20 removed, 2662 changed; 25516 cells copied, 0 nets reused, 2881 ends rewired
+   eco: 27879 new cells after repair (24857 of the edit's 25621 kept), 117099 held, moved 86.4 um on average
+   eco: 36630 nets to route again
+   frozen: 15820 start cells removed, 118 moved, 10 resized, 73 flops and 6 clock leaves added
+
+The guard rescheduled the datapath of each slot's update engine, so the
+equivalence sweep finds most of its registers changed and the edit
+rebuilds their cones: about a quarter of the block, where release 1.1
+copied 1,911 cells. ``runs/eco2_change.png`` (``make eco2-image``) shows
+the cells removed in red and those added, moved or resized in blue, over
+the 1.1 layout.
+
+.. image:: eco2_change.png
+   :width: 480
+   :alt: removed cells red in five clusters, the slots' update engines, new cells blue spread around them
+
+.. list-table:: Layout figures before and after the change
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.0
+     - 1.1
+     - 1.2
+   * - cells at synthesis
+     - 112,188
+     - 112,673
+     - 115,545
+   * - register skew, slow / typical / fast (ns)
+     - 0.266 / 0.200 / 0.170
+     - 0.639 / 0.437 / 0.318
+     - 0.327 / 0.244 / 0.212
+   * - register insertion, slow, min to max (ns)
+     - 2.076 to 2.342
+     - 1.780 to 2.419
+     - 2.086 to 2.413
+   * - setup, flow's final report (ns)
+     - +0.03
+     - -0.03
+     - -0.89 (TNS -111.7)
+   * - router violations
+     - 0
+     - 0
+     - 0
+
+The clock step feeds the new leaves of 1.1 and 1.2 from tree nets whose
+insertion delay matches the registers around them, which brings the skew
+most of the way back to release 1.0's. Setup is not met: the new cells of
+the update engines were placed around the held layout, and four attempts
+(a placement repair of the new logic, a more aggressive one, a
+timing-driven placement of the new cells, and the step decode moved into
+registers in the RTL) took the flow's final report from -1.91 ns to
+-0.61 ns at best and -0.89 ns on the current RTL. The edit also met two
+cases that release 1.1 had not: flops of several clocks grouped on one
+leaf (fixed) and gated clock trees without a free branch (its fallback
+leaves four leaves at a fanout of 9).
+
+Sign-off in the working tree
+----------------------------
+
+``signoff run signoff/pyrite_aci_eco2.toml`` ran whole in the working
+tree on the layout that commit ab1ef14 builds (the sources of the layout
+are those of 76c8dfa; the later commits before it change records only),
+from 08:42 to 09:46 UTC, 1 h 04 min at four jobs, with project checks,
+a clean-checkout CI run and a GDS fill of release 1.1 beside it for part
+of the time:
+
+.. code-block:: text
+
+   FAIL  frozen       5 of 6 items passed    clock_tree: 6 changes (1.1's leaves resized in place, not listed)
+   PASS  bench        16 of 16 items passed  the runs took 42 s in all
+   FAIL  electrical   12 of 19 items passed  fanout 9 (at most 8) on 4 clock leaves; port_buffers: ring_in_data[22]
+   FAIL  slack        38 of 39 items passed  setup/func/slow -0.80155 ns, wb_channel[0] to a_re[0] of slot 3; 304 of 41164 ends
+   FAIL  clocks       14 of 16 items passed  slew 232.71 ps (at most 150) at typ, u_input.dense_pair[0]/CLK; 8 pins
+   PASS  mutants      2 of 2 items passed    survivors 0, 27, 28, 99, 101, 104, 106
+   PASS  goals        5 of 5 items passed
+   ERROR record       runs/signoff.csv has no row for pyrite_aci_eco2
+   SIGNOFF FAIL pyrite_aci_eco2 (not signed off): 26 passed; failed: frozen, slack, clocks, electrical, record
+
+Every other check passed: lock, design, size, structure, crossings,
+antenna, placement, equivalence, grid, parasitics, corners, exceptions,
+constrained, sdc, coverage, macros, power (58.5 mW), routing, IR drop,
+LVS, gate-level runs, DRC and the rtl comparison. Hold is +0.073 ns.
+The goals hold: latency 12 cycles, one cell per clock, no increase beside
+any tone, at least 15 dB of cancellation. The record check fails because
+only a release run writes a row of ``runs/signoff.csv``.
+
+The frozen check's clock-tree item named six leaves of release 1.1 that
+the clock step had resized in place, which ``make eco2-frozen`` did not
+list; it lists resized clock buffers now. Run again with ``--only frozen``
+and the new list, it passes: ``PASS  frozen  6 of 6 items passed``.
+
+Mutant 27 is new in this draw: an inverted bit of ``settle == 7`` in the
+guard's watched-slot logic of slot 3 survives the twelve runs. The other
+six survivors are those of release 1.1's draw, with their recorded
+reasons (run record Mutant survivors). No better test for mutant 27 was
+written in this session.
+
+The project's checks on the 1.2 layout (``make eco2-checks``) ran beside
+it: 9 of 10 passed, among them equivalence of the routed netlist with
+the patched RTL (EQUIVALENT), the scan shift simulation through all 16
+chains, the reset simulation, the cross-kit comparison over the workload
+with the 1.2 cases (250,000 cycles, 0 mismatches), its reach check, the
+port record, the hand-off views read back by OpenROAD and KLayout, and
+the integration figures. The floorplan and scan check failed: scan enable
+reaches 19,982 of 19,984 scan flops through buffers, so two flops take it
+through a cell that the check does not follow. Which two was not traced.
+
+Continuous integration
+----------------------
+
+``.ci/run`` passed in a clean clone of commit ab1ef14 with an empty
+``HOME``: 21 steps, 2,511 s of steps and 41 min 51 s of wall time, the
+release 1.2 steps among them (patched tree 0 s, the three unit
+testbenches 143 s, sign-off of lock, design, bench and coverage 110 s,
+synthesis 39 s, the change through its repair stage 186 s, its flow
+report check 44 s, equivalence 134 s). The flow report check passes with
+the setup row ``eco2-flow/setup_slack`` listed.
+
+In the working tree, ``make release-layouts`` found the final DEF and
+the filled GDS of releases 1.0 and 1.1, rebuilt through the template,
+equal to those of their signed-off layouts (``runs/release_layouts.txt``).
+
+Not run, and open
+-----------------
+
+* No clean-checkout release run of 1.2, so its whole sign-off, project
+  checks and release bars have not run as the release rule asks.
+* The kit's extra DRC rules on the filled 1.2 GDS.
+* The mutant draw of the 1.2 configuration was not examined for
+  survivors beyond what the working-tree sign-off reports.
+* The changed twelve runs in the four-state simulator.
+* R27 (a weaker tone placed before a stronger neighbour cancels) has no
+  case of its own; FEF parts (R15) and R44 stay listed.
