@@ -26,9 +26,12 @@ rules symbol by symbol and window end by window end. R47 to R55 are that
 review's findings. R48's fix and R49's stronger-neighbour case are
 open. Runs are those of the
 specification, section Verification. The unit testbench of the matcher
-(``make eco-match-unit``) compares the RTL with its own reading of the rule
-over 120,000 random window ends at three to eight slots, and measures the
-longest processing.
+(``make eco-match-unit``, on release 1.2's tree ``make eco2-match-unit``)
+compares the RTL with its own reading of the rule over 120,000 random
+window ends at three to eight slots, and measures the longest processing.
+The unit testbenches of the update engine and the frame counter (``make
+unit-update``, ``make unit-frame``) do the same for the guard and the
+frame rule of release 1.2.
 
 .. list-table::
    :header-rows: 1
