@@ -252,8 +252,13 @@ chains, the reset simulation, the cross-kit comparison over the workload
 with the 1.2 cases (250,000 cycles, 0 mismatches), its reach check, the
 port record, the hand-off views read back by OpenROAD and KLayout, and
 the integration figures. The floorplan and scan check failed: scan enable
-reaches 19,982 of 19,984 scan flops through buffers, so two flops take it
-through a cell that the check does not follow. Which two was not traced.
+reaches 19,982 of 19,984 scan flops through buffers. The two, new flops
+of release 1.2 (``u_input.cur_frame[8]`` and
+``u_ring_sync.status_held[76]``), take it through inverters that the
+change's repair inserted (``rebuffer40041`` and ``rebuffer43112``,
+``sg13g2_inv_2``, each after another inverter), which the check does not
+follow; a trace of the scan enable net from its port, in OpenROAD on the
+final DEF, found them.
 
 Continuous integration
 ----------------------
