@@ -96,6 +96,12 @@ run, and cancellation is judged up to the change.
      - drift of -2 carriers, 3665.60
      - reaction +7.83, window -0.23
      - reaction +7.83, window -0.09
+   * - tracking, 2
+     - R38
+     - cancelled 3601.50 switches off at symbol 30 (added after the
+       first mutant draw, for mutant 27)
+     - not run
+     - reaction +126.71 (against noise alone), window 0.00, slot stopped
    * - ring
      - R33
      - ``FRAME`` written 0xFFFF and 276

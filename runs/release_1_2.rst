@@ -239,11 +239,24 @@ the clock step had resized in place, which ``make eco2-frozen`` did not
 list; it lists resized clock buffers now. Run again with ``--only frozen``
 and the new list, it passes: ``PASS  frozen  6 of 6 items passed``.
 
-Mutant 27 is new in this draw: an inverted bit of ``settle == 7`` in the
-guard's watched-slot logic of slot 3 survives the twelve runs. The other
-six survivors are those of release 1.1's draw, with their recorded
-reasons (run record Mutant survivors). No better test for mutant 27 was
-written in this session.
+Mutant 27 was new in this draw: an inverted bit of ``settle == 7`` in the
+guard's watched-slot logic of slot 3, which leaves slot 3 unwatched once
+settled, survived the twelve runs because no tone on slot 3 changed. The
+tracking run now switches off channel 2's tone at 3601.50, which slot 3
+cancels, at symbol 30, and checks that a slot left beside a switched-off
+tone has stopped subtracting. ``signoff run --only mutants`` on the same
+draw then kills it:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 584 s
+         survivors 0, 28, 99, 101, 104, 106
+
+The six survivors are those of release 1.1's draw, with the reasons that
+the run record Mutant survivors gives for each (no input reaches them, or
+the ports change only where the specification leaves the timing free).
+The whole sign-off above ran before this case was added; the twelve runs
+with it pass (16 of 16 items, 46 s in all alone).
 
 The project's checks on the 1.2 layout (``make eco2-checks``) ran beside
 it: 9 of 10 passed, among them equivalence of the routed netlist with
