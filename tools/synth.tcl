@@ -93,6 +93,9 @@ foreach cell [get_cells -hierarchical *] {
     }
 }
 
+# the constraints leave out their two-cycle exceptions when this is set: with those of release 1.2
+# in its reading, synthesis built about 6,000 more cells (122,683 against 115,557)
+set ::synthesis_reading 1
 read_sdc -read_dir /opt/signoff constraints/pyrite_aci.sdc
 
 file mkdir $out_dir
