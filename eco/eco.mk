@@ -339,6 +339,9 @@ ECO2_REACH_SCRIPT := scripts/eco2_reach.py
 # the new nets' extracted wire capacitance over the placement's estimate, on the first 1.2 route
 ECO2_WIRE_CAP_SCALE := 1.29
 ECO2_NAME := eco2
+# a new leaf's flops lie within this distance (um) of the group's first
+ECO2_LEAF_RADIUS := 250
 ECO2_FLOW_OPTIONS := ECO_CLOCK_LEAVES="$(ECO_NAME)_clock_leaf_* $(ECO2_NAME)_clock_leaf_*" \
-    ECO_WIRE_CAP_SCALE=$(ECO2_WIRE_CAP_SCALE) ECO_PLACE_REPAIR=$(ECO_PLACE_REPAIR) ECO_PLACE_TIMING_DRIVEN=1
+    ECO_WIRE_CAP_SCALE=$(ECO2_WIRE_CAP_SCALE) ECO_PLACE_REPAIR=$(ECO_PLACE_REPAIR) ECO_PLACE_TIMING_DRIVEN=1 \
+    ECO_LEAF_RADIUS=$(ECO2_LEAF_RADIUS)
 $(call change_release_rules,eco2,ECO2)

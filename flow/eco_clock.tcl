@@ -99,6 +99,12 @@ set leaves {}
 foreach pattern $::env(ECO_CLOCK_LEAVES) {
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]] && [clock_buffer $inst]} {
+      # an inverter leaf of a clock gate's tree keeps its branch and size: a buffer in its place, or
+      # a branch of the other depth, would invert its flops' clock
+      if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        puts "eco: [$inst getName] is an inverter leaf and keeps its branch"
+        continue
+      }
       lappend leaves $inst
     }
   }

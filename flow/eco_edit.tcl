@@ -401,6 +401,10 @@ proc nearest_net {tree iterm} {
     if {$driver ne "NULL" && [string match hold* [[$driver getInst] getName]]} {
       continue
     }
+    # a port's own net keeps its input buffer as its only load
+    if {[llength [$net getBTerms]] > 0 && [llength $tree] > 1} {
+      continue
+    }
     if {$distance eq ""} {
       set distance 0
       if {$driver ne "NULL"} {
@@ -471,6 +475,20 @@ while {[llength $new_clock_pins] > 0} {
     }
   }
   set ranked [lsort -integer -index 0 $ranked]
+  # with ECO_LEAF_RADIUS (um), a group takes only flops within that distance of its first, so that
+  # no leaf net spans the die: one of release 1.2's spanned 926 by 813 um, with 233 ps of clock slew
+  if {[info exists ::env(ECO_LEAF_RADIUS)]} {
+    set reach [expr {round($::env(ECO_LEAF_RADIUS) * $dbu)}]
+    set near {}
+    foreach entry $ranked {
+      if {[lindex $entry 0] <= $reach} {
+        lappend near $entry
+      } else {
+        lappend new_clock_pins [lindex $entry 1]
+      }
+    }
+    set ranked $near
+  }
   set group {}
   foreach entry [lrange $ranked 0 [expr {$max_fanout - 1}]] {
     lappend group [lindex $entry 1]
@@ -488,6 +506,12 @@ while {[llength $new_clock_pins] > 0} {
   set middle [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
   set best ""
   set best_distance ""
+  # buffer leaves first; the trees of clock gates are built of inverters, so where no buffer leaf
+  # has room, a copy of an inverter leaf fed from that leaf's own branch keeps the clock's sense and depth
+  foreach leaf_kind {buffer inverter} {
+  if {$best ne ""} {
+    break
+  }
   foreach net [dict get $trees [lindex $first 1]] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [llength [$net getITerms]] < 2} {
@@ -500,7 +524,7 @@ while {[llength $new_clock_pins] > 0} {
       }
     }
     set leaf_cell [$driver getInst]
-    if {!$leaf || ![is_buffer $leaf_cell]} {
+    if {!$leaf || !($leaf_kind eq "buffer" ? [is_buffer $leaf_cell] : [is_inverter $leaf_cell])} {
       continue
     }
     set branch "NULL"
@@ -527,6 +551,7 @@ while {[llength $new_clock_pins] > 0} {
       set best_branch $branch
       set best_distance $d
     }
+  }
   }
   # a gated clock whose leaves all sit on full branches takes the new flops on its nearest leaf net
   if {$best eq ""} {
