@@ -532,14 +532,16 @@ if {$scan_ports != $chain_count} {
   fail "$scan_ports scan_in ports, not $chain_count"
 }
 
-# scan enable reaches every scan flop through a buffer tree of bounded fanout
+# scan enable reaches every scan flop through a buffer tree of bounded fanout; repair may put
+# inverter pairs into it, and a flop behind an odd number of inverters gets the enable inverted
 set fanout_limit [setting SCAN_ENABLE_FANOUT]
 set enable [$block findBTerm [setting SCAN_ENABLE_PORT]]
 set reached 0
+set inverted 0
 set widest 0
-set nets [list [$enable getNet]]
+set nets [list [list [$enable getNet] 0]]
 while {[llength $nets] > 0} {
-  set net [lindex $nets 0]
+  lassign [lindex $nets 0] net parity
   set nets [lrange $nets 1 end]
   set loads 0
   foreach iterm [$net getITerms] {
@@ -547,9 +549,13 @@ while {[llength $nets] > 0} {
     incr loads
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SCE" && [[$inst getMaster] getName] in $scan_masters} {
-      incr reached
-    } elseif {[regexp {_buf_} [[$inst getMaster] getName]]} {
-      lappend nets [[$inst getFirstOutput] getNet]
+      if {$parity} {
+        incr inverted
+      } else {
+        incr reached
+      }
+    } elseif {[regexp {_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
+      lappend nets [list [[$inst getFirstOutput] getNet] [expr {$kind eq "inv" ? !$parity : $parity}]]
     }
   }
   set widest [expr {max($widest, $loads)}]
@@ -558,6 +564,9 @@ while {[llength $nets] > 0} {
   }
 }
 note "scan enable: $reached scan flops reached, widest net $widest loads"
+if {$inverted > 0} {
+  fail "scan enable reaches $inverted scan flops through an odd number of inverters"
+}
 if {$reached != $all_flops} {
   fail "scan enable reaches $reached of $all_flops scan flops"
 }
