@@ -29,4 +29,5 @@ eco_diff_command = $(EQUIV) --config $(1) || [ $$? -le 2 ]
 # setup repair of the changed layout on routed wires, and the lines of its log that the make output shows
 ECO_ROUTED_REPAIR := $(CURDIR)/tools/eco_routed_repair.tcl
 ECO_PLACE_REPAIR := $(CURDIR)/tools/eco_place_repair.tcl
+ECO_SETUP_REPAIR_HOOK := $(CURDIR)/tools/eco_setup_repair.tcl
 ECO_TIMING_LINES := -e 'RCX-091'
