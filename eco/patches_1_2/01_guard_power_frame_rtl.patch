@@ -493,7 +493,7 @@ index 7d0eea3..86a5e7f 100644
          assign ctx_near[ch] = near;
          assign ctx_settle[3*ch +: 3] = settle;
 diff --git a/rtl/aci_slot_update.sv b/rtl/aci_slot_update.sv
-index 0069f69..82d996d 100644
+index 0069f69..e1450c3 100644
 --- a/rtl/aci_slot_update.sv
 +++ b/rtl/aci_slot_update.sv
 @@ -223,6 +223,16 @@ module aci_slot_update (
@@ -701,7 +701,51 @@ index 0069f69..82d996d 100644
          // position step and its limits, then X in two parts for the phase step
          if (!fine && step == 5'd10) begin
              a_re <= (gradient && nonzero) ? scale_result : 16'sd0;
-@@ -1024,29 +1098,53 @@ module aci_slot_update (
+@@ -996,6 +1070,43 @@ module aci_slot_update (
+         end
+     end
+ 
++    // Two-cycle paths. channel reaches a_re only in the fine stage's spacing (step 7), the
++    // position step (11) and the centre carrier's share (12); scale_turn, shift_turn and
++    // shift_gradient reach b_first and b_second only through the scaler at steps 3 to 6, and
++    // shift_gradient loads only at step 0; right reaches b_first only at
++    // the fine stage's step 7; channel reaches the multiplier's first stage only through GUARD,
++    // which it takes at steps 12 to 14 (pick_guard, cleared by a start), and sure and near_new
++    // only at the fine stage's steps 6 and 10. Each such load comes at least two edges after its source last
++    // changed (channel changes only on a start, which sets step to 0), and the constraints of
++    // the functional mode give these paths two cycles. These assertions check it on every edge.
++    always_ff @(posedge clk) begin
++        if (rst_n && (start || busy)) begin
++            if (fine ? (step == 5'd7) : ((step == 5'd11) || (step == 5'd12))) begin
++                assert (channel == $past(channel))
++                    else $error("update: a_re loads from the channel's context on the edge after channel changed");
++            end
++            if (!fine && (step >= 5'd3) && (step <= 5'd6)) begin
++                assert ((scale_turn == $past(scale_turn)) && (shift_turn == $past(shift_turn))
++                        && (shift_gradient == $past(shift_gradient)))
++                    else $error("update: b_first or b_second loads from the scaler on the edge after its shift choice changed");
++            end
++            if (fine && (step == 5'd7)) begin
++                assert (right == $past(right))
++                    else $error("update: b_first loads the interpolation step on the edge after right changed");
++            end
++            // the fine stage's sure and near_new load from the channel's context at its steps 6 and 10
++            if (fine && ((step == 5'd6) || (step == 5'd10))) begin
++                assert (channel == $past(channel))
++                    else $error("update: sure or near_new loads from the channel's context on the edge after channel changed");
++            end
++            // the multiplier takes the channel's GUARD only while pick_guard is set, never on a start's next edge
++            if (pick_guard) begin
++                assert (channel == $past(channel))
++                    else $error("update: the multiplier takes the channel's GUARD on the edge after channel changed");
++            end
++        end
++    end
++
+     // write back, the entries at each merge and the rest at the end
+     logic write_state;
+     logic write_entries;
+@@ -1024,29 +1135,53 @@ module aci_slot_update (
          if (!fine) begin
              wb_position = x_work;
          end
