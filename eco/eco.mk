@@ -106,7 +106,13 @@ $(@ECO@_PATCH_RESULTS)/eco_1_edit.odb: $(@ECO@_CHANGES) $(@ECO@_BASE_TARGET) flo
 	$(call @ECO@_STEP,edit,1_edit) || { tail -n 20 $(@ECO@_LOGS)/patch/eco_1_edit.log; exit 1; }
 	grep '^eco:' $(@ECO@_LOGS)/patch/eco_1_edit.log
 
-$(@ECO@_PATCH_RESULTS)/eco_2_place.odb: $(@ECO@_PATCH_RESULTS)/eco_1_edit.odb flow/eco_place.tcl flow/eco_clock.tcl $(ECO_PLACE_REPAIR)
+# the constraints that placement, repair and the final report read, by content: an exception that
+# synthesis leaves out of its reading changes no netlist, but must place and repair the change again
+$(@ECO@_DIR)/sdc.stamp: $(@ECO@_TREE)/done FORCE
+	$(call write_stamp,$@,$(@ECO@_SDC),constraints)
+
+$(@ECO@_PATCH_RESULTS)/eco_2_place.odb: $(@ECO@_PATCH_RESULTS)/eco_1_edit.odb flow/eco_place.tcl flow/eco_clock.tcl $(ECO_PLACE_REPAIR) \
+		$(@ECO@_DIR)/sdc.stamp
 	$(call @ECO@_STEP,place,2_place) || { tail -n 20 $(@ECO@_LOGS)/patch/eco_2_place.log; exit 1; }
 	grep '^eco:' $(@ECO@_LOGS)/patch/eco_2_place.log
 
@@ -126,11 +132,11 @@ $(@ECO@_PATCH_RESULTS)/6_final.odb: $(@ECO@_PATCH_RESULTS)/eco_3_route.odb flow/
 
 # the base release's repair stage and final report on the changed layout
 $(@ECO@_RESULTS)/6_final.gds: $(@ECO@_PATCH_RESULTS)/6_final.odb eco/repair.tcl flow/corner_spef.tcl flow/cut_resistance.tcl \
-		flow/final_report.tcl flow/config.mk
+		flow/final_report.tcl flow/config.mk $(if $(@ECO@_REPAIR_OPTIONS),$(ECO_SETUP_REPAIR_HOOK))
 	rm -rf $(@ECO@_RESULTS) $(@ECO@_LOGS)/eco
-	$(@ECO@_FLOW_MAKE) FLOW_VARIANT=eco ECO_SOURCE=$(@ECO@_PATCH_RESULTS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/repair.tcl \
+	$(@ECO@_FLOW_MAKE) FLOW_VARIANT=eco ECO_SOURCE=$(@ECO@_PATCH_RESULTS) $(@ECO@_REPAIR_OPTIONS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/repair.tcl \
 	    RUN_LOG_NAME_STEM=7_eco > /dev/null || { tail -n 20 $(@ECO@_LOGS)/eco/7_eco.log; exit 1; }
-	grep 'FLW-095' $(@ECO@_LOGS)/eco/7_eco.log
+	grep -e 'FLW-095' -e '^eco:' $(@ECO@_LOGS)/eco/7_eco.log
 	if [ ! -e $(@ECO@_RESULTS)/6_1_fill.odb ]; then \
 	    cp $(@ECO@_PATCH_RESULTS)/6_final.odb $(@ECO@_RESULTS)/6_1_fill.odb; \
 	    cp $(@ECO@_BASE)/6_final.sdc $(@ECO@_RESULTS)/6_1_fill.sdc; \
@@ -341,6 +347,8 @@ ECO2_WIRE_CAP_SCALE := 1.29
 ECO2_NAME := eco2
 # a new leaf's flops lie within this distance (um) of the group's first
 ECO2_LEAF_RADIUS := 250
+# the repair stage repairs setup to this margin (ns), against all exceptions of the constraints
+ECO2_REPAIR_OPTIONS := ECO_SETUP_REPAIR=0.02 ECO_SETUP_REPAIR_HOOK=$(ECO_SETUP_REPAIR_HOOK) ECO_GATE_BUFFER=sg13g2_buf_2
 ECO2_FLOW_OPTIONS := ECO_CLOCK_LEAVES="$(ECO_NAME)_clock_leaf_* $(ECO2_NAME)_clock_leaf_*" \
     ECO_WIRE_CAP_SCALE=$(ECO2_WIRE_CAP_SCALE) ECO_PLACE_REPAIR=$(ECO_PLACE_REPAIR) ECO_PLACE_TIMING_DRIVEN=1 \
     ECO_LEAF_RADIUS=$(ECO2_LEAF_RADIUS)

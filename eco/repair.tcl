@@ -64,6 +64,13 @@ remove_fillers
 global_route -start_incremental
 repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
 
+# where a release asks for it (ECO_SETUP_REPAIR, a margin in ns), the last setup misses are repaired
+# here, against every exception of the constraints, which the change's own layout steps may not all read
+if {[info exists ::env(ECO_SETUP_REPAIR)] && [worst_slack -max] < $::env(ECO_SETUP_REPAIR)} {
+  source $::env(ECO_SETUP_REPAIR_HOOK)
+  eco_setup_repair $::env(ECO_SETUP_REPAIR)
+}
+
 # the hold repair also pads ends that already meet its margin, so it runs only when one misses it
 if {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

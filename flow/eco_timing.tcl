@@ -9,6 +9,8 @@ foreach corner $::env(CORNERS) {
   }
 }
 set ::clock_tree_built 1
+# constraints that mark exceptions found after this step was settled leave them out here
+set ::eco_layout_reading 1
 read_sdc $::env(FLOW_SDC_PATH)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
