@@ -1,7 +1,7 @@
 import argparse
 import re
 
-parser = argparse.ArgumentParser(description="cells of the start layout that a change removed or moved, clock buffers it resized, and flops and clock leaves it added, as the except list of [frozen]")
+parser = argparse.ArgumentParser(description="cells of the start layout that a change removed or moved, clock buffers it resized, and flops, clock leaves and clock gates' delay buffers it added with the gates behind them, as the except list of [frozen]")
 parser.add_argument("--start", required=True, help="DEF of the layout the change started from")
 parser.add_argument("--final", required=True, help="DEF of the changed layout")
 parser.add_argument("--out", required=True)
@@ -11,6 +11,7 @@ FILL = re.compile(r"^sg13g2_(fill|decap)_")
 FLOP = re.compile(r"^sg13g2_(s?dfr|dll)")
 CLOCK_LEAF = re.compile(r"^eco\d*_clock_leaf_\d+$")
 CLOCK_BUFFER = re.compile(r"^(clkbuf_|clkload|eco\d*_clock_leaf_)")
+GATE_DELAY = re.compile(r"^eco_gate_delay\d+$")
 
 
 def components(path):
@@ -49,10 +50,26 @@ resized = sorted(name for name, (master, place) in start.items()
 added_flops = sorted(name for name, (master, place) in final.items() if FLOP.match(master) and name not in start)
 added_leaves = sorted(name for name in final if CLOCK_LEAF.match(name) and name not in start)
 
-names = removed + moved + resized + added_flops + added_leaves
+# the repair stage's delay buffers ahead of clock gates, and the gates that they drive
+added_delays = sorted(name for name in final if GATE_DELAY.match(name) and name not in start)
+delayed_gates = []
+if added_delays:
+    wanted = set(added_delays)
+    with open(args.final) as def_file:
+        for line in def_file:
+            if "eco_gate_delay" not in line or "USE CLOCK" not in line:
+                continue
+            pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line)
+            if any(cell in wanted and pin == "X" for cell, pin in pins):
+                delayed_gates += [cell.replace("\\", "") for cell, pin in pins if pin == "CLK"]
+delayed_gates = sorted(set(delayed_gates) - set(removed + moved))
+if len(delayed_gates) != len(added_delays):
+    raise SystemExit(f"frozen: {len(added_delays)} gate delay buffers but {len(delayed_gates)} gates found behind them")
+
+names = removed + moved + resized + added_flops + added_leaves + added_delays + delayed_gates
 with open(args.out, "w") as out:
     out.write("except = [\n")
     for name in names:
         out.write(f'    "{name}",\n')
     out.write("]\n")
-print(f"frozen: {len(removed)} start cells removed, {len(moved)} moved, {len(resized)} resized, {len(added_flops)} flops and {len(added_leaves)} clock leaves added")
+print(f"frozen: {len(removed)} start cells removed, {len(moved)} moved, {len(resized)} resized, {len(added_flops)} flops and {len(added_leaves)} clock leaves added, {len(added_delays)} clock gates behind a new delay buffer")
