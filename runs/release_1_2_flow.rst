@@ -476,25 +476,221 @@ to ``signoff/pending``. ``make eco2-frozen`` lists the ten leaves that the
 clock step moved, and ``make eco2-image`` finds 14 cells moved or resized
 and none added or removed against the 1.1 layout.
 
+Fifth attempt: two-cycle paths, the edit's clock leaves, and setup closed
+-------------------------------------------------------------------------
+
+Read at sign-off on the fourth attempt's layout, the 304 failing ends
+were all in the update engines and the matcher, and 68 of them, the
+worst, ran from ``channel`` (``wb_channel`` in the netlist) through the
+selection of the channel's context into ``a_re``. ``channel`` changes
+only on a start, which sets step to 0, and ``a_re`` loads from the
+channel's context only seven or more steps later; the scaler's shift
+choices and ``right`` hold likewise before each load of ``b_first`` and
+``b_second`` that depends on them. These paths got two cycles in the
+functional mode's constraints (``eco/patches_1_2/03_two_cycle_paths_sdc.patch``),
+each with an assertion in the engine, as the plan's section Two-cycle
+paths of the update engine gives; two more kinds (``channel`` into the
+multiplier's first stage, and into the fine stage's ``sure`` and
+``near_new``) were found later on the layout below. The bench, the update
+engine's unit testbench and the equivalence of netlist and patched RTL
+are unchanged by them. Each assertion was made to fail on a copy of the
+patched tree with a bad input, the unit testbench or the bench run on it:
+
+.. code-block:: text
+
+   channel changed at step 10          unit testbench: update: a_re loads from the channel's context on the
+                                       edge after channel changed (aci_slot_update.sv, assertion failed)
+   channel changed at step 12          unit testbench: update: the multiplier takes the channel's GUARD on the
+                                       edge after channel changed (24,245 times, no other assertion)
+   channel changed at fine step 9      bench, runs pilots_sparse, pilots_dense and three more: update: sure or
+                                       near_new loads from the channel's context on the edge after channel changed
+   scale_turn also set at step 2       unit testbench: update: b_first or b_second loads from the scaler on the
+                                       edge after its shift choice changed
+   right inverted at fine step 6       bench, runs tracking and random: update: b_first loads the
+                                       interpolation step on the edge after right changed
+
+The first copy with ``right`` loaded again at step 6 from the same
+comparison passed, since ``right`` did not change; the check is on
+changes, as the exception needs.
+
+With the exceptions in its reading, synthesis built 122,683 cells, about
+6,000 more than without them (115,557, the fourth attempt's count), and
+the change copied 28,127 cells instead of 25,516. The synthesis script
+now sets ``::synthesis_reading``, by which the constraints leave the
+exceptions out; layout and sign-off read them. A change of the
+exceptions alone then changes no netlist, and the change flow places the
+change again when the constraints' content changes (``sdc.stamp``).
+
+The edit met three faults of its own on the 1.2 change, each a pending
+row of the fourth attempt, and was mended in ``flow/eco_edit.tcl`` and
+``flow/eco_clock.tcl``:
+
+* The trees of the clock gates are built of inverters, and the search for
+  a leaf to copy took buffer leaves only, so every new flop of a gated
+  clock (the strike registers, the frame counter's new bit and the ring's
+  held status bits) fell back to the nearest leaf net, four of them at a
+  fanout of 9. Where no buffer leaf has room, an inverter leaf fed from its
+  own branch is copied now, which keeps the clock's sense and depth; the
+  clock step leaves inverter leaves on their branch and size.
+* A group of new flops took the eight nearest to its first, at any
+  distance: one leaf net spanned 926 by 813 um, with 233 ps of clock slew
+  at the typical corner. With ``ECO_LEAF_RADIUS`` (250 um for release 1.2)
+  a group takes only flops within that distance of its first.
+* A new load of an input port's signal could join the port's own net
+  ahead of its input buffer (``ring_in_data[22]``). A port's net is no
+  longer a candidate where its tree has another net.
+
+Release 1.1 rebuilt through the changed scripts gives the same final DEF
+(SHA-256 ``0e819a64...``), since none of the three cases arises there.
+
+The floorplan and scan check (``scripts/check_floorplan.tcl``) now follows
+inverters in the scan enable tree with their parity, as the chain trace
+already did, and fails on a flop reached through an odd number of them.
+On the fourth attempt's DEF it passes (19,984 of 19,984 reached); on a copy
+with ``rebuffer40041`` made a buffer it fails: ``scan enable reaches 1
+scan flops through an odd number of inverters``.
+
+Each layout below was judged by the flow's final report, and the marked
+ones by sign-off's ``--only`` runs as well. Rows 2 to 8 synthesized with
+the exceptions in the reading, rows 9 to 13 without:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Layout
+     - Flow's final report, WNS / TNS (ns)
+     - Sign-off setup, WNS (ns), failing ends
+     - Clocks and electrical
+   * - 1. fourth attempt (before)
+     - -0.89 / -111.7
+     - -0.80, 304
+     - slew 233 ps, fanout 9, one port unbuffered
+   * - 2. three kinds of two-cycle path, old edit
+     - -0.77 / -82.8
+     - -0.67, 182
+     - as before
+   * - 3. the same, mended edit
+     - -0.82 / -97.9
+     - -0.72, 249 (rebuilt: the same DEF)
+     - pass; frozen passes
+   * - 4. as 3, and position and place of the context into ``a_re`` as
+       two-cycle paths (the locator's write aborts the job), the position
+       step comparing ``a_re`` with the limits' distances
+     - -0.70 / -83.6
+     - not run
+     - not run
+   * - 5. as 4, the position step's ``a_re`` from the twelve low bits
+     - -1.09 / -156.8
+     - not run
+     - not run
+   * - 6. as 5, without the subtraction after the sum
+     - -0.97 / -146.4
+     - -0.83, 301
+     - pass
+   * - 7. as 4 with the position step as in 1.1
+     - -1.01 / -132.0
+     - not run
+     - not run
+   * - 8. as 3 (rows 4 to 7 taken out again)
+     - -0.82 / -97.9
+     - see row 3
+     - see row 3
+   * - 9. as 3, synthesis without the exceptions
+     - -0.22 / -4.6
+     - -0.135, 13
+     - not run
+   * - 10. as 9, with the two later kinds in every step
+     - -0.60 / -35.5
+     - not run
+     - not run
+   * - 11. as 9, the two later kinds left out of placement only
+     - -0.28 / -13.8
+     - -0.21, 73
+     - not run
+   * - 12. as 9, the two later kinds left out of placement and routed
+       repair; the repair stage repairs setup (margin 0.02 ns) against all
+       five
+     - -0.07 / -0.82
+     - +0.008, 0
+     - not run
+   * - 13. as 12, the repair at a higher price of area, and the clock gates
+       whose enable still misses take their clock through a buffer (kept)
+     - -0.03 / -0.14
+     - +0.025, 0; hold +0.069
+     - pass; frozen passes with the new list
+
+The rewrites of the position step (rows 4 to 6) are equal to 1.1's rule
+(the last one was also compared over all 2^24 pairs of twelve-bit
+operands), but each rewrite, and each exception while synthesis read
+them, changed the synthesized netlist of the whole update engine, and the
+change flow then places about 28,000 new cells again: the same sources
+read from -0.70 to -1.09 ns across rows 3 to 8, which is more than any
+one change was seen to gain. They left the path from ``a_re`` back to
+itself at 40 levels of small cells (7.7 ns of 7.8), which synthesis maps
+as ripple chains, its estimate of the layout reading the clock met with
+0.009 ns to spare. The exception on the context's position and place
+rests on the loop's bound and the locator's abort, which no bench run
+reaches (a copy whose locator write does not abort passes the bench); its
+gain was not seen apart from the spread, and it was taken out again, as
+were the rewrites.
+
+Row 9, with synthesis back at the fourth attempt's netlist, closed most
+of it: 13 ends at sign-off, seven from ``channel`` into the multiplier's
+first stage, ``near_new`` and ``sure`` (two-cycle, found here) and five
+gating checks of the matcher's read-back clock gates at -0.03 ns or
+better. Given all five kinds, the placement step (row 10) and then the
+routed repair (row 11) each took another course and ended worse. Rows 3
+and 8, which share their sources and options, gave the same layout, and
+rows 9 and 12 the same routed layout before the repair stage, so the
+spread comes from the sources, not from the run.
+The change's placement and routed repair therefore read the three kinds
+that they were settled with (``::eco_layout_reading``), and the repair
+stage, the final report, sign-off and the views read all five, which is
+the stricter way round for the layout steps. The repair stage's own
+setup repair (row 12) stopped with room to spare at the default price of
+area (RSZ-9933); at a higher price and with a buffer ahead of each clock
+gate whose enable still missed (nine of the matcher's twenty read-back
+gates, ``eco_gate_delay*``), the final report reads -0.03 ns on slot 4's
+position step, where sign-off reads +0.025 ns on the same layout. The
+flow's extraction gives nets more load than sign-off's, as it did for
+release 1.1's row ``eco-flow/setup_slack``; the flow report check lists
+it as ``eco2-flow/setup_slack``. The delay buffers and the gates behind
+them are on the frozen except list (``scripts/eco_frozen.py``). The
+hold repair that follows in the same stage did not run, hold meeting its
+0.02 ns margin (+0.069 ns at sign-off).
+
+.. code-block:: text
+
+   eco: 73 registers added, 20 removed, 2662 changed; 25516 cells copied, 0 nets reused, 2881 ends rewired
+   eco: 27787 new cells after repair (24843 of the edit's 25638 kept), 117099 held, moved 85.3 um on average
+   [INFO RCX-0911] Round 3 kept: setup slack -0.220, total -6.731, hold slack 0.061     (routed repair, 3 kinds)
+   eco: 9 clock gates take their clock through a buffer                                 (repair stage, 5 kinds)
+   frozen: 15820 start cells removed, 136 moved, 6 resized, 73 flops and 23 clock leaves added,
+           9 clock gates behind a new delay buffer
+   check_floorplan: placed utilization 69.81%, scan enable 19984 scan flops reached: pass
+
 Not run, and weaknesses
 -----------------------
 
-* Setup of the 1.2 change is open at -0.61 ns in the flow's final report,
-  and four gated clock leaves break the fanout limit (above). The density
-  fill and the project checks were not run on the 1.2 change.
+* The layout is the outcome of one course of the change's placement and
+  routed repair among several that the same kind of change gave (rows 3
+  to 13 above spread over 1 ns); the layout steps read three of the five
+  kinds of two-cycle path because, given all five, they ended worse.
+  Sign-off's margin is +0.025 ns at the slow corner, and the flow's final
+  report reads -0.03 ns on the same layout.
+* The exception on the context's position and place into ``a_re`` (row
+  4) was not kept; a bench run with a locator write on the edge before a
+  running job's position step does not exist.
 * The estimate's scale of 1.29 was measured once, on the first route of
   the change, and is set as a number for the release. The base flow's
   placement repair was not tried without the timing-driven placement on
   the routed layout, nor the timing-driven placement with the old repair.
-* Release 1.2 has no sign-off configuration yet (``signoff/pyrite_aci_eco2.toml``,
-  with its limits and ``[frozen]`` table), and ``make signoff`` and the CI
-  run do not build it. ``make eco2-frozen`` writes the except list from
-  placement. Leaf 2, which changed branch and size without moving, and
-  leaves 1, 3 and 4, which changed size in place, are not on it, and whether
-  sign-off's clock tree item counts them was not seen.
-* The matcher's unit testbench has no 1.2 target.
 * The clock step judges at the placement's estimate, which reads a branch's
   shift about three times smaller than the routed layout does, and it
-  cannot keep a branch that it routes again at its old capacitance. Skew
-  is 0.339 ns against 1.0's 0.266 ns.
-* The setup row of slot 4 is open (above).
+  cannot keep a branch that it routes again at its old capacitance.
+* The nine delay buffers ahead of the matcher's read-back clock gates make
+  their ten registers each about 0.1 ns later; their paths were read
+  only through sign-off's slack, clocks and electrical checks.
+* The setup row of release 1.1's layout (``eco-flow/setup_slack``) is open
+  (section The setup row of slot 4).
