@@ -342,11 +342,125 @@ was run.
      - 0
      - not read
      - not read
+   * - 1.2 change, three kinds of two-cycle path, old edit
+     - 1.2 netlist with the exceptions read, 121,645 cells
+     - GDS with fill
+     - -0.77
+     - -82.8
+     - +0.016
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.2 change, the same, mended edit (rebuilt once: the same layout)
+     - as above
+     - GDS with fill
+     - -0.82
+     - -97.9
+     - +0.060
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.2 change, context's position into a_re two-cycle, position step compares the limits' distances
+     - as above, RTL rewritten
+     - GDS
+     - -0.70
+     - -83.6
+     - +0.059
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.2 change, position step's a_re from twelve low bits
+     - as above, RTL rewritten
+     - GDS
+     - -1.09
+     - -156.8
+     - +0.047
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.2 change, without the subtraction after the sum
+     - as above, RTL rewritten
+     - GDS
+     - -0.97
+     - -146.4
+     - +0.042
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.2 change, context's position two-cycle, position step as in 1.1
+     - as above
+     - GDS
+     - -1.01
+     - -132.0
+     - +0.054
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.2 change, synthesis without the exceptions
+     - 1.2 netlist, 115,557 cells
+     - GDS with fill
+     - -0.22
+     - -4.6
+     - +0.061
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.2 change, five kinds in every layout step
+     - as above
+     - GDS
+     - -0.60
+     - -35.5
+     - +0.076
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.2 change, two later kinds out of placement only
+     - as above
+     - GDS with fill
+     - -0.28
+     - -13.8
+     - +0.060
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.2 change, two later kinds out of placement and routed repair, setup repair in the repair stage
+     - as above
+     - GDS
+     - -0.07
+     - -0.82
+     - +0.061
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.2 change, as above, repair at a higher price of area and clock-gate delay buffers (d1df686)
+     - as above
+     - GDS with fill
+     - -0.03
+     - -0.14
+     - +0.069 (sign-off)
+     - not read
+     - 0
+     - not read
+     - not read
 
 The 1.2 rows give the flow's final report of the 1.2 change flow on the
 1.1 layout, first with an empty patch set and then with the 1.2 patches
 (run records Release 1.2 change flow and Release 1.2). Sign-off read
--0.80 ns on the last one.
+-0.80 ns on the scaler selects' layout; the rows after it are the fifth
+attempt (run record Release 1.2 change flow, section Fifth attempt), on
+which sign-off read -0.67, -0.72, -0.83, -0.135, -0.21, +0.008 and, on
+the last, +0.025 ns. Their hold is the routed repair's reading unless
+marked.
 
 The seven rows of the 1.1 change give the flow's final report of each
 layout of the change on the 1.0 database (run record Release 1.1); sign-off
