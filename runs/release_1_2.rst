@@ -9,11 +9,13 @@ release 1.1 made into one template that takes its base release and patch
 set as inputs (run record Release 1.2 change flow). Releases 1.0 and 1.1
 stay as they were signed off.
 
-Release 1.2 is not signed off. No clean-checkout ``make signoff`` of it
-has run. Its whole sign-off ran once in the working tree, on the layout
-of the commit that this record names (section Sign-off in the working
-tree), and left setup, the fanout of four clock leaves and the goal on
-the testbench time open.
+Release 1.2 is not signed off yet. Its whole sign-off ran once in the
+working tree, on the fourth attempt's layout (section Sign-off in the
+working tree), and failed setup, clocks, electrical and the record. A
+fifth attempt closed setup and mended the change flow's clock leaves and
+port loads (section Layout); on its layout, commit d1df686, sign-off's
+checks run so far pass, and the clean-checkout release run of that commit
+is recorded in section Release run.
 
 Rules
 -----
@@ -134,6 +136,12 @@ Checks
        restarts 2, power-test rejections 6, match in place 1, replacement
        1, closing-symbol alignments 1
      - pass
+   * - Assertions of the two-cycle paths
+     - five kinds of path in the update engine (plan, Two-cycle paths of
+       the update engine): none fires in the twelve runs or the update
+       engine's unit testbench; each fires on a copy of the RTL that
+       breaks its premise (run record Release 1.2 change flow)
+     - pass
 
 Each unit testbench was seen to fail on a deliberately wrong copy of the
 RTL, and the reach check on the workload without the 1.2 cases.
@@ -141,16 +149,17 @@ RTL, and the reach check on the workload without the 1.2 cases.
 Layout
 ------
 
-The change flow (run record Release 1.2 change flow) applied both patch
-sets to a copy of the tree, synthesized it with release 1.1's script and
-edited the routed 1.1 database after its repair stage:
+The change flow (run record Release 1.2 change flow) applies both patch
+sets to a copy of the tree, synthesizes it with release 1.1's script and
+edits the routed 1.1 database after its repair stage. On commit d1df686:
 
 .. code-block:: text
 
    eco: 73 registers added, 20 removed, 2662 changed; 25516 cells copied, 0 nets reused, 2881 ends rewired
-   eco: 27879 new cells after repair (24857 of the edit's 25621 kept), 117099 held, moved 86.4 um on average
-   eco: 36630 nets to route again
-   frozen: 15820 start cells removed, 118 moved, 10 resized, 73 flops and 6 clock leaves added
+   eco: 27787 new cells after repair (24843 of the edit's 25638 kept), 117099 held, moved 85.3 um on average
+   eco: 9 clock gates take their clock through a buffer
+   frozen: 15820 start cells removed, 136 moved, 6 resized, 73 flops and 23 clock leaves added,
+           9 clock gates behind a new delay buffer
 
 The guard rescheduled the datapath of each slot's update engine, so the
 equivalence sweep finds most of its registers changed and the edit
@@ -163,6 +172,18 @@ the 1.1 layout.
    :width: 480
    :alt: removed cells red in five clusters, the slots' update engines, new cells blue spread around them
 
+Four attempts (a placement repair of the new logic, a more aggressive
+one, a timing-driven placement of the new cells, and the step decode
+moved into registers in the RTL) left setup at -0.80 ns at sign-off. The
+fifth gave five kinds of path in the update engines two cycles in the
+functional mode's constraints, each with an assertion, kept synthesis at
+its netlist by leaving those exceptions out of its reading, and repaired
+setup in the change's repair stage against all of them; the flow's
+final report then reads -0.03 ns (TNS -0.14 ns) and sign-off +0.025 ns.
+The same attempt mended the edit's clock leaves for gated clocks and far
+groups of new flops and its port loads, which had broken fanout, clock
+slew and port buffering.
+
 .. list-table:: Layout figures before and after the change
    :header-rows: 1
    :widths: 40 20 20 20
@@ -174,40 +195,28 @@ the 1.1 layout.
    * - cells at synthesis
      - 112,188
      - 112,673
-     - 115,545
+     - 115,557
    * - register skew, slow / typical / fast (ns)
      - 0.266 / 0.200 / 0.170
      - 0.639 / 0.437 / 0.318
-     - 0.327 / 0.244 / 0.212
-   * - register insertion, slow, min to max (ns)
-     - 2.076 to 2.342
-     - 1.780 to 2.419
-     - 2.086 to 2.413
+     - see section Release run
    * - setup, flow's final report (ns)
      - +0.03
      - -0.03
-     - -0.89 (TNS -111.7)
+     - -0.03 (TNS -0.14)
+   * - setup, sign-off (ns)
+     - +0.134
+     - +0.109
+     - +0.025
    * - router violations
      - 0
      - 0
      - 0
 
-The clock step feeds the new leaves of 1.1 and 1.2 from tree nets whose
-insertion delay matches the registers around them, which brings the skew
-most of the way back to release 1.0's. Setup is not met: the new cells of
-the update engines were placed around the held layout, and four attempts
-(a placement repair of the new logic, a more aggressive one, a
-timing-driven placement of the new cells, and the step decode moved into
-registers in the RTL) took the flow's final report from -1.91 ns to
--0.61 ns at best and -0.89 ns on the current RTL. The edit also met two
-cases that release 1.1 had not: flops of several clocks grouped on one
-leaf (fixed) and gated clock trees without a free branch (its fallback
-leaves four leaves at a fanout of 9).
-
 Sign-off in the working tree
 ----------------------------
 
-``signoff run signoff/pyrite_aci_eco2.toml`` ran whole in the working
+On the fourth attempt's layout, ``signoff run signoff/pyrite_aci_eco2.toml`` ran whole in the working
 tree on the layout that commit ab1ef14 builds (the sources of the layout
 are those of 76c8dfa; the later commits before it change records only),
 from 08:42 to 09:46 UTC, 1 h 04 min at four jobs, with project checks,
@@ -288,11 +297,19 @@ In the working tree, ``make release-layouts`` found the final DEF and
 the filled GDS of releases 1.0 and 1.1, rebuilt through the template,
 equal to those of their signed-off layouts (``runs/release_layouts.txt``).
 
+Release run
+-----------
+
+``make signoff SIGNOFF_RECORD=--record`` started in a clean clone of
+commit d1df686, with an empty build folder beside the locked limits, at
+14:44 UTC on 2026-12-26. It had not ended when this section was written.
+
 Not run, and open
 -----------------
 
-* No clean-checkout release run of 1.2, so its whole sign-off, project
-  checks and release bars have not run as the release rule asks.
+* The release run of d1df686 has not ended, so its whole sign-off,
+  project checks and release bars have not run on the layout of the
+  fifth attempt.
 * The kit's extra DRC rules on the filled 1.2 GDS.
 * The mutant draw of the 1.2 configuration was not examined for
   survivors beyond what the working-tree sign-off reports.
