@@ -124,9 +124,16 @@ change on the routed 1.1 layout. For the chip it changes this:
   stage places the tone again (interface description, slot registers).
 * The outline, the pins and their order, the power grid, the SRAMs and the
   clock tree's buffers are those of release 1.1, as the 1.2 sign-off's
-  frozen check compares them with the 1.1 DEF. The change rebuilt most of
-  the slots' update engines: the figures of cells removed, added and moved
-  are in the run record Release 1.2.
+  frozen check compares them with the 1.1 DEF, but for the listed leaves
+  and nine delay buffers ahead of clock gates of the locator's read-back
+  registers. The change rebuilt most of the slots' update engines: the
+  figures of cells removed, added and moved are in the run record Release
+  1.2.
+* The functional mode's constraints give five kinds of path inside the
+  update engines two cycles (the specification, section Two-cycle paths
+  of the update engine). A chip-level timing run that reads the block
+  flat must read the block's constraints with them; the hand-off views
+  are written with them.
 * The clock leaves that release 1.1 added, and release 1.2's own, are fed
   from tree nets whose insertion delay matches the registers around them,
   which takes the registers' skew at the slow corner from 0.639 ns in 1.1
