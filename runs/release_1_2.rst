@@ -199,7 +199,11 @@ slew and port buffering.
    * - register skew, slow / typical / fast (ns)
      - 0.266 / 0.200 / 0.170
      - 0.639 / 0.437 / 0.318
-     - see section Release run
+     - 0.359 / 0.262 / 0.226
+   * - register insertion, slow, min to max (ns)
+     - 2.076 to 2.342
+     - 1.780 to 2.419
+     - 2.082 to 2.441
    * - setup, flow's final report (ns)
      - +0.03
      - -0.03
@@ -300,19 +304,84 @@ equal to those of their signed-off layouts (``runs/release_layouts.txt``).
 Release run
 -----------
 
-``make signoff SIGNOFF_RECORD=--record`` started in a clean clone of
-commit d1df686, with an empty build folder beside the locked limits, at
-14:44 UTC on 2026-12-26. It had not ended when this section was written.
+``make signoff SIGNOFF_RECORD=--record`` ran in a clean clone of commit
+d1df686, with an empty build folder, beside the locked limits, from 14:44
+UTC on 2026-12-26. The kit's extra DRC rules ran beside it on one core
+(section Extra DRC rules below), and nothing else. It rebuilt release 1.0
+from synthesis to its filled GDS, release 1.1's change on it, showed both
+final DEF files and filled GDS equal to their release runs', ran the 1.2
+unit testbenches and review runs, synthesized the patched tree for both
+kits, made the 1.2 change on the 1.1 layout and ran its whole sign-off:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_RECORD=--record   (clean clone of d1df686)
+   == flow passed, 235 s
+   == eco-layout passed, 661 s
+   == release-layouts passed, 49 s          1.0 and 1.1 final DEF and filled GDS as released
+   == eco2-match-unit passed, 92 s
+   == unit-update passed, 16 s
+   == unit-frame passed, 189 s
+   == review-runs FAILED, 103 s             review_r48, review_r49 (listed)
+   == eco2-synthesis passed, 39 s
+   == eco2-layout passed, 786 s
+   PASS  bench        16 of 16 items passed  the runs took 52 s in all
+   PASS  slack        39 of 39 items passed
+   PASS  mutants      2 of 2 items passed    survivors 0, 28, 99, 101, 104, 106
+   SIGNOFF PASS pyrite_aci_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+   figures: bench_increase_db=0 bench_cancellation_db=32.2 synth_cells=1.1554e+05 power_mw=58.416
+            setup_slack_ns=0.025068 hold_slack_ns=0.069218 exceptions=26 multicycles=3
+   == eco2-sign-off passed, 4074 s
+
+Every check passed: lock, design, size, structure, crossings, placement,
+parasitics, electrical, equivalence, bench, corners, slack, grid,
+antenna, constrained, clocks, exceptions, sdc, coverage, macros, frozen,
+LVS, DRC (main and density rules), power (58.4 mW), routing, IR drop,
+gate-level runs, the rtl comparison, mutants and goals. The change's
+final DEF is the one the working tree built (SHA-256 ``32a82333...``),
+and ``scripts/gds_same.py`` found its filled GDS equal to the working
+tree's (25,476,631 records, 220 dated ones left out).
+
+The mutant draw's survivors are the six of release 1.1's draw, each with
+the reason that the run record Mutant survivors gives; mutant 27 of the
+1.2 draw is killed by the tracking run's switched-off tone.
+
+The twelve runs took 52 s inside this whole sign-off, over the 40 s of
+the specification: the sign-off ran its checks four at a time, and the
+kit's extra DRC rules ran beside it. That figure is open.
+
+The project's checks on the 1.2 layout followed:
+
+.. code-block:: text
+
+   == eco2-flow-reports passed, 50 s         9 passed, 1 listed as pending (setup_slack, -0.03 ns)
+   == eco2-flow-check passed, 113 s          placed utilization 69.81%, scan enable to all 19,984 scan flops
+   == eco2-scan-sim passed, 3 s              16 chains pass, 19984 of 19984 scan flops in chains
+   == eco2-equiv passed, 141 s               EQUIVALENT, routed netlist against the patched RTL
+   == eco2-reset-sim passed, 9 s
+   == eco2-cross-kit passed, 51 s            250000 core_clk cycles, 0 mismatches; ring 39062 cycles, 0
+   == eco2-cross-kit-reach passed, 19 s      guard: strike 10, stop 3, resume 1, restart 2;
+                                             match: reject 6, in place 1, replace 1; frame: closing 1, third 1
+   == eco2-port-record passed, 37 s
+   == eco2-views passed, 220 s
+   == eco2-integration-figures passed, 730 s  register skew 0.359 / 0.262 / 0.226 ns (slow / typical / fast)
+
+The skew of the registers is 0.359 ns at the slow corner, against 0.639
+ns in release 1.1, 0.266 ns in release 1.0 and 0.327 ns on the fourth
+attempt's layout; which registers set its ends on this layout was not
+read.
 
 Not run, and open
 -----------------
 
-* The release run of d1df686 has not ended, so its whole sign-off,
-  project checks and release bars have not run on the layout of the
-  fifth attempt.
-* The kit's extra DRC rules on the filled 1.2 GDS.
-* The mutant draw of the 1.2 configuration was not examined for
-  survivors beyond what the working-tree sign-off reports.
+* The release bars of the release run (``signoff run --release``) had not
+  ended when this record was written.
+* The twelve runs took 52 s inside the whole sign-off, over 40 s; they
+  were not timed alone on this commit.
+* The kit's extra DRC rules run on the working tree's filled GDS, equal to
+  the release run's by ``scripts/gds_same.py``; they had not ended when
+  this record was written.
+* The test command has not run as a whole on the commits after ab1ef14.
 * The changed twelve runs in the four-state simulator.
 * R27 (a weaker tone placed before a stronger neighbour cancels) has no
   case of its own; FEF parts (R15) and R44 stay listed.
