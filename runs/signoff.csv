@@ -32,3 +32,21 @@ pyrite_aci_eco,setup_slack_ns,0.109423
 pyrite_aci_eco,synth_cells,112673
 pyrite_aci_eco,timed_endpoints,95361
 pyrite_aci_eco,wire_length_um,8.96162e+06
+pyrite_aci_eco2,bench_cancellation_db,32.2
+pyrite_aci_eco2,bench_cells_per_clock,1
+pyrite_aci_eco2,bench_increase_db,0
+pyrite_aci_eco2,bench_latency_cycles,12
+pyrite_aci_eco2,cell_area_um2,2.44347e+06
+pyrite_aci_eco2,core_area_um2,6.0804e+06
+pyrite_aci_eco2,die_area_um2,6.3894e+06
+pyrite_aci_eco2,excepted_endpoints,17536
+pyrite_aci_eco2,exceptions,26
+pyrite_aci_eco2,hold_slack_ns,0.069218
+pyrite_aci_eco2,max_delays_ns,7.8
+pyrite_aci_eco2,multicycles,3
+pyrite_aci_eco2,period_ns,7.8125
+pyrite_aci_eco2,power_mw,58.4162
+pyrite_aci_eco2,setup_slack_ns,0.025068
+pyrite_aci_eco2,synth_cells,115545
+pyrite_aci_eco2,timed_endpoints,95669
+pyrite_aci_eco2,wire_length_um,9.64212e+06
