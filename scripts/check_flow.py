@@ -20,6 +20,13 @@ STAGES = {
 SDC_WARNING = re.compile(r"\[WARNING STA-\d+\].*(not found|no match|matches nothing)", re.IGNORECASE)
 SETUP_WARNING = re.compile(r"Warning: There (?:is|are) (\d+) (unconstrained endpoints?|unclocked register/latch pins?)")
 
+# a listed slack row opens its reason with the slack it allows, for example "worst -0.03 ns"
+ROW_FIGURE = re.compile(r"worst ([+-]?\d+(?:\.\d+)?) ns\b")
+
+# row figures are copied from the flow's final report, which prints slack to 0.01 ns, so a row can lie
+# up to 5 ps from the metric that this check reads
+SLACK_TOLERANCE = 0.005
+
 
 def read_pending(path):
     keys = {}
@@ -77,11 +84,23 @@ def slack_items(args, stage):
         setup_tns = float(metrics.get(f"{prefix}__timing__setup__tns", 0.0))
         hold_tns = float(metrics.get(f"{prefix}__timing__hold__tns", 0.0))
     except (OSError, ValueError, KeyError) as error:
-        return {"slack": (1, f"no slack in {metrics_path}: {error}")}
-    return {
+        return {"slack": (1, f"no slack in {metrics_path}: {error}")}, {}
+    items = {
         "setup_slack": (int(setup < 0), f"worst {setup:+.3f} ns, total {setup_tns:.2f} ns"),
         "hold_slack": (int(hold < 0), f"worst {hold:+.3f} ns, total {hold_tns:.2f} ns"),
     }
+    return items, {"setup_slack": setup, "hold_slack": hold}
+
+
+def listed_slack(worst, reason):
+    match = ROW_FIGURE.match(reason)
+    if not match:
+        return "FAIL", "its pending row gives no figure in the form 'worst -0.03 ns'"
+    allowed = float(match.group(1))
+    excess = round(allowed - worst, 6)
+    if excess > SLACK_TOLERANCE:
+        return "FAIL", f"{excess * 1000:.1f} ps worse than the {allowed:+.3f} ns that its pending row allows"
+    return "listed", f"its pending row allows {allowed:+.3f} ns"
 
 
 def drc_items(args):
@@ -123,33 +142,35 @@ def main():
 
     args.out.mkdir(parents=True, exist_ok=True)
     items = layout_items(args, args.stage, args.out)
-    items.update(slack_items(args, args.stage))
+    slack, worst = slack_items(args, args.stage)
+    items.update(slack)
     if args.stage == "final":
         items.update(drc_items(args))
 
     pending = {key.split("/", 1)[1]: reason for key, reason in read_pending(args.pending).items()
                if key.startswith(args.pending_key + "/")}
-    passed = failed = listed = 0
+    counts = {"pass": 0, "listed": 0, "FAIL": 0}
     for name, (count, detail) in sorted(items.items()):
         if count == 0:
             verdict = "pass"
-            passed += 1
-        elif name in pending:
-            verdict = "listed"
-            listed += 1
-        else:
+        elif name not in pending:
             verdict = "FAIL"
-            failed += 1
+        elif name in worst:
+            verdict, judgement = listed_slack(worst[name], pending[name])
+            detail = f"{detail}; {judgement}"
+        else:
+            verdict = "listed"
+        counts[verdict] += 1
         print(f"{verdict:6} {args.pending_key}/{name}: {detail}")
 
     # a pending row with nothing failing under it is stale
     for name in sorted(pending):
         if items.get(name, (0, ""))[0] == 0:
             print(f"FAIL   {args.pending_key}/{name}: listed in {args.pending}, but nothing fails under it at stage {args.stage}")
-            failed += 1
+            counts["FAIL"] += 1
 
-    print(f"check_flow ({args.stage}): {passed} passed, {listed} listed as pending, {failed} failed")
-    return 1 if failed else 0
+    print(f"check_flow ({args.stage}): {counts['pass']} passed, {counts['listed']} listed as pending, {counts['FAIL']} failed")
+    return 1 if counts["FAIL"] else 0
 
 
 if __name__ == "__main__":
