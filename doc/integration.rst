@@ -269,9 +269,14 @@ Clocks
 The two clocks are asynchronous and need no phase relation. Every crossing
 between them is inside the block and uses request and acknowledge handshakes
 with two-flop synchronizers. Each clock has its own tree inside the block,
-with clock gates behind it. The times that the interface description gives
-in microseconds (the 2 us rule for register writes and read-back) assume
-both clocks at their ``func`` frequencies.
+with clock gates behind it. Only the ``func`` frequencies are supported.
+The port behaviour is specified at them, and the times that the interface
+description gives in microseconds (the 2 us rules for register writes,
+``config_synced`` and read-back) rest on ``ring_clk`` at 20 MHz and
+``core_clk`` at 128 MHz. The core reset's status hold-off of 64
+``core_clk`` cycles also rests on the ratio, because it covers the ring's
+capture of the held status word only while three ``ring_clk`` periods fit
+in it, which at 128 MHz needs ``ring_clk`` above about 6 MHz.
 
 The insertion delay of a sink is the clock's arrival at its clock pin from
 the edge at the block's clock pin, taken midway between the early and the
@@ -546,10 +551,12 @@ The block is one node of the register ring and answers node 3, the value
 of ``RING_NODE`` in the routed netlist. Another node number needs a new
 layout. The number must differ from that of every other node on the same
 ring. A frame addressed to node 3 with the response bit clear is answered
-in place, and every other frame is forwarded unchanged. Either way the
-frame leaves one ``ring_clk`` cycle after it entered, and the frame order
-is kept. Idle cycles drive ``ring_out_valid`` and ``ring_out_data`` to 0.
-The frame format and the registers are in the interface description.
+in place, and every other frame is forwarded unchanged. Either way a
+frame sampled at ``ring_clk`` edge k is driven on ``ring_out_valid`` and
+``ring_out_data`` from edge k and taken by the next node at edge k + 1,
+and the frame order is kept. Idle cycles drive ``ring_out_valid`` and
+``ring_out_data`` to 0. The frame format and the registers are in the
+interface description.
 
 
 Open items

@@ -272,9 +272,10 @@ the frame on with bit 26 set and bits [15:0] replaced by the register's
 value after the write. Bits [31:27] and [25:16] of a response are those of
 the request. Every other frame, including a response that carries this
 node's number, is forwarded unchanged. ``ring_out_valid`` and
-``ring_out_data`` are registered, so a frame sampled at ``ring_clk`` edge k
-leaves at edge k + 1 whether it is served or forwarded, and the frame order
-is kept. Idle cycles drive ``ring_out_valid`` and ``ring_out_data`` to 0.
+``ring_out_data`` are registered once, so a frame sampled at ``ring_clk``
+edge k is driven on them from edge k and taken by the next node at edge
+k + 1, whether it is served or forwarded, and the frame order is kept.
+Idle cycles drive ``ring_out_valid`` and ``ring_out_data`` to 0.
 
 
 Register map
@@ -453,7 +454,13 @@ assignment.
 The read-only registers are the ring's copy of the core's status image.
 They read 0 after a ring reset until the first image arrives, and they
 keep their last values through a core reset until a new image arrives. A
-change in the core is seen in them within 2 us.
+change in the core is seen in them within 2 us of the ``core_clk`` edge at
+which the core makes it (a flag at the cell that raises it, a slot at the
+end of its update or at the locator's write to it, a window end's table
+valid bit and noise at the end of its processing). During a channel's
+processing, ``SLOT_POS`` and ``SLOT_FRAC`` can show each slot before,
+between or after the processing's writes to it. All are final within 2 us
+after the processing ends.
 
 Status bits
 -----------
@@ -465,8 +472,10 @@ since the last ring reset. Only the ring reset clears it.
 latest status image reports that the core has captured a configuration
 image since its own reset, and the core has acknowledged a configuration
 image equal to the current registers. A write that changes a register
-clears it until an image loaded after the write has been acknowledged. A
-ring reset clears it with ``status_fresh``.
+clears it until an image loaded after the write has been acknowledged,
+and it reads 1 again within 2 us of the ``ring_clk`` edge that samples
+the write while no other write or reset intervenes. A ring reset clears
+it with ``status_fresh``.
 
 A core reset does not clear either bit directly, because no flop of one
 domain is reset by the other domain's reset. The first status image that
@@ -486,9 +495,9 @@ Register writes and the core
 The ring holds every register. The core works from a copy that it receives
 as a whole image, so a symbol always sees one consistent image. A write is
 applied by the core at every symbol start that begins at least 2 us after
-the write frame entered ``ring_in_data``. A symbol that starts earlier sees
-either the old or the new value, and the order is free. Of two writes, a
-symbol never sees the later one without the earlier one.
+the ``ring_clk`` edge that samples the write frame. A symbol that starts
+earlier sees either the old or the new value, and the order is free. Of
+two writes, a symbol never sees the later one without the earlier one.
 
 Each channel captures the image at its own symbol starts.
 
