@@ -259,12 +259,26 @@ frame rule of release 1.2.
      - Near a pilot both neighbour scores approach each other, and a
        tone 0.22 carrier right of a continual pilot was placed 0.2 left
        of it. The loop then locks on the alias 0.8 away and adds 5.3
-       dB.
+       dB. With Dx 12 and a tone 0.9 carrier below a continual pilot
+       whose partner across the tone gets leakage 3.8 dB below the
+       noise, residuals at the floor set the vote and a partner of two
+       noise samples passed the quiet test. The tones were placed 0.8
+       and 1.6 carriers off, on the alias, and added 0.8 to 2.7 dB.
      - high
-     - Fixed. The side comes from the sign of the two nearest pilots'
-       residuals in one symbol (vote). Without a vote, near needs a
-       score margin of half an octave or an offset under 3/16 carrier.
-     - fractions (tones beside continual pilots on both sides)
+     - Partly fixed. The side comes from the sign of the two nearest
+       pilots' residuals in one symbol (vote), counted only when both
+       lie three octaves above the noise floor. Without a vote, near
+       needs a score margin of half an octave or an offset under 3/16
+       carrier. A partner b below three octaves also sets near only for
+       an offset of at most 3/16 carrier. A tone
+       whose partner lies 3 dB or more below the noise is tracked and
+       not subtracted. Open for a partner between 3 dB below and 13 dB
+       above the noise, and for a tone 3/4 to 2 carriers from the pilot,
+       where the scatter of one or two samples of the partner can still
+       place the tone in the alias range, in up to a fifth of the
+       placements (specification, Settling and cancellation).
+     - fractions (tones beside continual pilots on both sides),
+       review_r26; the open range has no case
    * - R27
      - The fine stage read the raw pilot error, which a stronger tone
        14 carriers away dominates: 16 of 36 weaker tones 10 dB down

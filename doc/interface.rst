@@ -443,7 +443,13 @@ The
 position that a slot reads back is the locator's at assignment, then the
 fine stage's placement of each pass, and once tracking is 1 the loop's,
 which stays within 3/8 carrier of the last placement (the specification,
-section Interferer slots). In release 1.2 a single strike of the
+section Interferer slots). A slot whose partner pilot lies less than
+three octaves above the noise floor reads back cancelling 0, unless its
+fine stage placed the tone within 3/16 carrier of the nearest pilot (the
+specification, section Fine stage). Beside a continual pilot whose
+partner across the tone lies in the noise it reads back tracking 1 at a
+position that is not the tone's and can lie more than a carrier from it.
+In release 1.2 a single strike of the
 subtraction guard leaves a slot cancelling. From its second strike in a
 row the slot reads back cancelling 0 until K - 1 updates in a row have
 found no strike (the specification, section Subtraction guard). After K
