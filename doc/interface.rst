@@ -206,7 +206,9 @@ specification, section Symbols and protocol.
        symbol.
    * - symbol start at a carrier other than 0
      - Passes through as above. The protocol error flag of the channel is
-       set.
+       set. A start at or beyond the last carrier is a symbol of that one
+       cell, so the cells after it are error cells, and the channel's next
+       start does not cut it and counts its gap from the start cell.
    * - carrier out of order, repeated, or beyond the last carrier
      - The cell is output unchanged with weight 0 and sets the protocol
        error flag of its channel. A current NORMAL symbol is broken. Its
@@ -443,10 +445,9 @@ The
 position that a slot reads back is the locator's at assignment, then the
 fine stage's placement of each pass, and once tracking is 1 the loop's,
 which stays within 3/8 carrier of the last placement (the specification,
-section Interferer slots). In release 1.2 a single strike of the
-subtraction guard leaves a slot cancelling. From its second strike in a
-row the slot reads back cancelling 0 until K - 1 updates in a row have
-found no strike (the specification, section Subtraction guard). After K
+section Interferer slots). From a strike of the subtraction guard on, the
+slot reads back cancelling 0 until K - 1 updates in a row have found no
+strike (the specification, section Subtraction guard). After K
 strikes in a row it reads back tracking 0 until its fine stage has placed
 the tone again, and its position then follows the fine stage as after an
 assignment.
