@@ -206,7 +206,9 @@ specification, section Symbols and protocol.
        symbol.
    * - symbol start at a carrier other than 0
      - Passes through as above. The protocol error flag of the channel is
-       set.
+       set. A start at or beyond the last carrier is a symbol of that one
+       cell, so the cells after it are error cells, and the channel's next
+       start does not cut it and counts its gap from the start cell.
    * - carrier out of order, repeated, or beyond the last carrier
      - The cell is output unchanged with weight 0 and sets the protocol
        error flag of its channel. A current NORMAL symbol is broken. Its
@@ -450,10 +452,9 @@ fine stage placed the tone within 3/16 carrier of the nearest pilot (the
 specification, section Fine stage). Beside a continual pilot whose
 partner across the tone lies in the noise it reads back tracking 1 at a
 position that is not the tone's and can lie more than a carrier from it.
-In release 1.2 a single strike of the
-subtraction guard leaves a slot cancelling. From its second strike in a
-row the slot reads back cancelling 0 until K - 1 updates in a row have
-found no strike (the specification, section Subtraction guard). After K
+From a strike of the subtraction guard on, the
+slot reads back cancelling 0 until K - 1 updates in a row have found no
+strike (the specification, section Subtraction guard). After K
 strikes in a row it reads back tracking 0 until its fine stage has placed
 the tone again, and its position then follows the fine stage as after an
 assignment.
