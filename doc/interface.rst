@@ -180,8 +180,12 @@ Each symbol of a channel is sent as one burst, starting at carrier 0 with
 drop inside a burst. A symbol of another channel may start in the cycle
 after a last carrier. Two symbols of one channel must be at least 1,536
 ``core_clk`` cycles apart, from the edge of the first symbol's last cell to
-the edge of the next one's start cell. A start that cuts an open symbol of
-its own channel is always early, since the cut symbol ends at that start.
+the edge of the next one's start cell. A symbol that is cut before its last
+carrier by the start of another channel's symbol, and was not passed
+through, also needs 256 cycles from the edge of that start to the edge of
+its channel's next start cell, because its slot update begins at the cut.
+A start that cuts an open symbol of its own channel is always early, since
+the cut symbol ends at that start.
 
 Protocol errors
 ---------------
@@ -198,7 +202,8 @@ specification, section Symbols and protocol.
    * - Input
      - Outcome
    * - symbol start less than 1,536 cycles after the channel's previous
-       symbol
+       symbol, or less than 256 cycles after the start that cut the
+       channel's previous symbol, unless that symbol was passed through
      - The symbol passes through unchanged, with the noise-only weight.
        Its noise estimate is the one taken at the channel's last symbol
        start that was not early. The ``STATUS`` early flag of the channel
@@ -219,7 +224,9 @@ specification, section Symbols and protocol.
      - As above, without a symbol to break.
    * - symbol start before the current symbol reached its last carrier
      - The current symbol is cut, and a cut NORMAL symbol is treated as
-       broken. The new symbol starts under the rules above.
+       broken. The new symbol starts under the rules above. Unless the cut
+       symbol was passed through, its channel's next start is early when it
+       comes within 256 cycles of this one.
 
 Cell output
 ===========
