@@ -269,15 +269,23 @@ ci: | build
 	after_both eco-flow eco2-synthesis eco2-flow $(MAKE) --no-print-directory eco2-repair; \
 	after eco2-flow eco2-flow-reports $(MAKE) --no-print-directory eco2-flow-reports ECO2_CHECKS_DIR=$(CI_DIR)/eco2; \
 	after eco2-flow eco2-equivalence $(MAKE) --no-print-directory eco2-equiv; \
+	step eco3-tree $(MAKE) --no-print-directory eco3-tree; \
+	after eco3-tree eco3-units $(MAKE) --no-print-directory -j 3 eco3-match-unit eco3-unit-update eco3-unit-frame; \
+	after eco3-tree eco3-sign-off $(SIGNOFF) run $(ECO3_CONFIG) --only $(ECO_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_eco3; \
+	after eco3-tree eco3-synthesis $(MAKE) --no-print-directory eco3-synth; \
+	after_both eco2-flow eco3-synthesis eco3-flow $(MAKE) --no-print-directory eco3-repair; \
+	after eco3-flow eco3-flow-reports $(MAKE) --no-print-directory eco3-flow-reports ECO3_CHECKS_DIR=$(CI_DIR)/eco3; \
+	after eco3-flow eco3-equivalence $(MAKE) --no-print-directory eco3-equiv; \
 	$(call close_steps,$(CI_DIR))
 
-# whole sign-off of the current release, 1.2: every build from a clean checkout, releases 1.0 and 1.1
-# shown equal to their signed-off layouts, then release 1.2's sign-off, its project checks, and its
-# release bars when nothing is open. The whole sign-offs of 1.0 and 1.1 are make signoff-1.0 and
-# make signoff-1.1.
+# whole sign-off of the current release, 1.3: every build from a clean checkout, releases 1.0, 1.1
+# and 1.2 shown equal to their signed-off layouts, then release 1.3's sign-off, its project checks, and
+# its release bars when nothing is open. The whole sign-offs of the earlier releases are make
+# signoff-1.0, make signoff-1.1 and make signoff-1.2.
 SIGNOFF_DIR := build/signoff
 PROJECT_CHECKS := flow-reports flow-check scan-sim equiv-scan reset-sim cross-kit port-record views-1.0 integration-figures
 ECO2_UNITS := eco2-match-unit unit-update unit-frame review-runs
+ECO3_UNITS := eco3-match-unit eco3-unit-update eco3-unit-frame eco3-review-runs
 # a release run records its figures in runs/signoff.csv: make signoff SIGNOFF_RECORD=--record
 SIGNOFF_RECORD ?=
 
@@ -291,7 +299,32 @@ signoff: | build
 	step eco-tree $(MAKE) --no-print-directory eco-tree; \
 	after eco-tree eco-synthesis $(MAKE) --no-print-directory eco-synth; \
 	after_both fill eco-synthesis eco-layout $(MAKE) --no-print-directory eco-layout; \
-	after eco-layout release-layouts $(MAKE) --no-print-directory release-layouts; \
+	step eco2-tree $(MAKE) --no-print-directory eco2-tree; \
+	after eco2-tree eco2-synthesis $(MAKE) --no-print-directory eco2-synth; \
+	after_both eco-layout eco2-synthesis eco2-layout $(MAKE) --no-print-directory eco2-layout; \
+	after eco2-layout release-layouts $(MAKE) --no-print-directory release-layouts; \
+	step eco3-tree $(MAKE) --no-print-directory eco3-tree; \
+	for check in $(ECO3_UNITS); do after eco3-tree $$check $(MAKE) --no-print-directory $$check; done; \
+	after eco3-tree eco3-synthesis $(MAKE) --no-print-directory eco3-synth; \
+	after eco3-synthesis eco3-sky130-synthesis $(MAKE) --no-print-directory eco3-synth-sky130; \
+	after_both eco2-layout eco3-synthesis eco3-layout $(MAKE) --no-print-directory eco3-layout; \
+	after eco3-layout eco3-sign-off $(SIGNOFF) run $(ECO3_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(ECO3_SIGNOFF_DIR); \
+	for check in $(ECO3_PROJECT_CHECKS); do after eco3-layout $$check $(MAKE) --no-print-directory $$check; done; \
+	after eco3-sign-off eco3-release $(MAKE) --no-print-directory eco3-signoff-release; \
+	$(call close_steps,$(SIGNOFF_DIR))
+
+# release 1.2's whole sign-off, unit testbenches, review runs and project checks on its layout, and
+# its release bars when nothing is open
+signoff-1.2: | build
+	@mkdir -p $(SIGNOFF_DIR)/1.2
+	@$(call steps,$(SIGNOFF_DIR)/1.2); \
+	step synthesis $(MAKE) --no-print-directory synth; \
+	after synthesis flow $(MAKE) --no-print-directory $(FLOW_LAST_TARGET); \
+	after flow eco $(MAKE) --no-print-directory flow-eco; \
+	after eco fill $(MAKE) --no-print-directory flow-fill; \
+	step eco-tree $(MAKE) --no-print-directory eco-tree; \
+	after eco-tree eco-synthesis $(MAKE) --no-print-directory eco-synth; \
+	after_both fill eco-synthesis eco-layout $(MAKE) --no-print-directory eco-layout; \
 	step eco2-tree $(MAKE) --no-print-directory eco2-tree; \
 	for check in $(ECO2_UNITS); do after eco2-tree $$check $(MAKE) --no-print-directory $$check; done; \
 	after eco2-tree eco2-synthesis $(MAKE) --no-print-directory eco2-synth; \
@@ -300,7 +333,7 @@ signoff: | build
 	after eco2-layout eco2-sign-off $(SIGNOFF) run $(ECO2_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_DIR); \
 	for check in $(ECO2_PROJECT_CHECKS); do after eco2-layout $$check $(MAKE) --no-print-directory $$check; done; \
 	after eco2-sign-off eco2-release $(MAKE) --no-print-directory eco2-signoff-release; \
-	$(call close_steps,$(SIGNOFF_DIR))
+	$(call close_steps,$(SIGNOFF_DIR)/1.2)
 
 # release 1.0's whole sign-off and project checks, and its release bars when nothing is open
 signoff-1.0: | build
@@ -336,9 +369,21 @@ signoff-1.1: | build
 	$(call close_steps,$(SIGNOFF_DIR)/1.1)
 
 # the matcher's unit testbench on release 1.2's tree
-.PHONY: eco2-match-unit signoff-1.0 signoff-1.1
+.PHONY: eco2-match-unit signoff-1.0 signoff-1.1 signoff-1.2
 eco2-match-unit: eco2-tree
 	$(MAKE) --no-print-directory eco-match-unit MATCH_UNIT_TREE=$(ECO2_TREE) MATCH_UNIT_DIR=$(ECO2_DIR)/match_unit
+
+# the unit testbenches and review runs on release 1.3's tree
+.PHONY: eco3-match-unit eco3-unit-update eco3-unit-frame eco3-review-runs
+ECO3_UNIT_OPTIONS = UNIT_1_2_TREE=$(ECO3_TREE) UNIT_1_2_DIR=$(ECO3_DIR)/unit
+eco3-match-unit: eco3-tree
+	$(MAKE) --no-print-directory eco-match-unit MATCH_UNIT_TREE=$(ECO3_TREE) MATCH_UNIT_DIR=$(ECO3_DIR)/match_unit
+eco3-unit-update: eco3-tree
+	$(MAKE) --no-print-directory unit-update $(ECO3_UNIT_OPTIONS)
+eco3-unit-frame: eco3-tree
+	$(MAKE) --no-print-directory unit-frame $(ECO3_UNIT_OPTIONS)
+eco3-review-runs: eco3-tree
+	$(MAKE) --no-print-directory review-runs $(ECO3_UNIT_OPTIONS) REVIEW_RUNS_DESIGN=$(ECO3_DESIGN)
 
 # the release bars, run only when the whole sign-off left nothing open
 signoff-release: | build
@@ -349,9 +394,10 @@ signoff-release: | build
 	    echo "release not run: the whole sign-off ended $$verdict"; exit 1; \
 	fi
 
-# hand-off views of release 1.2, from its layout; views-1.1 and views-1.0 build the earlier releases'
-.PHONY: views-1.1
-views: eco2-views
+# hand-off views of release 1.3, from its layout; views-1.2, views-1.1 and views-1.0 build the earlier releases'
+.PHONY: views-1.1 views-1.2
+views: eco3-views
+views-1.2: eco2-views
 views-1.1: eco-views
 
 # release 1.0's hand-off views, built by the flow, and read back by OpenROAD and KLayout
@@ -370,4 +416,4 @@ spef: flow-spef
 sdc: flow-sdc
 
 clean:
-	rm -rf $(SYNTH_DIR) $(SYNTH_SKY130_DIR) $(BENCH_DIR) $(EQUIV_DIR) $(EQUIV_SCAN_DIR) $(CHECKS_DIR) $(CI_DIR) $(SIGNOFF_DIR) $(ECO_DIR) $(ECO2_DIR)
+	rm -rf $(SYNTH_DIR) $(SYNTH_SKY130_DIR) $(BENCH_DIR) $(EQUIV_DIR) $(EQUIV_SCAN_DIR) $(CHECKS_DIR) $(CI_DIR) $(SIGNOFF_DIR) $(ECO_DIR) $(ECO2_DIR) $(ECO3_DIR)

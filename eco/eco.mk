@@ -353,3 +353,21 @@ ECO2_FLOW_OPTIONS := ECO_CLOCK_LEAVES="$(ECO_NAME)_clock_leaf_* $(ECO2_NAME)_clo
     ECO_WIRE_CAP_SCALE=$(ECO2_WIRE_CAP_SCALE) ECO_PLACE_REPAIR=$(ECO_PLACE_REPAIR) ECO_PLACE_TIMING_DRIVEN=1 \
     ECO_LEAF_RADIUS=$(ECO2_LEAF_RADIUS)
 $(call change_release_rules,eco2,ECO2)
+
+# release 1.3: the patches of 1.1 and 1.2 and then its own on the routed 1.2 layout after its repair stage
+ECO3_PATCHES ?= eco/patches eco/patches_1_2 eco/patches_1_3
+ECO3_DIR := build/eco3
+ECO3_DESIGN := eco/design_1_3.json
+ECO3_BASE := $(ECO2_RESULTS)
+ECO3_BASE_TARGET := $(ECO2_RESULTS)/6_final.gds
+ECO3_OLD_NETLIST := $(ECO2_NETLIST)
+ECO3_CONFIG := signoff/$(TOP)_eco3.toml
+ECO3_CROSS_KIT_OPTIONS := --close-tones --guard-cases
+ECO3_REACH_SCRIPT := scripts/eco2_reach.py
+ECO3_NAME := eco3
+# the repair stage aims further above 0 than 1.2's, since the final report reads its clock gates about 0.05 ns worse
+ECO3_REPAIR_OPTIONS := ECO_SETUP_REPAIR=0.06 ECO_SETUP_REPAIR_HOOK=$(ECO_SETUP_REPAIR_HOOK) ECO_GATE_BUFFER=sg13g2_buf_2
+ECO3_FLOW_OPTIONS := ECO_CLOCK_LEAVES="$(ECO_NAME)_clock_leaf_* $(ECO2_NAME)_clock_leaf_* $(ECO3_NAME)_clock_leaf_*" \
+    ECO_WIRE_CAP_SCALE=$(ECO2_WIRE_CAP_SCALE) ECO_PLACE_REPAIR=$(ECO_PLACE_REPAIR) ECO_PLACE_TIMING_DRIVEN=1 \
+    ECO_LEAF_RADIUS=$(ECO2_LEAF_RADIUS)
+$(call change_release_rules,eco3,ECO3)
