@@ -224,10 +224,12 @@ frame rule of release 1.2.
        amplitude 3 cycles after its start. The new symbol then cancels
        with a phase one symbol old, which the reference model does not do.
      - medium
-     - Fixed. A start that cuts its own channel's open symbol is early
-       (gap zero), so the new symbol passes uncorrected and the update
-       lands before the channel's next NORMAL symbol.
-     - protocol
+     - Fixed. A start that cuts its own channel's open symbol, of any
+       kind, is early whatever the gap counter reads, and its start cell
+       clears the counter, so the new symbol passes uncorrected and the
+       update lands before the channel's next NORMAL symbol.
+     - protocol, review_late_cut (own-channel cuts of a PASS and a
+       NORMAL symbol)
    * - R23
      - Read literally, h = 0 for a slot that is not cancelling, so G =
        E = 0, settle never counts and no slot ever starts to subtract.
@@ -567,7 +569,9 @@ frame rule of release 1.2.
        specification as a known weakness and open, listed.
      - review runs (review_r49: a pair 12.1 carriers apart, which
        passes, and a weak tone 23 carriers from a 20 dB stronger one that
-       switches off, whose slot restarts at symbol 80: fails)
+       switches off, whose slot restarts at symbol 80: fails. Since the
+       first strike stops a slot, one beat strike at symbol 68 also holds
+       the weak tone to 6.8 dB against 15)
    * - R50
      - A replacement in step d could leave two active slots within 8
        carriers (slots at 1000.00 and 1012.00, a stronger carrier at
