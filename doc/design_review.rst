@@ -646,3 +646,45 @@ frame rule of release 1.2.
      - unit testbench of the update engine (strike, PASS, strike and
        strike, cut symbol, strike count 2; an E = 0 update clears the
        row and settle)
+   * - R56
+     - A NORMAL symbol left open and cut by another channel's start long
+       after its last cell gets its slot update only from the cut (its
+       context written 42 cycles later), while the gap counted from its
+       last cell lets the channel's next symbol start at once. Symbols
+       of channel 0 starting 1 to 38 cycles after such a cut subtracted
+       with the amplitude from before the rotation (``out_cell`` (-557, 0)
+       where (-561, 0) was due).
+     - medium
+     - Fixed in release 1.3. A channel's next start must also keep
+       G_CUT = 256 cycles from the start that cut its NORMAL or BROKEN
+       symbol, or it is early. The cut loads the channel's gap counter
+       with G_MIN - G_CUT unless it is lower.
+     - review_late_cut (cuts of channels 0 and 3 at leads 1 to 1,528,
+       channel 3 behind three queued updates), protocol (one late cut
+       and its early flag)
+   * - R57
+     - A symbol start beyond the channel's last carrier left the symbol
+       open, so the next carriers without start were taken as members,
+       with the channel's noise weight (6 at carrier 4167) and a restart
+       of its gap counter.
+     - medium
+     - Fixed in release 1.3. A start at or beyond the last carrier is a
+       PASS symbol of that one cell, the cells after it are ERROR cells,
+       and the channel's next start counts its gap from that cell.
+     - protocol (two starts beyond the last carrier, each followed by
+       four cells, and a start G_MIN after the second)
+   * - R58
+     - After a step of 0.3 carrier at KP 3 the guard stopped the slot
+       only after two strikes in a row. A symbol whose subtraction helped
+       lay between two harmful ones and cleared the row, and a first
+       harmful symbol below the margin gave no strike, so subtraction
+       raised the interference after the reaction time (+0.68 dB, and
+       +1.10 dB at KP 1 with a step at symbol 18).
+     - high
+     - Fixed in release 1.3. Every strike stops the subtraction, K - 1
+       updates in a row without a strike resume it and K strikes in a
+       row restart the slot. A single strike from a beat now costs K - 1
+       symbols of subtraction (review_r49's weak slot, listed).
+     - review runs (review_step_kp3, review_step_kp1: 0.00 dB after the
+       reaction time, +0.32 and +0.69 dB on release 1.2), unit testbench
+       of the update engine

@@ -184,8 +184,8 @@ the edge of the next one's start cell. A symbol that is cut before its last
 carrier by the start of another channel's symbol, and was not passed
 through, also needs 256 cycles from the edge of that start to the edge of
 its channel's next start cell, because its slot update begins at the cut.
-A start that cuts an open symbol of its own channel is always early, since
-the cut symbol ends at that start.
+A start that cuts an open symbol of its own channel is always early,
+whatever time has passed since the cut symbol's last cell.
 
 Protocol errors
 ---------------

@@ -52,7 +52,7 @@ index dd0b228..1837af3 100644
      // configuration image; the top bit of the frame length sits above the fields of release 1.1,
      // so that no earlier field moves
 diff --git a/rtl/aci_slot_update.sv b/rtl/aci_slot_update.sv
-index e1450c3..31f8f14 100644
+index e1450c3..e024308 100644
 --- a/rtl/aci_slot_update.sv
 +++ b/rtl/aci_slot_update.sv
 @@ -531,6 +531,8 @@ module aci_slot_update (
@@ -85,13 +85,13 @@ index e1450c3..31f8f14 100644
      assign q_quarter = (q_a > q_b) ? 8'((q_a - q_b) >> 2) : 8'd0;
      assign j = (q_quarter[7:6] != 2'd0) ? 6'd63 : q_quarter[5:0];
  
-+    // One compare against three octaves above the floor serves the residual of L0 at step 1, that
++    // One compare against four octaves above the floor serves the residual of L0 at step 1, that
 +    // of R0 at step 2 and the partner b at step 7.
 +    logic [10:0] clear_power;
 +    logic [9:0]  clear_level;
 +    logic        clear_pass;
 +
-+    assign floor_clear = {2'b00, noise, 1'b0} + 11'd48;
++    assign floor_clear = {2'b00, noise, 1'b0} + 11'd64;
 +    assign clear_power = step[1] ? held_power[32:22] : held_power[10:0];
 +    assign clear_level = step[2] ? q_b : entry_q({3'd1, clear_power});
 +    assign clear_pass = {1'b0, clear_level} >= floor_clear;
@@ -110,15 +110,20 @@ index e1450c3..31f8f14 100644
      logic       watched;
      logic [2:0] row;
      logic [2:0] row_last;
-@@ -916,7 +930,7 @@ module aci_slot_update (
+@@ -916,10 +930,10 @@ module aci_slot_update (
      assign row = vote;
      assign row_last = (kp <= 4'd1) ? 3'd2 : ((kp == 4'd2) ? 3'd3 : 3'd6);
      assign drop = strike && (row == row_last);
 -    assign stopped = gradient && (ctx_pass[channel] || (strike && (row == 3'd1)));
 +    assign stopped = gradient && (ctx_pass[channel] || strike);
  
-     // near is set in the fine stage only after a restart, and a quiet placement then ends no pass
-     assign skip = quiet && ctx_near[channel];
+-    // near is set in the fine stage only after a restart, and a quiet placement then ends no pass
+-    assign skip = quiet && ctx_near[channel];
++    // near is set in the fine stage only after a restart, and then only a placement that sets near ends a pass
++    assign skip = ctx_near[channel] && !near_new;
+ 
+     always_ff @(posedge engine_clk) begin
+         // residuals of the nearest pilots for the fine stage's sign test, or the amplitude
 @@ -1030,6 +1044,15 @@ module aci_slot_update (
              inserted <= 1'b1;
          end

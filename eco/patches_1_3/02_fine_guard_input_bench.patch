@@ -1,5 +1,5 @@
 diff --git a/model/aci_model_pkg.sv b/model/aci_model_pkg.sv
-index 181055c..935e320 100644
+index 181055c..4d4c90d 100644
 --- a/model/aci_model_pkg.sv
 +++ b/model/aci_model_pkg.sv
 @@ -48,6 +48,7 @@ package aci_model_pkg;
@@ -14,7 +14,7 @@ index 181055c..935e320 100644
      localparam int FINE_COUNT_VOTED = 2;
      localparam int SETTLE_STEP = 32;
      localparam int SIDE_MARGIN = 8;
-+    localparam int CLEAR_MARGIN = 48;
++    localparam int CLEAR_MARGIN = 64;
      localparam real PI = 3.14159265358979323846;
  
      // rounding half away from zero
@@ -69,21 +69,22 @@ index 181055c..935e320 100644
              symbol_noise = noise_held[channel];
              symbol_table_valid = table_valid[channel];
          endfunction
-@@ -834,6 +845,7 @@ package aci_model_pkg;
+@@ -834,6 +845,8 @@ package aci_model_pkg;
              bit strongest;
              bit bracketed;
              bit in_noise;
 +            bit partner_weak;
++            bit near;
              bit sure;
              bit band_edge;
              int outer;
-@@ -847,10 +859,13 @@ package aci_model_pkg;
+@@ -847,10 +860,13 @@ package aci_model_pkg;
              enter_candidate(channel, slot, 2, 3);
              enter_candidate(channel, slot, 2, 2);
  
 -            // the sign of the two nearest pilots' errors in one symbol tells whether the tone lies between them
 +            // the sign of the two nearest pilots' errors in one symbol tells whether the tone lies between them,
-+            // once both stand three octaves above the floor, where noise alone flips a sign in e^-8 of tests
++            // once both stand four octaves above the floor, which lies up to 0.9 octave below the noise
              if (candidate_valid[slot][0] && candidate_valid[slot][2]
                  && candidate_dist[slot][0] == entry_dist[channel][slot][0]
 -                && candidate_dist[slot][2] == entry_dist[channel][slot][2]) begin
@@ -93,25 +94,42 @@ index 181055c..935e320 100644
                  if (longint'(candidate_re[slot][0]) * candidate_re[slot][2] + longint'(candidate_im[slot][0]) * candidate_im[slot][2] < 0) begin
                      if (slot_vote[channel][slot] < 3) begin
                          slot_vote[channel][slot]++;
-@@ -910,6 +925,8 @@ package aci_model_pkg;
+@@ -910,6 +926,8 @@ package aci_model_pkg;
  
              // a neighbour within an octave of the noise floor says nothing of the side, so the tone goes to a
              in_noise = q[b] < 2 * symbol_noise + 16;
-+            // below three octaves noise can move the placement by its whole offset
++            // below the clear margin noise can move the placement by its whole offset
 +            partner_weak = q[b] < 2 * symbol_noise + CLEAR_MARGIN;
              if (in_noise) begin
                  offset = 0;
              end
-@@ -949,7 +966,7 @@ package aci_model_pkg;
+@@ -922,9 +940,12 @@ package aci_model_pkg;
+                 end
+             end
+ 
+-            // after a restart by the guard near is set, and a partner in the noise then ends no pass,
+-            // so a faded tone is placed when it returns
+-            if (in_noise && slot_near[channel][slot]) begin
++            band_edge = carrier[a] == 0 || carrier[a] == symbol_last;
++            near = offset <= 128 && !in_noise && !band_edge && ((sure && !partner_weak) || offset <= 12);
++
++            // after a restart by the guard near is set, and only a placement that sets near again ends
++            // a pass, so a faded tone is placed when it returns
++            if (slot_near[channel][slot] && !near) begin
+                 clear_entries(channel, slot);
+                 return;
+             end
+@@ -948,8 +969,7 @@ package aci_model_pkg;
+                 slot_pass[channel][slot] = 0;
                  slot_x[channel][slot] = position << 6;
                  slot_xf[channel][slot] = position;
-                 band_edge = carrier[a] == 0 || carrier[a] == symbol_last;
+-                band_edge = carrier[a] == 0 || carrier[a] == symbol_last;
 -                slot_near[channel][slot] = offset <= 128 && !in_noise && !band_edge && (sure || offset <= 12);
-+                slot_near[channel][slot] = offset <= 128 && !in_noise && !band_edge && ((sure && !partner_weak) || offset <= 12);
++                slot_near[channel][slot] = near;
                  slot_settle[channel][slot] = 0;
              end else begin
                  slot_x[channel][slot] = position << 6;
-@@ -1060,14 +1077,14 @@ package aci_model_pkg;
+@@ -1060,14 +1080,16 @@ package aci_model_pkg;
              end
              slot_x[channel][slot] = int'(x_next);
  
@@ -120,7 +138,10 @@ index 181055c..935e320 100644
 +            // a strike stops the subtraction until K - 1 updates in a row without one, counted in
 +            // settle, and K strikes in a row start the fine stage again
              if (complete) begin
-                 slot_vote[channel][slot] = strike ? slot_vote[channel][slot] + 1 : 0;
+-                slot_vote[channel][slot] = strike ? slot_vote[channel][slot] + 1 : 0;
++                // the row is the 3-bit vote field, so after a KP change that leaves it past K it
++                // wraps to 0 at the eighth strike
++                slot_vote[channel][slot] = strike ? (slot_vote[channel][slot] + 1) % 8 : 0;
                  restart = slot_vote[channel][slot] == strike_limit(int'(symbol_config.kp));
                  if (energy[slot] == 0) begin
                      slot_pass[channel][slot] = 0;
@@ -130,11 +151,15 @@ index 181055c..935e320 100644
                          slot_settle[channel][slot] = 8 - strike_limit(int'(symbol_config.kp));
                      end else begin
 diff --git a/tb/aci_slot_update_tb.sv b/tb/aci_slot_update_tb.sv
-index bbb0241..20ffbd4 100644
+index bbb0241..57e8306 100644
 --- a/tb/aci_slot_update_tb.sv
 +++ b/tb/aci_slot_update_tb.sv
-@@ -354,8 +354,8 @@ module aci_slot_update_tb;
-             u.next.row = u.strike ? c.row + 1 : 0;
+@@ -351,11 +351,11 @@ module aci_slot_update_tb;
+ 
+         // the row of strikes: complete ends set it, broken ones keep it
+         if (complete) begin
+-            u.next.row = u.strike ? c.row + 1 : 0;
++            u.next.row = u.strike ? (c.row + 1) % 8 : 0;
          end
  
 -        // the stop is held in pass and settle counts from 8 - K in place of the loop's rule
@@ -144,7 +169,64 @@ index bbb0241..20ffbd4 100644
              u.next.settle = u.strike ? 8 - strike_limit(kp) : c.settle + 1;
              u.next.pass = u.next.settle != 7;
          end
-@@ -910,9 +910,9 @@ module aci_slot_update_tb;
+@@ -861,8 +861,10 @@ module aci_slot_update_tb;
+ 
+     // a slot in the fine stage with four samples of a strong pilot on each side, at vote 0 and far above the
+     // noise, which places the tone at the next complete end. A stronger farther pilot on the left makes the
+-    // placement unconfirmed, so the stage runs once more unless pass is already 1.
+-    task automatic place_step(int ch, bit pass, bit near, bit confirmed);
++    // placement unconfirmed, so the stage runs once more unless pass is already 1. Two equal pilots leave the
++    // side unsure and place midway, 96/64 carrier from a, which sets no near; a right pilot 200 below the left
++    // one places within 3/64 carrier of it, which does.
++    task automatic place_step(int ch, bit pass, bit near, bit confirmed, bit sets_near);
+         context_t c;
+         c = read_context(ch);
+         c.tracking = 0;
+@@ -874,7 +876,7 @@ module aci_slot_update_tb;
+         c.a_im = 0;
+         write_context(ch, c);
+         ctx_entries[80*ch +: 20] = {6'd1, 3'd4, 11'h600};
+-        ctx_entries[80*ch + 40 +: 20] = {6'd2, 3'd4, 11'h600};
++        ctx_entries[80*ch + 40 +: 20] = {6'd2, 3'd4, sets_near ? 11'h2e0 : 11'h600};
+         if (!confirmed) begin
+             ctx_entries[80*ch + 20 +: 20] = {6'd3, 3'd4, 11'h700};
+         end
+@@ -883,20 +885,30 @@ module aci_slot_update_tb;
+         placing[ch] = 0;
+     endtask
+ 
+-    task automatic expect_placed(int ch, string name, bit tracking, bit pass);
++    task automatic expect_placed(int ch, string name, bit tracking, bit pass, bit near);
+         context_t c;
+         c = read_context(ch);
+         directed_checks++;
+-        if (c.tracking != tracking || c.pass != pass || c.row != 0 || c.settle != 0 || ctx_entries[80*ch +: 80] != '0) begin
++        if (c.tracking != tracking || c.pass != pass || c.near != near || c.row != 0 || c.settle != 0
++            || ctx_entries[80*ch +: 80] != '0) begin
+             directed_failures++;
+-            $display("DIRECTED %s: tracking %0d pass %0d vote %0d settle %0d entries %0h, expected tracking %0d pass %0d vote 0 settle 0 entries 0",
+-                     name, c.tracking, c.pass, c.row, c.settle, ctx_entries[80*ch +: 80], tracking, pass);
++            $display("DIRECTED %s: tracking %0d pass %0d near %0d vote %0d settle %0d entries %0h, expected tracking %0d pass %0d near %0d vote 0 settle 0 entries 0",
++                     name, c.tracking, c.pass, c.near, c.row, c.settle, ctx_entries[80*ch +: 80], tracking, pass, near);
++        end
++    endtask
++
++    task automatic expect_position(int ch, string name, longint x);
++        directed_checks++;
++        if (read_context(ch).x != x) begin
++            directed_failures++;
++            $display("DIRECTED %s: X %0d, expected %0d", name, read_context(ch).x, x);
+         end
+     endtask
+ 
+     task automatic directed_sequences();
+         string name;
+         int    limit;
++        longint kept;
+ 
+         foreach (loop_kp[k]) begin
+             loop_kp[k] = 2;
+@@ -910,9 +922,9 @@ module aci_slot_update_tb;
                  name = $sformatf("strike, PASS, strike, channel %0d", ch);
                  fresh_slot(ch, kp);
                  directed_step(ch, STRIKE);
@@ -156,7 +238,7 @@ index bbb0241..20ffbd4 100644
                  directed_step(ch, STRIKE);
                  expect_state(ch, name, 2, 0, 1, 1, 1);
  
-@@ -920,17 +920,18 @@ module aci_slot_update_tb;
+@@ -920,17 +932,18 @@ module aci_slot_update_tb;
                  fresh_slot(ch, kp);
                  directed_step(ch, STRIKE);
                  directed_step(ch, CUT);
@@ -178,7 +260,7 @@ index bbb0241..20ffbd4 100644
  
                  // E = 0 clears the row and settle, so the slot counts again only once it is ready
                  name = $sformatf("strike, E = 0 update, strike, channel %0d", ch);
-@@ -945,7 +946,7 @@ module aci_slot_update_tb;
+@@ -945,7 +958,7 @@ module aci_slot_update_tb;
                  end
                  expect_state(ch, {name, " after settling again"}, 0, 1, 1, 0, 7);
                  directed_step(ch, STRIKE);
@@ -187,7 +269,7 @@ index bbb0241..20ffbd4 100644
              end
          end
  
-@@ -959,7 +960,7 @@ module aci_slot_update_tb;
+@@ -959,7 +972,7 @@ module aci_slot_update_tb;
              fresh_slot(ch, kp);
              for (int k = 1; k < limit; k++) begin
                  directed_step(ch, STRIKE);
@@ -196,7 +278,7 @@ index bbb0241..20ffbd4 100644
              end
              directed_step(ch, STRIKE);
              expect_state(ch, name, 0, 0, 0);
-@@ -1006,7 +1007,7 @@ module aci_slot_update_tb;
+@@ -1006,7 +1019,7 @@ module aci_slot_update_tb;
                  expect_state(ch, $sformatf("%s, after update %0d", name, k), 0, k == limit - 1, 1, k != limit - 1, 8 - limit + k);
              end
              directed_step(ch, STRIKE);
@@ -205,6 +287,51 @@ index bbb0241..20ffbd4 100644
  
              // a strike before the count is done puts it back to 8 - K
              name = $sformatf("stop, strike after %0d of %0d updates without one", limit - 2, limit - 1);
+@@ -1055,14 +1068,25 @@ module aci_slot_update_tb;
+         // every placement clears pass, so the placed slot is not taken for a stopped one
+         for (int ch = 0; ch < 4; ch++) begin
+             name = $sformatf("placement, channel %0d", ch);
+-            place_step(ch, 1, 0, 1);
+-            expect_placed(ch, {name, ", second pass"}, 1, 0);
+-            place_step(ch, 1, 1, 0);
+-            expect_placed(ch, {name, ", second pass of a restarted slot, unconfirmed"}, 1, 0);
+-            place_step(ch, 0, 1, 1);
+-            expect_placed(ch, {name, ", confirmed first pass of a restarted slot"}, 1, 0);
+-            place_step(ch, 0, 1, 0);
+-            expect_placed(ch, {name, ", unconfirmed first pass of a restarted slot"}, 0, 1);
++            place_step(ch, 1, 0, 1, 0);
++            expect_placed(ch, {name, ", second pass"}, 1, 0, 0);
++            place_step(ch, 0, 0, 1, 0);
++            expect_placed(ch, {name, ", confirmed first pass, no near"}, 1, 0, 0);
++            place_step(ch, 1, 1, 0, 1);
++            expect_placed(ch, {name, ", second pass of a restarted slot, unconfirmed"}, 1, 0, 1);
++            place_step(ch, 0, 1, 1, 1);
++            expect_placed(ch, {name, ", confirmed first pass of a restarted slot"}, 1, 0, 1);
++            place_step(ch, 0, 1, 0, 1);
++            expect_placed(ch, {name, ", unconfirmed first pass of a restarted slot"}, 0, 1, 1);
++
++            // a restarted slot whose placement would not set near keeps X, pass and tracking and samples again
++            kept = read_context(ch).x;
++            place_step(ch, 0, 1, 1, 0);
++            expect_placed(ch, {name, ", restarted slot, confirmed first pass without near"}, 0, 0, 1);
++            expect_position(ch, {name, ", restarted slot, confirmed first pass without near"}, kept);
++            place_step(ch, 1, 1, 1, 0);
++            expect_placed(ch, {name, ", restarted slot, second pass without near"}, 0, 1, 1);
++            expect_position(ch, {name, ", restarted slot, second pass without near"}, kept);
+ 
+             name = $sformatf("restart and placement, channel %0d", ch);
+             fresh_slot(ch, 2);
+@@ -1070,8 +1094,8 @@ module aci_slot_update_tb;
+                 directed_step(ch, STRIKE);
+             end
+             expect_state(ch, name, 0, 0, 0);
+-            place_step(ch, read_context(ch).pass, read_context(ch).near, 1);
+-            expect_placed(ch, name, 1, 0);
++            place_step(ch, read_context(ch).pass, read_context(ch).near, 1, 1);
++            expect_placed(ch, name, 1, 0, 1);
+         end
+     endtask
+ 
 diff --git a/tb/aci_tb_scenario.sv b/tb/aci_tb_scenario.sv
 index 757f8ba..ca6715d 100644
 --- a/tb/aci_tb_scenario.sv
@@ -248,7 +375,7 @@ index 757f8ba..ca6715d 100644
          if (file == 0) begin
              $display("scenario: cannot open %s", path);
 diff --git a/tb/pyrite_aci_tb.sv b/tb/pyrite_aci_tb.sv
-index 0d557a4..4ca44e2 100644
+index 0d557a4..e1c79b8 100644
 --- a/tb/pyrite_aci_tb.sv
 +++ b/tb/pyrite_aci_tb.sv
 @@ -7,6 +7,7 @@ module pyrite_aci_tb;
@@ -264,8 +391,8 @@ index 0d557a4..4ca44e2 100644
      localparam real CANCEL_GOAL_DB = 15.0;
      localparam real ADDED_LIMIT_DB = 1.0;
 +    localparam real PI = 3.141592653589793;
-+    // partner leakage over the noise beside a continual pilot: cancelled from 13 dB, tracked up to -3 dB
-+    localparam real PARTNER_CANCELLED = 20.0;
++    // partner leakage over the noise beside a continual pilot: cancelled from 15 dB, tracked up to -3 dB
++    localparam real PARTNER_CANCELLED = 31.6;
 +    localparam real PARTNER_TRACKED = 0.5;
  
      typedef enum int {TONE_CANCELLED, TONE_TRACKED, TONE_OPEN, TONE_ON_CARRIER, TONE_CLOSE} tone_kind_t;
@@ -373,7 +500,7 @@ index 0d557a4..4ca44e2 100644
          // start carriers other than 0, one of them the last carrier itself
          send_symbol(3, -1, 7);
          send_symbol(3, -1, symbol_last[3], 0);
-@@ -2213,13 +2273,91 @@ module pyrite_aci_tb;
+@@ -2213,14 +2273,145 @@ module pyrite_aci_tb;
          send_symbol(2);
          send_symbol(3);
  
@@ -402,15 +529,41 @@ index 0d557a4..4ca44e2 100644
 +        end
 +    endtask
 +
-+    // Channel 0 sends the first carriers of a symbol and stops. A start of channel 3 at carrier 7,
-+    // a passed-through symbol, cuts it lead cycles before the gap from channel 0's last cell ends,
-+    // and a whole symbol of channel 0 starts as the gap ends.
-+    task automatic send_late_cut(int carriers, int lead);
-+        send_symbol(0, carriers);
-+        wait_gap(0, G_MIN - lead);
-+        send_cell(1, 0, 1, 0, 0, 0, 0, 7, 3);
-+        wait_gap(0, G_MIN);
-+        send_symbol(0, -1, 0, 0);
++    // The channel sends the first carriers of a symbol and stops. A start of the cutter at carrier 7,
++    // a passed-through symbol, cuts it lead cycles before the gap from the channel's last cell ends,
++    // and a whole symbol of the channel starts as the gap ends.
++    task automatic send_late_cut(int channel, int cutter, int carriers, int lead);
++        send_symbol(channel, carriers);
++        wait_gap(channel, G_MIN - lead);
++        send_cell(1, 0, 1, 0, 0, 0, 0, 7, cutter);
++        wait_gap(channel, G_MIN);
++        send_symbol(channel, -1, 0, 0);
++    endtask
++
++    // Starts of channels 0, 1 and 3 cut symbols of 2, 0 and 1 in three cycles in a row, and a start of
++    // channel 2 at carrier 7 cuts channel 3 in the next, so that channel 3's update waits behind the
++    // three others. Channel 3's symbol is its start cell alone, so its start at the cut + G_CUT is
++    // still early by G_MIN.
++    task automatic send_queued_cuts();
++        send_symbol(2, 40);
++        wait_gap(0);
++        wait_gap(1);
++        wait_gap(3);
++        send_cell(1, 0, 1, 0, 0, 0, 0, 0, 0);
++        send_cell(1, 0, 1, 0, 0, 0, 0, 0, 1);
++        send_cell(1, 0, 1, 0, 0, 0, 0, 0, 3);
++        send_cell(1, 0, 1, 0, 0, 0, 0, 7, 2);
++        wait_gap(3, G_CUT + 1);
++        send_symbol(3, -1, 0, 0);
++        send_symbol(3);
++    endtask
++
++    // an open symbol of the channel, cut by the channel's own start long after its last cell
++    task automatic send_own_cut(int channel, int first);
++        send_symbol(channel, 100, first);
++        wait_gap(channel);
++        send_symbol(channel, -1, 0, 0);
++        send_symbol(channel);
 +    endtask
 +
 +    function automatic bit channel_cancels(int channel);
@@ -422,9 +575,16 @@ index 0d557a4..4ca44e2 100644
 +        return 0;
 +    endfunction
 +
++    function automatic void expect_early(int channel, bit early);
++        logic [15:0] status;
++        status = read_status();
++        if (status[10 + channel] !== early) begin
++            fail($sformatf("STATUS %04h: early flag of channel %0d is not %0d", status, channel, early));
+         end
++    endfunction
++
 +    task automatic test_late_cut();
 +        int leads[$];
-+        logic [15:0] status;
 +        startup();
 +        configure();
 +        monitor_enabled = 1;
@@ -432,9 +592,11 @@ index 0d557a4..4ca44e2 100644
 +
 +        // the symbol after a cut subtracts only while the channel's slot cancels
 +        final_readout();
-+        print_slots(0);
-+        if (!channel_cancels(0)) begin
-+            fail("no slot of channel 0 cancels before the cuts");
++        for (int ch = 0; ch < 4; ch++) begin
++            print_slots(ch);
++            if (!channel_cancels(ch)) begin
++                fail($sformatf("no slot of channel %0d cancels before the cuts", ch));
++            end
 +        end
 +
 +        // A cut soon after the last cell and cuts at G_CUT and beyond, whose next symbols subtract.
@@ -442,32 +604,51 @@ index 0d557a4..4ca44e2 100644
 +        // they come last.
 +        leads = '{G_MIN - 8, G_CUT + 1, G_CUT};
 +        foreach (leads[i]) begin
-+            send_late_cut(1 + leads[i] % 7, leads[i]);
++            send_late_cut(0, 3, 1 + leads[i] % 7, leads[i]);
++        end
++        foreach (leads[i]) begin
++            send_late_cut(3, 2, 1 + leads[i] % 7, leads[i]);
 +        end
 +        final_readout();
-+        print_slots(0);
-+        if (!channel_cancels(0)) begin
-+            fail("no slot of channel 0 cancels after the cuts at G_CUT and beyond");
++        for (int ch = 0; ch < 4; ch += 3) begin
++            print_slots(ch);
++            if (!channel_cancels(ch)) begin
++                fail($sformatf("no slot of channel %0d cancels after the cuts at G_CUT and beyond", ch));
++            end
 +        end
-+        status = read_status();
-+        if (status[10] !== 1'b0) begin
-+            fail($sformatf("STATUS %04h: early flag of channel 0 set by starts G_CUT or more after a cut", status));
++        for (int ch = 0; ch < 4; ch++) begin
++            expect_early(ch, 0);
 +        end
++
++        // channel 3 cut behind the ends of the three other channels
++        send_queued_cuts();
++        final_readout();
++        for (int ch = 0; ch < 3; ch++) begin
++            expect_early(ch, ch == 2);
++        end
++        expect_early(3, 1);
++
++        // own-channel cuts of a PASS and of a NORMAL symbol are early whatever the gap
++        send_own_cut(1, 5);
++        final_readout();
++        expect_early(1, 1);
++        expect_early(0, 0);
++        send_own_cut(1, 0);
++
 +        leads = '{G_CUT - 1, 128};
 +        for (int lead = 40; lead >= 1; lead--) begin
 +            leads.push_back(lead);
 +        end
 +        foreach (leads[i]) begin
-+            send_late_cut(1 + leads[i] % 7, leads[i]);
++            send_late_cut(0, 3, 1 + leads[i] % 7, leads[i]);
 +        end
++        send_late_cut(3, 2, 1 + (G_CUT - 1) % 7, G_CUT - 1);
 +        final_checks();
-+        status = read_status();
-+        if (status[10] !== 1'b1) begin
-+            fail($sformatf("STATUS %04h: early flag of channel 0 not set by starts within G_CUT of a cut", status));
-         end
++        expect_early(0, 1);
      endtask
  
-@@ -2916,6 +3054,7 @@ module pyrite_aci_tb;
+     task automatic test_core_reset();
+@@ -2916,6 +3107,7 @@ module pyrite_aci_tb;
              "ring": test_ring();
              "tracking", "close_tones": test_tracking();
              "random": test_random();
@@ -477,14 +658,15 @@ index 0d557a4..4ca44e2 100644
                      test_tracking();
 diff --git a/tests/cases/review_late_cut.txt b/tests/cases/review_late_cut.txt
 new file mode 100644
-index 0000000..eb9f404
+index 0000000..05f34d4
 --- /dev/null
 +++ b/tests/cases/review_late_cut.txt
-@@ -0,0 +1,19 @@
-+# symbols of channel 0 cut long after their last cell by a start of channel 3, while channel 0's
-+# slot cancels, each followed by a whole symbol of channel 0 as the gap from the last cell ends.
-+# Every carrier is a pilot, so that the slots settle within a few symbols.
-+channels 0 1
+@@ -0,0 +1,24 @@
++# symbols of channels 0 and 3 cut long after their last cell while their slots cancel, each followed
++# by a whole symbol of the channel as the gap from the last cell ends, and channel 3 cut behind the
++# ends of the three other channels. Every carrier is a pilot, so that the slots settle within a few
++# symbols.
++channels 0 1 2 3
 +symbols 20
 +window 0 2
 +window 1 2
@@ -496,10 +678,14 @@ index 0000000..eb9f404
 +last 3 4096
 +pilots 0 1 1
 +pilots 1 1 1
++pilots 2 1 1
++pilots 3 1 1
 +noise 3.0
 +tone 0 2052.40 250 0
 +tone 1 1500.70 250 90
-+timeout_us 6000
++tone 2 2600.30 250 45
++tone 3 3100.55 250 180
++timeout_us 12000
 diff --git a/tests/cases/review_r26.txt b/tests/cases/review_r26.txt
 new file mode 100644
 index 0000000..81060da
