@@ -267,12 +267,13 @@ frame rule of release 1.2.
      - high
      - Partly fixed. The side comes from the sign of the two nearest
        pilots' residuals in one symbol (vote), counted only when both
-       lie three octaves above the noise floor. Without a vote, near
-       needs a score margin of half an octave or an offset under 3/16
-       carrier. A partner b below three octaves also sets near only for
-       an offset of at most 3/16 carrier. A tone
+       lie four octaves above the noise floor, which is at least three
+       above the noise power because the floor averages logarithms.
+       Without a vote, near needs a score margin of half an octave or an
+       offset of at most 3/16 carrier. A partner b below four octaves
+       also sets near only for an offset of at most 3/16 carrier. A tone
        whose partner lies 3 dB or more below the noise is tracked and
-       not subtracted. Open for a partner between 3 dB below and 13 dB
+       not subtracted. Open for a partner between 3 dB below and 15 dB
        above the noise, and for a tone 3/4 to 2 carriers from the pilot,
        where the scatter of one or two samples of the partner can still
        place the tone in the alias range, in up to a fifth of the
@@ -543,15 +544,14 @@ frame rule of release 1.2.
        and tracking 1, and no rule places a tracking slot again. Release
        1.1 cancelled again within a few symbols of the return.
      - high
-     - Partly fixed in release 1.2. A restart marks the slot with near
-       1, and such a slot ends no pass on a quiet placement: its entries
-       are cleared and X, pass and tracking hold. Open, listed: in the
-       review run the nearest entry filled with seven samples during the
-       fade and ignored the returned tone, so the tone was placed 2.1
-       carriers off and the slot tracks without subtracting (no harm,
-       0 dB of cancellation). Proposed: for a restarted slot, a candidate
-       two octaves above the entry it joins clears the entries first.
-     - review runs (review_r48: a fade of 12 symbols at W 8; fails)
+     - Fixed. A restart marks the slot with near 1, and such a slot
+       ends a pass only with a placement that sets near again. After any
+       other placement its entries are cleared and X, pass and tracking
+       hold, so samples taken during the fade, which placed the returned
+       tone 2.1 carriers off, are dropped, and the stage samples the
+       tone again.
+     - review runs (review_r48: a fade of 12 symbols at W 8, 30.1 dB
+       down after the return)
    * - R49
      - A second tone that no slot subtracts, 8 to 16 carriers away,
        keeps the sign of its beat for several symbols at some spacings

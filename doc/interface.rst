@@ -454,7 +454,7 @@ position that a slot reads back is the locator's at assignment, then the
 fine stage's placement of each pass, and once tracking is 1 the loop's,
 which stays within 3/8 carrier of the last placement (the specification,
 section Interferer slots). A slot whose partner pilot lies less than
-three octaves above the noise floor reads back cancelling 0, unless its
+four octaves above the noise floor reads back cancelling 0, unless its
 fine stage placed the tone within 3/16 carrier of the nearest pilot (the
 specification, section Fine stage). Beside a continual pilot whose
 partner across the tone lies in the noise it reads back tracking 1 at a
@@ -463,8 +463,10 @@ From a strike of the subtraction guard on, the
 slot reads back cancelling 0 until K - 1 updates in a row have found no
 strike (the specification, section Subtraction guard). After K
 strikes in a row it reads back tracking 0 until its fine stage has placed
-the tone again, and its position then follows the fine stage as after an
-assignment.
+the tone again with a placement that would let it subtract, and its
+position then follows the fine stage as after an assignment. While its
+tone lies in the noise, on a carrier or more than 2 carriers from the
+nearest pilot, it keeps reading back tracking 0.
 The read-only registers are the ring's copy of the core's status image.
 They read 0 after a ring reset until the first image arrives, and they
 keep their last values through a core reset until a new image arrives. A
