@@ -23,8 +23,12 @@ closing symbols (R33). R45 and R46 came from building and checking the
 guard. The revised plan was then reviewed the same way, from the
 requirements and the plan alone, by working cases through the changed
 rules symbol by symbol and window end by window end. R47 to R55 are that
-review's findings. R48's fix and R49's stronger-neighbour case are
-open. Runs are those of the
+review's findings. Release 1.3 mends four faults that tests at the ports
+of release 1.2 showed: the fine stage trusting pilots at the noise floor
+(R26, extended), a late cut (R56), a start beyond the last carrier (R57)
+and the guard's late stop (R58). The revised plan was reviewed the same
+way, from the requirements and the plan alone, and R59 to R67 are that
+review's findings. R49's stronger-neighbour case is open. Runs are those of the
 specification, section Verification. The unit testbench of the matcher
 (``make eco-match-unit``, on release 1.2's tree ``make eco2-match-unit``)
 compares the RTL with its own reading of the rule over 120,000 random
@@ -688,3 +692,88 @@ frame rule of release 1.2.
      - review runs (review_step_kp3, review_step_kp1: 0.00 dB after the
        reaction time, +0.32 and +0.69 dB on release 1.2), unit testbench
        of the update engine
+   * - R59
+     - The fine stage's clear margin of ``2 noise + 48`` counts from the
+       floor, a mean of LOG values that lies 0.1 to 0.9 octave below the
+       noise power per pilot, so it stood only 2.1 to 2.9 octaves above
+       it. Noise alone passed the sign test's gate in 1.3% of tests with
+       one pilot a bin, and a partner 3.8 dB under the noise was not weak
+       in 4.2% of placements at one sample.
+     - medium
+     - Fixed in release 1.3: the margin is ``2 noise + 64``, 3.1 to 3.9
+       octaves above the noise power (0.12% for that partner). A partner
+       needs 15 dB over the noise, not 13, for the cancelled row, and a
+       drifting tone of pilots_sparse whose far pilot gets leakage of
+       about 3 times the noise lost its vote and is tracked, not
+       subtracted.
+     - review_r26, pilots_sparse, unit testbench of the update engine
+   * - R60
+     - A restarted slot could end a pass with a placement that was not
+       quiet but had a weak partner, so near stayed 0 and the slot
+       tracked noise without the guard watching it, which no rule ends.
+     - medium
+     - Fixed in release 1.3: a restarted slot ends a pass only with a
+       placement that sets near. This also mends R48's open part.
+     - review_r48 (passes: the returned tone is placed 0.006 carrier off
+       and cancelled by 30.1 dB), unit testbench of the update engine
+       (a restarted slot whose placement would not set near keeps X,
+       pass, tracking and near)
+   * - R61
+     - The list of conditions under which a slot subtracts and the first
+       row of the table of Settling and cancellation disagreed with the
+       near rule for a tone under 0.26 carrier from a Dx 3 pilot.
+     - low
+     - Fixed in the text: the list states the rule as built, and the Dx
+       3, Dy 4 row is split at 3/16 and 0.26 carrier.
+     - none (no bench tone of that pattern lies within 0.26 carrier of a
+       pilot), listed
+   * - R62
+     - review_r49 was specified to pass at least 15 dB while the text
+       said it reads 6.8 dB.
+     - low
+     - Fixed in the text: the case's three checks are given and the run
+       is a listed failure on each.
+     - review runs (review_r49 fails, listed)
+   * - R63
+     - The restart test ``row == K`` meets a row longer than K when KP
+       falls in the middle of a row of strikes.
+     - low
+     - Stated: the row is three bits and wraps from 7 to 0, so such a
+       row restarts the slot only after it wraps. The model now wraps
+       the same way. Open: no run changes KP in the middle of a row.
+     - none, listed
+   * - R64
+     - The claim that K - 1 updates without a strike leave at least
+       three quarters of the tone removed holds only at KP 1 to 3.
+     - low
+     - Fixed in the text, with the share removed at KP 0 and KP 4 to 7.
+     - none (a derivation)
+   * - R65
+     - An offset of 12 (3/16 carrier) with the side unknown can leave a
+       mirror placement 0.38 to 0.40 carrier from the tone, beyond the
+       loop's range of 3/8 carrier.
+     - low
+     - Stated as a weakness of the rule of release 1.1: the loop stops at
+       the end of its range, up to 0.03 carrier short, and the guard does
+       not strike. Not changed.
+     - none, listed
+   * - R66
+     - Whether an own-channel cut is early by the statement or by the gap
+       counter, and whether a start is compared before or after a cut
+       reloads the counter, was open to two readings.
+     - low
+     - Fixed in the text: a start is compared with its channel's counter
+       as it stood before its cell, and an own-channel cut is early
+       whatever the counter reads.
+     - review_late_cut (own-channel cuts of a PASS and a NORMAL symbol)
+   * - R67
+     - review_late_cut cut only channel 0, which never waits behind more
+       than one running update, while G_CUT is sized for a queue.
+     - low
+     - Covered as far as the protocol allows: a start 256 cycles after a
+       cut behind three queued updates always breaks G_MIN, so the run
+       cuts channel 3 one cycle after the ends of the other three and
+       checks that its start at c + 256 is early and at lead 255 too.
+       With G_CUT of 38 or less the run fails, and G_CUT rests on the
+       update's budget of 250 cycles.
+     - review_late_cut
