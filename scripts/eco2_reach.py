@@ -13,7 +13,7 @@ GUARD_PROBE = """
             if (strike) begin
                 $display("REACH guard strike %m channel %0d x %0.3f row %0d", channel, $itor(x) / 4096.0, row);
             end
-            if (strike && row == 3'd1 && !ctx_pass[channel]) begin
+            if (stopped && !ctx_pass[channel]) begin
                 $display("REACH guard stop %m channel %0d x %0.3f row %0d", channel, $itor(x) / 4096.0, row);
             end
             if (stopped && !strike && settle == 3'd6) begin
