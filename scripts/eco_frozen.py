@@ -39,6 +39,32 @@ def components(path):
     return cells
 
 
+# the net on the input of every clock buffer
+def clock_inputs(path):
+    inputs = {}
+    inside = False
+    text = ""
+    with open(path) as def_file:
+        for line in def_file:
+            if line.startswith("NETS") or line.startswith("SPECIALNETS"):
+                inside = line.startswith("NETS")
+                continue
+            if not inside:
+                continue
+            if line.startswith("END NETS"):
+                break
+            text += line
+            if not line.rstrip().endswith(";"):
+                continue
+            match = re.match(r"\s*-\s+(\S+)", text)
+            if match:
+                for cell, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text):
+                    if pin == "A" and CLOCK_BUFFER.match(cell):
+                        inputs[cell.replace("\\", "")] = match.group(1)
+            text = ""
+    return inputs
+
+
 start = components(args.start)
 final = components(args.final)
 removed = sorted(name for name, (master, place) in start.items() if not FILL.match(master) and name not in final)
@@ -49,6 +75,12 @@ resized = sorted(name for name, (master, place) in start.items()
                  if CLOCK_BUFFER.match(name) and name in final and final[name][1] == place and final[name][0] != master)
 added_flops = sorted(name for name, (master, place) in final.items() if FLOP.match(master) and name not in start)
 added_leaves = sorted(name for name in final if CLOCK_LEAF.match(name) and name not in start)
+
+# leaves of earlier changes that the clock step moved to another tree net in place
+start_inputs = clock_inputs(args.start)
+final_inputs = clock_inputs(args.final)
+redriven = sorted(name for name in start_inputs if CLOCK_LEAF.match(name) and name in final_inputs
+                  and final_inputs[name] != start_inputs[name] and name not in moved + resized)
 
 # the repair stage's delay buffers ahead of clock gates, and the gates that they drive
 added_delays = sorted(name for name in final if GATE_DELAY.match(name) and name not in start)
@@ -66,10 +98,11 @@ delayed_gates = sorted(set(delayed_gates) - set(removed + moved))
 if len(delayed_gates) != len(added_delays):
     raise SystemExit(f"frozen: {len(added_delays)} gate delay buffers but {len(delayed_gates)} gates found behind them")
 
-names = removed + moved + resized + added_flops + added_leaves + added_delays + delayed_gates
+names = removed + moved + resized + redriven + added_flops + added_leaves + added_delays + delayed_gates
 with open(args.out, "w") as out:
     out.write("except = [\n")
     for name in names:
         out.write(f'    "{name}",\n')
     out.write("]\n")
-print(f"frozen: {len(removed)} start cells removed, {len(moved)} moved, {len(resized)} resized, {len(added_flops)} flops and {len(added_leaves)} clock leaves added, {len(added_delays)} clock gates behind a new delay buffer")
+print(f"frozen: {len(removed)} start cells removed, {len(moved)} moved, {len(resized)} resized, {len(redriven)} clock leaves on another tree net, "
+      f"{len(added_flops)} flops and {len(added_leaves)} clock leaves added, {len(added_delays)} clock gates behind a new delay buffer")
