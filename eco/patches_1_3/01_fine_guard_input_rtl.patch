@@ -52,7 +52,7 @@ index dd0b228..1837af3 100644
      // configuration image; the top bit of the frame length sits above the fields of release 1.1,
      // so that no earlier field moves
 diff --git a/rtl/aci_slot_update.sv b/rtl/aci_slot_update.sv
-index e1450c3..e024308 100644
+index e1450c3..5aaa592 100644
 --- a/rtl/aci_slot_update.sv
 +++ b/rtl/aci_slot_update.sv
 @@ -531,6 +531,8 @@ module aci_slot_update (
@@ -73,7 +73,7 @@ index e1450c3..e024308 100644
                         && (held_distance[5:0] == entries[19:14]) && (held_distance[17:12] == entries[59:54]);
      assign vote_start = inserted ? 3'sd0 : vote;
  
-@@ -846,6 +848,7 @@ module aci_slot_update (
+@@ -846,9 +848,11 @@ module aci_slot_update (
      logic [10:0] score_far;
      logic [10:0] score_cross;
      logic [10:0] score_margin;
@@ -81,7 +81,11 @@ index e1450c3..e024308 100644
      logic [7:0]  q_quarter;
      logic [5:0]  j;
      logic [11:0] offset;
-@@ -881,6 +884,17 @@ module aci_slot_update (
++    logic        near_next;
+     logic [12:0] m;
+     logic [13:0] k_a;
+     logic        upward;
+@@ -881,7 +885,19 @@ module aci_slot_update (
      assign q_quarter = (q_a > q_b) ? 8'((q_a - q_b) >> 2) : 8'd0;
      assign j = (q_quarter[7:6] != 2'd0) ? 6'd63 : q_quarter[5:0];
  
@@ -97,9 +101,11 @@ index e1450c3..e024308 100644
 +    assign clear_pass = {1'b0, clear_level} >= floor_clear;
 +
      assign offset = quiet ? 12'd0 : product[13:2];
++    assign near_next = !quiet && (offset <= 12'd128) && ((sure && !partner_weak) || offset <= 12'd12) && !band_edge;
      assign m = x[24:12];
      assign k_a = right ? 14'(m) + 14'(right_near[19:14]) : 14'(m) - 14'(left_near[19:14]);
-@@ -903,8 +917,8 @@ module aci_slot_update (
+     assign upward = right == outer;
+@@ -903,8 +919,8 @@ module aci_slot_update (
      assign take_pos = held | ctx_pass[channel];
  
      // subtraction guard: a watched slot's vote holds its strikes in a row, and K of them restart
@@ -110,7 +116,7 @@ index e1450c3..e024308 100644
      logic       watched;
      logic [2:0] row;
      logic [2:0] row_last;
-@@ -916,10 +930,10 @@ module aci_slot_update (
+@@ -916,9 +932,9 @@ module aci_slot_update (
      assign row = vote;
      assign row_last = (kp <= 4'd1) ? 3'd2 : ((kp == 4'd2) ? 3'd3 : 3'd6);
      assign drop = strike && (row == row_last);
@@ -118,13 +124,11 @@ index e1450c3..e024308 100644
 +    assign stopped = gradient && (ctx_pass[channel] || strike);
  
 -    // near is set in the fine stage only after a restart, and a quiet placement then ends no pass
--    assign skip = quiet && ctx_near[channel];
 +    // near is set in the fine stage only after a restart, and then only a placement that sets near ends a pass
-+    assign skip = ctx_near[channel] && !near_new;
+     assign skip = quiet && ctx_near[channel];
  
      always_ff @(posedge engine_clk) begin
-         // residuals of the nearest pilots for the fine stage's sign test, or the amplitude
-@@ -1030,6 +1044,15 @@ module aci_slot_update (
+@@ -1030,6 +1046,15 @@ module aci_slot_update (
              inserted <= 1'b1;
          end
  
@@ -140,7 +144,7 @@ index e1450c3..e024308 100644
          // the entries hold still after the merges, so their powers are taken once
          if (fine && step == 5'd4) begin
              vote_work <= vote_next;
-@@ -1058,6 +1081,7 @@ module aci_slot_update (
+@@ -1058,6 +1083,7 @@ module aci_slot_update (
              a_re <= outer ? 16'(spacing_far) : 16'(spacing_cross);
              b_first <= 18'(interp_step(j));
              quiet <= {1'b0, q_b} < {2'b00, noise, 1'b0} + 11'd16;
@@ -148,16 +152,19 @@ index e1450c3..e024308 100644
              strongest <= !((left_near[13:11] != 3'd0 && q_left > q_a)
                             || (left_far[13:11] != 3'd0 && q_left_far > q_a)
                             || (right_near[13:11] != 3'd0 && q_right > q_a)
-@@ -1066,7 +1090,7 @@ module aci_slot_update (
+@@ -1066,7 +1092,10 @@ module aci_slot_update (
  
          if (fine && step == 5'd10) begin
              x_work <= {pos, 6'd32};
 -            near_new <= !quiet && (offset <= 12'd128) && (sure || offset <= 12'd12) && !band_edge;
-+            near_new <= !quiet && (offset <= 12'd128) && ((sure && !partner_weak) || offset <= 12'd12) && !band_edge;
++            near_new <= near_next;
++            // a restarted slot ends no pass with a placement that sets no near; quiet, read next only by
++            // skip, marks it
++            quiet <= quiet || (ctx_near[channel] && !near_next);
          end
      end
  
-@@ -1104,6 +1128,12 @@ module aci_slot_update (
+@@ -1104,6 +1133,12 @@ module aci_slot_update (
                  assert (channel == $past(channel))
                      else $error("update: the multiplier takes the channel's GUARD on the edge after channel changed");
              end
