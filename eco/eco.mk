@@ -365,8 +365,10 @@ ECO3_CONFIG := signoff/$(TOP)_eco3.toml
 ECO3_CROSS_KIT_OPTIONS := --close-tones --guard-cases
 ECO3_REACH_SCRIPT := scripts/eco2_reach.py
 ECO3_NAME := eco3
-# the repair stage aims further above 0 than 1.2's, since the final report reads its clock gates about 0.05 ns worse
-ECO3_REPAIR_OPTIONS := ECO_SETUP_REPAIR=0.06 ECO_SETUP_REPAIR_HOOK=$(ECO_SETUP_REPAIR_HOOK) ECO_GATE_BUFFER=sg13g2_buf_2
+# the repair stage aims further above 0 than 1.2's, since the final report reads its clock gates about 0.05 ns worse,
+# and sizes up the buffers of the raw resets' paths through the scan bypass, which only the shift mode times
+ECO3_REPAIR_OPTIONS := ECO_SETUP_REPAIR=0.06 ECO_SETUP_REPAIR_HOOK=$(ECO_SETUP_REPAIR_HOOK) ECO_GATE_BUFFER=sg13g2_buf_2 \
+    ECO_RESET_REPAIR=0.05 ECO_RESET_BUFFER=sg13g2_buf_2
 ECO3_FLOW_OPTIONS := ECO_CLOCK_LEAVES="$(ECO_NAME)_clock_leaf_* $(ECO2_NAME)_clock_leaf_* $(ECO3_NAME)_clock_leaf_*" \
     ECO_WIRE_CAP_SCALE=$(ECO2_WIRE_CAP_SCALE) ECO_PLACE_REPAIR=$(ECO_PLACE_REPAIR) ECO_PLACE_TIMING_DRIVEN=1 \
     ECO_LEAF_RADIUS=$(ECO2_LEAF_RADIUS)

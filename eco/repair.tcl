@@ -64,6 +64,39 @@ remove_fillers
 global_route -start_incremental
 repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
 
+# Where a release asks for it (ECO_RESET_REPAIR, a margin in ns), the raw resets' paths through the
+# scan bypass, which only the shift mode times (scan_mode 1), get their weaker buffers sized up to
+# ECO_RESET_BUFFER. The functional case analysis is set again before the constraints are written.
+if {[info exists ::env(ECO_RESET_REPAIR)]} {
+  set_case_analysis 1 [get_ports scan_mode]
+  set reset_buffer [[ord::get_db] findMaster $::env(ECO_RESET_BUFFER)]
+  set buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set weaker [lrange $buffers 0 [expr {[lsearch -exact $buffers $::env(ECO_RESET_BUFFER)] - 1}]]
+  for {set round 1} {$round <= 3} {incr round} {
+    set weak {}
+    set worst 1.0
+    foreach path [find_timing_paths -from [get_ports {core_rst_n ring_rst_n}] -path_delay max \
+        -slack_max $::env(ECO_RESET_REPAIR) -group_path_count 1000 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [$path slack])}]
+      foreach point [$path points] {
+        set inst [$block findInst [file dirname [get_full_name [$point pin]]]]
+        if {$inst ne "NULL" && [lsearch -exact $weaker [[$inst getMaster] getName]] >= 0} {
+          dict set weak [$inst getName] $inst
+        }
+      }
+    }
+    if {[dict size $weak] == 0} {
+      break
+    }
+    dict for {name inst} $weak {
+      $inst swapMaster $reset_buffer
+    }
+    puts [format "eco: reset paths round %d, worst %.3f ns, %d buffers sized to %s" $round [expr {$worst * 1e9}] \
+      [dict size $weak] $::env(ECO_RESET_BUFFER)]
+  }
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
 # where a release asks for it (ECO_SETUP_REPAIR, a margin in ns), the last setup misses are repaired
 # here, against every exception of the constraints, which the change's own layout steps may not all read
 if {[info exists ::env(ECO_SETUP_REPAIR)] && [worst_slack -max] < $::env(ECO_SETUP_REPAIR)} {
