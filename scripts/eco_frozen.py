@@ -14,54 +14,46 @@ CLOCK_BUFFER = re.compile(r"^(clkbuf_|clkload|eco\d*_clock_leaf_)")
 GATE_DELAY = re.compile(r"^eco_gate_delay\d+$")
 
 
-def components(path):
-    cells = {}
+# the statements of one section of a DEF file, each from its "-" to its ";"
+def statements(path, section):
     inside = False
     text = ""
     with open(path) as def_file:
         for line in def_file:
-            if line.startswith("COMPONENTS"):
+            if line.startswith(section + " "):
                 inside = True
                 continue
-            if line.startswith("END COMPONENTS"):
-                break
+            if line.startswith("END " + section):
+                return
             if not inside:
                 continue
             text += line
-            if not line.rstrip().endswith(";"):
-                continue
-            match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*);", text, re.S)
-            text = ""
-            if not match:
-                continue
-            place = re.search(r"\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", match.group(3))
-            cells[match.group(1).replace("\\", "")] = (match.group(2), place.groups()[1:] if place else None)
+            if line.rstrip().endswith(";"):
+                yield text
+                text = ""
+
+
+def components(path):
+    cells = {}
+    for text in statements(path, "COMPONENTS"):
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*);", text, re.S)
+        if not match:
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", match.group(3))
+        cells[match.group(1).replace("\\", "")] = (match.group(2), place.groups()[1:] if place else None)
     return cells
 
 
 # the net on the input of every clock buffer
 def clock_inputs(path):
     inputs = {}
-    inside = False
-    text = ""
-    with open(path) as def_file:
-        for line in def_file:
-            if line.startswith("NETS") or line.startswith("SPECIALNETS"):
-                inside = line.startswith("NETS")
-                continue
-            if not inside:
-                continue
-            if line.startswith("END NETS"):
-                break
-            text += line
-            if not line.rstrip().endswith(";"):
-                continue
-            match = re.match(r"\s*-\s+(\S+)", text)
-            if match:
-                for cell, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text):
-                    if pin == "A" and CLOCK_BUFFER.match(cell):
-                        inputs[cell.replace("\\", "")] = match.group(1)
-            text = ""
+    for text in statements(path, "NETS"):
+        match = re.match(r"\s*-\s+(\S+)", text)
+        if not match:
+            continue
+        for cell, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text):
+            if pin == "A" and CLOCK_BUFFER.match(cell):
+                inputs[cell.replace("\\", "")] = match.group(1)
     return inputs
 
 
