@@ -550,8 +550,9 @@ frame rule of release 1.2.
        and tracking 1, and no rule places a tracking slot again. Release
        1.1 cancelled again within a few symbols of the return.
      - high
-     - Fixed. A restart marks the slot with near 1, and such a slot
-       ends a pass only with a placement that sets near again. After any
+     - Fixed in release 1.3 (partly in 1.2). A restart marks the slot
+       with near 1, and such a slot ends a pass only with a placement
+       that sets near again. After any
        other placement its entries are cleared and X, pass and tracking
        hold, so samples taken during the fade, which placed the returned
        tone 2.1 carriers off, are dropped, and the stage samples the

@@ -144,6 +144,39 @@ change on the routed 1.1 layout. For the chip it changes this:
   ``make eco2-integration-figures`` measures the tables below on the 1.2
   layout into ``build/eco2/integration/``.
 
+Release 1.3
+===========
+
+Release 1.3 mends the fine stage beside a single continual pilot, a symbol
+start beyond the last carrier, the channel's next symbol after a late cut
+and the subtraction guard's stop (the specification, sections Fine stage,
+Cell classification, Minimum gap and Subtraction guard). It is built as a
+functional change on the routed 1.2 layout. For the chip it changes this:
+
+* A channel's start within 256 ``core_clk`` cycles of the start that cut
+  its NORMAL or BROKEN symbol is early: its symbol passes through and the
+  channel's early flag is set. A demodulator that ends every symbol at its
+  last carrier never meets this.
+* A symbol start at or beyond the channel's last carrier is a PASS symbol
+  of that one cell, and the cells after it are ERROR cells (weight 0).
+* A slot reads back cancelling 0 from its first strike on, and a tone
+  beside a single continual pilot whose far pilot lies in the noise reads
+  back tracking 1 and cancelling 0 at a position that can lie a carrier
+  from the tone (interface description, slot registers).
+* The outline, the pins and their order, the power grid, the SRAMs and the
+  clock tree's buffers are those of release 1.2, as the 1.3 sign-off's
+  frozen check compares them with the 1.2 DEF, but for five new leaves of
+  gated clocks that clock the two new flops of each slot (run record
+  Release 1.3).
+* The functional mode's constraints give seven kinds of path inside the
+  update engines two cycles. A chip-level timing run that reads the block
+  flat must read them; the hand-off views are written with them.
+* Scan patterns and the chain table must be taken from the 1.3 netlist.
+* ``make views`` builds the hand-off views from the 1.3 layout, ``make
+  views-1.2`` and the others the earlier releases'. ``make
+  eco3-integration-figures`` measures the tables below on the 1.3 layout
+  into ``build/eco3/integration/``.
+
 
 Outline and pins
 ================

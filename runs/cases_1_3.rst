@@ -369,8 +369,8 @@ Fix
 The clear margin is 64 in the model and in the update engine
 (``floor_clear``), one constant for both tests, which puts it at least
 8.7 N in any window. A restarted slot ends a pass only with a placement
-that sets near (``skip = ctx_near[channel] && !near_new``, with
-``near_new`` registered at step 10). No register was added. The unit
+that sets near (first by a change of ``skip``, in the final sources
+through ``quiet``, run record Release 1.3). No register was added. The unit
 testbench gained four directed checks per channel (a restarted slot whose
 placement sets no near keeps X, pass and tracking, and keeps near 1), and
 the bench takes a tone beside a continual pilot as cancelled from a

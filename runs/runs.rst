@@ -500,7 +500,10 @@ swap it was 66.06 % for the 93,915-cell netlist and 66.00 % for the
 * ``release_1_2_flow.rst``: the change flow as one template for 1.1 and 1.2, the balancing of the changes' clock leaves, the attempts at 1.1's open setup row, and setup of the 1.2 change.
 * ``cases_1_2.rst``: the cases of release 1.2's findings on releases 1.1 and 1.2, and the review runs of the guard.
 * ``release_1_2.rst``: release 1.2's rules, design rounds, checks, layout and its sign-off in the working tree.
-* ``release_layouts.txt``: digests of the signed-off 1.0 and 1.1 layouts (``make release-layouts-record``).
+* ``flow_report_check.rst``: the flow report check against the figures of the pending rows.
+* ``cases_1_3.rst``: the cases of release 1.3's mends and of the review of its rules, on releases 1.2 and 1.3.
+* ``release_1_3.rst``: release 1.3's faults and mends, its change flow, and its sign-off in the working tree.
+* ``release_layouts.txt``: digests of the signed-off 1.0, 1.1 and 1.2 layouts (``make release-layouts-record``).
 
-``eco2_change.png`` shows what release 1.2 changed on the 1.1 layout (``make eco2-image``). ``floorplan.png`` shows the release layout's cells and SRAMs, ``placed.png`` an earlier placement, ``routed.png`` the routed layout and
+``eco2_change.png`` shows what release 1.2 changed on the 1.1 layout (``make eco2-image``), and ``eco3_change.png`` what release 1.3 changed on the 1.2 layout (``make eco3-image``). ``floorplan.png`` shows the release layout's cells and SRAMs, ``placed.png`` an earlier placement, ``routed.png`` the routed layout and
 ``congestion.png`` the global route's congestion over it.
