@@ -63,7 +63,7 @@ clear flag and the partner's weak flag) and none elsewhere. Their price in
 function: a single strike from a beat now stops a slot for K - 1 symbols
 (review_r49's weak slot reads 6.8 dB over its measured symbols, listed),
 a drifting tone of pilots_sparse whose far pilot gets leakage of about 3
-times the noise lost its vote and is tracked, not subtracted, and three
+times the noise lost its vote and is tracked, not subtracted, and four
 tones of the bench left the table of Settling and cancellation and are
 judged by their increase alone (fractions 2013.45 and 700.5, still
 cancelled by 35.5 and 33.4 dB, and pilots_sparse 3246.65 and 3665.60).
@@ -230,6 +230,18 @@ Release bars
 ------------
 
 Sign-off compares CI and release runs with ``runs/signoff.csv`` and takes
-the rows from a run of their own with ``--record``. That run of the same
-working tree, and a run of the release bars (``--release``) started ten
-minutes after it, had not ended when this was written.
+the rows from a run of their own with ``--record`` (it refuses
+``--release`` and ``--record`` together). That whole sign-off of the same
+working tree ran from 08:20 to 09:55 UTC, beside the release bars'
+run for 20 minutes, and wrote this configuration's rows:
+
+.. code-block:: text
+
+   SIGNOFF PASS pyrite_aci_eco3: 30 passed; not applicable: rebuilt, levels, faults, record
+   setup_slack_ns=0.028738 hold_slack_ns=0.061552 power_mw=58.536
+
+
+A run of the release bars (``--release``), started ten minutes after it,
+was stopped after 20 minutes, before any result, because the two runs
+together left under 10 GB of memory free and the record run had to end
+within the session. The release bars were not run for 1.3.

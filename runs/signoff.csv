@@ -50,3 +50,21 @@ pyrite_aci_eco2,setup_slack_ns,0.025068
 pyrite_aci_eco2,synth_cells,115545
 pyrite_aci_eco2,timed_endpoints,95669
 pyrite_aci_eco2,wire_length_um,9.64212e+06
+pyrite_aci_eco3,bench_cancellation_db,32.2
+pyrite_aci_eco3,bench_cells_per_clock,1
+pyrite_aci_eco3,bench_increase_db,0
+pyrite_aci_eco3,bench_latency_cycles,12
+pyrite_aci_eco3,cell_area_um2,2.47849e+06
+pyrite_aci_eco3,core_area_um2,6.0804e+06
+pyrite_aci_eco3,die_area_um2,6.3894e+06
+pyrite_aci_eco3,excepted_endpoints,18476
+pyrite_aci_eco3,exceptions,30
+pyrite_aci_eco3,hold_slack_ns,0.061552
+pyrite_aci_eco3,max_delays_ns,7.8
+pyrite_aci_eco3,multicycles,3
+pyrite_aci_eco3,period_ns,7.8125
+pyrite_aci_eco3,power_mw,58.5363
+pyrite_aci_eco3,setup_slack_ns,0.028738
+pyrite_aci_eco3,synth_cells,115763
+pyrite_aci_eco3,timed_endpoints,95709
+pyrite_aci_eco3,wire_length_um,9.89058e+06
