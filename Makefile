@@ -244,6 +244,18 @@ endef
 # continuous integration
 CI_DIR := build/ci
 
+# a change in CI: $(1) is its target prefix, $(2) its variable prefix, $(3) the step of its base
+# layout and $(4) its unit testbenches
+define ci_change_steps
+step $(1)-tree $(MAKE) --no-print-directory $(1)-tree; \
+after $(1)-tree $(1)-units $(MAKE) --no-print-directory -j 3 $(4); \
+after $(1)-tree $(1)-sign-off $(SIGNOFF) run $($(2)_CONFIG) --only $(ECO_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_$(1); \
+after $(1)-tree $(1)-synthesis $(MAKE) --no-print-directory $(1)-synth; \
+after_both $(3) $(1)-synthesis $(1)-flow $(MAKE) --no-print-directory $(1)-repair; \
+after $(1)-flow $(1)-flow-reports $(MAKE) --no-print-directory $(1)-flow-reports $(2)_CHECKS_DIR=$(CI_DIR)/$(1); \
+after $(1)-flow $(1)-equivalence $(MAKE) --no-print-directory $(1)-equiv;
+endef
+
 ci: | build
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
@@ -255,135 +267,122 @@ ci: | build
 	after flow early $(MAKE) --no-print-directory early EARLY_INPUT=$(FLOW_PLACED_DEF) EARLY_OUT=$(CI_DIR)/early; \
 	after flow floorplan $(MAKE) --no-print-directory flow-check; \
 	after flow equivalence $(MAKE) --no-print-directory equiv-scan IHP_NETLIST=$(FLOW_RESULTS)/6_final.v; \
-	step eco-tree $(MAKE) --no-print-directory eco-tree; \
-	after eco-tree eco-match-unit $(MAKE) --no-print-directory eco-match-unit; \
-	after eco-tree eco-sign-off $(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_eco; \
-	after eco-tree eco-synthesis $(MAKE) --no-print-directory eco-synth; \
-	after_both flow eco-synthesis eco-flow $(MAKE) --no-print-directory eco-repair; \
-	after eco-flow eco-flow-reports $(MAKE) --no-print-directory eco-flow-reports ECO_CHECKS_DIR=$(CI_DIR)/eco; \
-	after eco-flow eco-equivalence $(MAKE) --no-print-directory eco-equiv; \
-	step eco2-tree $(MAKE) --no-print-directory eco2-tree; \
-	after eco2-tree eco2-units $(MAKE) --no-print-directory -j 3 eco2-match-unit unit-update unit-frame; \
-	after eco2-tree eco2-sign-off $(SIGNOFF) run $(ECO2_CONFIG) --only $(ECO_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_eco2; \
-	after eco2-tree eco2-synthesis $(MAKE) --no-print-directory eco2-synth; \
-	after_both eco-flow eco2-synthesis eco2-flow $(MAKE) --no-print-directory eco2-repair; \
-	after eco2-flow eco2-flow-reports $(MAKE) --no-print-directory eco2-flow-reports ECO2_CHECKS_DIR=$(CI_DIR)/eco2; \
-	after eco2-flow eco2-equivalence $(MAKE) --no-print-directory eco2-equiv; \
-	step eco3-tree $(MAKE) --no-print-directory eco3-tree; \
-	after eco3-tree eco3-units $(MAKE) --no-print-directory -j 3 eco3-match-unit eco3-unit-update eco3-unit-frame; \
-	after eco3-tree eco3-sign-off $(SIGNOFF) run $(ECO3_CONFIG) --only $(ECO_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_eco3; \
-	after eco3-tree eco3-synthesis $(MAKE) --no-print-directory eco3-synth; \
-	after_both eco2-flow eco3-synthesis eco3-flow $(MAKE) --no-print-directory eco3-repair; \
-	after eco3-flow eco3-flow-reports $(MAKE) --no-print-directory eco3-flow-reports ECO3_CHECKS_DIR=$(CI_DIR)/eco3; \
-	after eco3-flow eco3-equivalence $(MAKE) --no-print-directory eco3-equiv; \
+	$(call ci_change_steps,eco,ECO,flow,eco-match-unit) \
+	$(call ci_change_steps,eco2,ECO2,eco-flow,eco2-match-unit unit-update unit-frame) \
+	$(call ci_change_steps,eco3,ECO3,eco2-flow,eco3-match-unit eco3-unit-update eco3-unit-frame) \
+	$(call ci_change_steps,eco4,ECO4,eco3-flow,eco4-match-unit eco4-unit-update eco4-unit-frame) \
 	$(call close_steps,$(CI_DIR))
 
-# whole sign-off of the current release, 1.3: every build from a clean checkout, releases 1.0, 1.1
-# and 1.2 shown equal to their signed-off layouts, then release 1.3's sign-off, its project checks, and
-# its release bars when nothing is open. The whole sign-offs of the earlier releases are make
-# signoff-1.0, make signoff-1.1 and make signoff-1.2.
+# whole sign-off of the current release, 1.4: every build from a clean checkout, releases 1.0 to 1.3
+# shown equal to their recorded layouts, then release 1.4's unit testbenches, review runs, sign-off,
+# project checks, and its release bars when nothing is open. The whole sign-offs of the earlier
+# releases are make signoff-1.0 to make signoff-1.3.
 SIGNOFF_DIR := build/signoff
 PROJECT_CHECKS := flow-reports flow-check scan-sim equiv-scan reset-sim cross-kit port-record views-1.0 integration-figures
+ECO_UNITS := eco-match-unit
 ECO2_UNITS := eco2-match-unit unit-update unit-frame review-runs
 ECO3_UNITS := eco3-match-unit eco3-unit-update eco3-unit-frame eco3-review-runs
+ECO4_UNITS := eco4-match-unit eco4-unit-update eco4-unit-frame eco4-review-runs
 # a release run records its figures in runs/signoff.csv: make signoff SIGNOFF_RECORD=--record
 SIGNOFF_RECORD ?=
 
+# release 1.0 to its filled layout
+define release_1_0_steps
+step synthesis $(MAKE) --no-print-directory synth; \
+after synthesis flow $(MAKE) --no-print-directory $(FLOW_LAST_TARGET); \
+after flow eco $(MAKE) --no-print-directory flow-eco; \
+after eco fill $(MAKE) --no-print-directory flow-fill;
+endef
+
+# a change built on the step $(2)'s layout: $(1) is its target prefix
+define change_build_steps
+step $(1)-tree $(MAKE) --no-print-directory $(1)-tree; \
+after $(1)-tree $(1)-synthesis $(MAKE) --no-print-directory $(1)-synth; \
+after_both $(2) $(1)-synthesis $(1)-layout $(MAKE) --no-print-directory $(1)-layout;
+endef
+
+# a change's unit testbenches, layout on the step $(3)'s, whole sign-off, project checks and release
+# bars: $(1) is its target prefix and $(2) its variable prefix
+define change_signoff_steps
+step $(1)-tree $(MAKE) --no-print-directory $(1)-tree; \
+for check in $($(2)_UNITS); do after $(1)-tree $$check $(MAKE) --no-print-directory $$check; done; \
+after $(1)-tree $(1)-synthesis $(MAKE) --no-print-directory $(1)-synth; \
+after $(1)-synthesis $(1)-sky130-synthesis $(MAKE) --no-print-directory $(1)-synth-sky130; \
+after_both $(3) $(1)-synthesis $(1)-layout $(MAKE) --no-print-directory $(1)-layout; \
+after $(1)-layout $(1)-sign-off $(SIGNOFF) run $($(2)_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $($(2)_SIGNOFF_DIR); \
+for check in $($(2)_PROJECT_CHECKS); do after $(1)-layout $$check $(MAKE) --no-print-directory $$check; done; \
+after $(1)-sign-off $(1)-release $(MAKE) --no-print-directory $(1)-signoff-release;
+endef
+
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 signoff: | build
 	@mkdir -p $(SIGNOFF_DIR)
 	@$(call steps,$(SIGNOFF_DIR)); \
-	step synthesis $(MAKE) --no-print-directory synth; \
-	after synthesis flow $(MAKE) --no-print-directory $(FLOW_LAST_TARGET); \
-	after flow eco $(MAKE) --no-print-directory flow-eco; \
-	after eco fill $(MAKE) --no-print-directory flow-fill; \
-	step eco-tree $(MAKE) --no-print-directory eco-tree; \
-	after eco-tree eco-synthesis $(MAKE) --no-print-directory eco-synth; \
-	after_both fill eco-synthesis eco-layout $(MAKE) --no-print-directory eco-layout; \
-	step eco2-tree $(MAKE) --no-print-directory eco2-tree; \
-	after eco2-tree eco2-synthesis $(MAKE) --no-print-directory eco2-synth; \
-	after_both eco-layout eco2-synthesis eco2-layout $(MAKE) --no-print-directory eco2-layout; \
-	after eco2-layout release-layouts $(MAKE) --no-print-directory release-layouts; \
-	step eco3-tree $(MAKE) --no-print-directory eco3-tree; \
-	for check in $(ECO3_UNITS); do after eco3-tree $$check $(MAKE) --no-print-directory $$check; done; \
-	after eco3-tree eco3-synthesis $(MAKE) --no-print-directory eco3-synth; \
-	after eco3-synthesis eco3-sky130-synthesis $(MAKE) --no-print-directory eco3-synth-sky130; \
-	after_both eco2-layout eco3-synthesis eco3-layout $(MAKE) --no-print-directory eco3-layout; \
-	after eco3-layout eco3-sign-off $(SIGNOFF) run $(ECO3_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(ECO3_SIGNOFF_DIR); \
-	for check in $(ECO3_PROJECT_CHECKS); do after eco3-layout $$check $(MAKE) --no-print-directory $$check; done; \
-	after eco3-sign-off eco3-release $(MAKE) --no-print-directory eco3-signoff-release; \
+	$(release_1_0_steps) \
+	$(call change_build_steps,eco,fill) \
+	$(call change_build_steps,eco2,eco-layout) \
+	$(call change_build_steps,eco3,eco2-layout) \
+	after eco3-layout release-layouts $(MAKE) --no-print-directory release-layouts; \
+	$(call change_signoff_steps,eco4,ECO4,eco3-layout) \
 	$(call close_steps,$(SIGNOFF_DIR))
 
-# release 1.2's whole sign-off, unit testbenches, review runs and project checks on its layout, and
-# its release bars when nothing is open
+signoff-1.3: | build
+	@mkdir -p $(SIGNOFF_DIR)/1.3
+	@$(call steps,$(SIGNOFF_DIR)/1.3); \
+	$(release_1_0_steps) \
+	$(call change_build_steps,eco,fill) \
+	$(call change_build_steps,eco2,eco-layout) \
+	$(call change_signoff_steps,eco3,ECO3,eco2-layout) \
+	$(call close_steps,$(SIGNOFF_DIR)/1.3)
+
 signoff-1.2: | build
 	@mkdir -p $(SIGNOFF_DIR)/1.2
 	@$(call steps,$(SIGNOFF_DIR)/1.2); \
-	step synthesis $(MAKE) --no-print-directory synth; \
-	after synthesis flow $(MAKE) --no-print-directory $(FLOW_LAST_TARGET); \
-	after flow eco $(MAKE) --no-print-directory flow-eco; \
-	after eco fill $(MAKE) --no-print-directory flow-fill; \
-	step eco-tree $(MAKE) --no-print-directory eco-tree; \
-	after eco-tree eco-synthesis $(MAKE) --no-print-directory eco-synth; \
-	after_both fill eco-synthesis eco-layout $(MAKE) --no-print-directory eco-layout; \
-	step eco2-tree $(MAKE) --no-print-directory eco2-tree; \
-	for check in $(ECO2_UNITS); do after eco2-tree $$check $(MAKE) --no-print-directory $$check; done; \
-	after eco2-tree eco2-synthesis $(MAKE) --no-print-directory eco2-synth; \
-	after eco2-synthesis eco2-sky130-synthesis $(MAKE) --no-print-directory eco2-synth-sky130; \
-	after_both eco-layout eco2-synthesis eco2-layout $(MAKE) --no-print-directory eco2-layout; \
-	after eco2-layout eco2-sign-off $(SIGNOFF) run $(ECO2_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_DIR); \
-	for check in $(ECO2_PROJECT_CHECKS); do after eco2-layout $$check $(MAKE) --no-print-directory $$check; done; \
-	after eco2-sign-off eco2-release $(MAKE) --no-print-directory eco2-signoff-release; \
+	$(release_1_0_steps) \
+	$(call change_build_steps,eco,fill) \
+	$(call change_signoff_steps,eco2,ECO2,eco-layout) \
 	$(call close_steps,$(SIGNOFF_DIR)/1.2)
+
+signoff-1.1: | build
+	@mkdir -p $(SIGNOFF_DIR)/1.1
+	@$(call steps,$(SIGNOFF_DIR)/1.1); \
+	$(release_1_0_steps) \
+	$(call change_signoff_steps,eco,ECO,fill) \
+	$(call close_steps,$(SIGNOFF_DIR)/1.1)
 
 # release 1.0's whole sign-off and project checks, and its release bars when nothing is open
 signoff-1.0: | build
 	@mkdir -p $(SIGNOFF_DIR)/1.0
 	@$(call steps,$(SIGNOFF_DIR)/1.0); \
-	step synthesis $(MAKE) --no-print-directory synth; \
 	step sky130-synthesis $(MAKE) --no-print-directory synth-sky130; \
-	after synthesis flow $(MAKE) --no-print-directory $(FLOW_LAST_TARGET); \
-	after flow eco $(MAKE) --no-print-directory flow-eco; \
-	after eco fill $(MAKE) --no-print-directory flow-fill; \
+	$(release_1_0_steps) \
 	after fill sign-off $(SIGNOFF) run $(CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP); \
 	for check in $(PROJECT_CHECKS); do after fill $$check $(MAKE) --no-print-directory $$check; done; \
 	step cross-kit-rtl $(MAKE) --no-print-directory cross-kit-rtl; \
 	after sign-off release $(MAKE) --no-print-directory signoff-release; \
 	$(call close_steps,$(SIGNOFF_DIR)/1.0)
 
-# release 1.1's whole sign-off and project checks on its layout, and its release bars when nothing is open
-signoff-1.1: | build
-	@mkdir -p $(SIGNOFF_DIR)/1.1
-	@$(call steps,$(SIGNOFF_DIR)/1.1); \
-	step synthesis $(MAKE) --no-print-directory synth; \
-	after synthesis flow $(MAKE) --no-print-directory $(FLOW_LAST_TARGET); \
-	after flow eco $(MAKE) --no-print-directory flow-eco; \
-	after eco fill $(MAKE) --no-print-directory flow-fill; \
-	step eco-tree $(MAKE) --no-print-directory eco-tree; \
-	after eco-tree eco-match-unit $(MAKE) --no-print-directory eco-match-unit; \
-	after eco-tree eco-synthesis $(MAKE) --no-print-directory eco-synth; \
-	after eco-synthesis eco-sky130-synthesis $(MAKE) --no-print-directory eco-synth-sky130; \
-	after_both fill eco-synthesis eco-layout $(MAKE) --no-print-directory eco-layout; \
-	after eco-layout eco-sign-off $(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_DIR); \
-	for check in $(ECO_PROJECT_CHECKS); do after eco-layout $$check $(MAKE) --no-print-directory $$check; done; \
-	after eco-sign-off eco-release $(MAKE) --no-print-directory eco-signoff-release; \
-	$(call close_steps,$(SIGNOFF_DIR)/1.1)
-
 # the matcher's unit testbench on release 1.2's tree
-.PHONY: eco2-match-unit signoff-1.0 signoff-1.1 signoff-1.2
+.PHONY: eco2-match-unit
 eco2-match-unit: eco2-tree
 	$(MAKE) --no-print-directory eco-match-unit MATCH_UNIT_TREE=$(ECO2_TREE) MATCH_UNIT_DIR=$(ECO2_DIR)/match_unit
 
-# the unit testbenches and review runs on release 1.3's tree
-.PHONY: eco3-match-unit eco3-unit-update eco3-unit-frame eco3-review-runs
-ECO3_UNIT_OPTIONS = UNIT_1_2_TREE=$(ECO3_TREE) UNIT_1_2_DIR=$(ECO3_DIR)/unit
-eco3-match-unit: eco3-tree
-	$(MAKE) --no-print-directory eco-match-unit MATCH_UNIT_TREE=$(ECO3_TREE) MATCH_UNIT_DIR=$(ECO3_DIR)/match_unit
-eco3-unit-update: eco3-tree
-	$(MAKE) --no-print-directory unit-update $(ECO3_UNIT_OPTIONS)
-eco3-unit-frame: eco3-tree
-	$(MAKE) --no-print-directory unit-frame $(ECO3_UNIT_OPTIONS)
-eco3-review-runs: eco3-tree
-	$(MAKE) --no-print-directory review-runs $(ECO3_UNIT_OPTIONS) REVIEW_RUNS_DESIGN=$(ECO3_DESIGN)
+# the unit testbenches and review runs on the tree of release 1.3 or later: $(1) is its target
+# prefix and $(2) its variable prefix
+define change_unit_targets
+.PHONY: $(1)-match-unit $(1)-unit-update $(1)-unit-frame $(1)-review-runs
+$(2)_UNIT_OPTIONS = UNIT_1_2_TREE=$$($(2)_TREE) UNIT_1_2_DIR=$$($(2)_DIR)/unit
+$(1)-match-unit: $(1)-tree
+	$$(MAKE) --no-print-directory eco-match-unit MATCH_UNIT_TREE=$$($(2)_TREE) MATCH_UNIT_DIR=$$($(2)_DIR)/match_unit
+$(1)-unit-update: $(1)-tree
+	$$(MAKE) --no-print-directory unit-update $$($(2)_UNIT_OPTIONS)
+$(1)-unit-frame: $(1)-tree
+	$$(MAKE) --no-print-directory unit-frame $$($(2)_UNIT_OPTIONS)
+$(1)-review-runs: $(1)-tree
+	$$(MAKE) --no-print-directory review-runs $$($(2)_UNIT_OPTIONS) REVIEW_RUNS_DESIGN=$$($(2)_DESIGN)
+endef
+$(eval $(call change_unit_targets,eco3,ECO3))
+$(eval $(call change_unit_targets,eco4,ECO4))
 
 # the release bars, run only when the whole sign-off left nothing open
 signoff-release: | build
@@ -394,9 +393,10 @@ signoff-release: | build
 	    echo "release not run: the whole sign-off ended $$verdict"; exit 1; \
 	fi
 
-# hand-off views of release 1.3, from its layout; views-1.2, views-1.1 and views-1.0 build the earlier releases'
-.PHONY: views-1.1 views-1.2
-views: eco3-views
+# hand-off views of release 1.4, from its layout; views-1.3 to views-1.0 build the earlier releases'
+.PHONY: views-1.1 views-1.2 views-1.3
+views: eco4-views
+views-1.3: eco3-views
 views-1.2: eco2-views
 views-1.1: eco-views
 
@@ -416,4 +416,4 @@ spef: flow-spef
 sdc: flow-sdc
 
 clean:
-	rm -rf $(SYNTH_DIR) $(SYNTH_SKY130_DIR) $(BENCH_DIR) $(EQUIV_DIR) $(EQUIV_SCAN_DIR) $(CHECKS_DIR) $(CI_DIR) $(SIGNOFF_DIR) $(ECO_DIR) $(ECO2_DIR) $(ECO3_DIR)
+	rm -rf $(SYNTH_DIR) $(SYNTH_SKY130_DIR) $(BENCH_DIR) $(EQUIV_DIR) $(EQUIV_SCAN_DIR) $(CHECKS_DIR) $(CI_DIR) $(SIGNOFF_DIR) $(ECO_DIR) $(ECO2_DIR) $(ECO3_DIR) $(ECO4_DIR)

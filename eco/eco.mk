@@ -373,3 +373,20 @@ ECO3_FLOW_OPTIONS := ECO_CLOCK_LEAVES="$(ECO_NAME)_clock_leaf_* $(ECO2_NAME)_clo
     ECO_WIRE_CAP_SCALE=$(ECO2_WIRE_CAP_SCALE) ECO_PLACE_REPAIR=$(ECO_PLACE_REPAIR) ECO_PLACE_TIMING_DRIVEN=1 \
     ECO_LEAF_RADIUS=$(ECO2_LEAF_RADIUS)
 $(call change_release_rules,eco3,ECO3)
+
+# release 1.4: the patches of 1.1 to 1.3 and then its own on the routed 1.3 layout after its repair stage
+ECO4_PATCHES ?= eco/patches eco/patches_1_2 eco/patches_1_3 eco/patches_1_4
+ECO4_DIR := build/eco4
+ECO4_DESIGN := eco/design_1_4.json
+ECO4_BASE := $(ECO3_RESULTS)
+ECO4_BASE_TARGET := $(ECO3_RESULTS)/6_final.gds
+ECO4_OLD_NETLIST := $(ECO3_NETLIST)
+ECO4_CONFIG := signoff/$(TOP)_eco4.toml
+ECO4_CROSS_KIT_OPTIONS := --close-tones --guard-cases
+ECO4_REACH_SCRIPT := scripts/eco2_reach.py
+ECO4_NAME := eco4
+ECO4_REPAIR_OPTIONS := $(ECO3_REPAIR_OPTIONS)
+ECO4_FLOW_OPTIONS := ECO_CLOCK_LEAVES="$(ECO_NAME)_clock_leaf_* $(ECO2_NAME)_clock_leaf_* $(ECO3_NAME)_clock_leaf_* $(ECO4_NAME)_clock_leaf_*" \
+    ECO_WIRE_CAP_SCALE=$(ECO2_WIRE_CAP_SCALE) ECO_PLACE_REPAIR=$(ECO_PLACE_REPAIR) ECO_PLACE_TIMING_DRIVEN=1 \
+    ECO_LEAF_RADIUS=$(ECO2_LEAF_RADIUS)
+$(call change_release_rules,eco4,ECO4)
