@@ -382,8 +382,8 @@ ECO4_BASE := $(ECO3_RESULTS)
 ECO4_BASE_TARGET := $(ECO3_RESULTS)/6_final.gds
 ECO4_OLD_NETLIST := $(ECO3_NETLIST)
 ECO4_CONFIG := signoff/$(TOP)_eco4.toml
-ECO4_CROSS_KIT_OPTIONS := --close-tones --guard-cases
-ECO4_REACH_SCRIPT := scripts/eco2_reach.py
+ECO4_CROSS_KIT_OPTIONS := --close-tones --guard-cases --fine-cases
+ECO4_REACH_SCRIPT := scripts/eco4_reach.py
 ECO4_NAME := eco4
 ECO4_REPAIR_OPTIONS := $(ECO3_REPAIR_OPTIONS)
 ECO4_FLOW_OPTIONS := ECO_CLOCK_LEAVES="$(ECO_NAME)_clock_leaf_* $(ECO2_NAME)_clock_leaf_* $(ECO3_NAME)_clock_leaf_* $(ECO4_NAME)_clock_leaf_*" \
