@@ -454,9 +454,11 @@ position that a slot reads back is the locator's at assignment, then the
 fine stage's placement of each pass, and once tracking is 1 the loop's,
 which stays within 3/8 carrier of the last placement (the specification,
 section Interferer slots). A slot whose partner pilot lies less than
-four octaves above the noise floor reads back cancelling 0, unless its
-fine stage placed the tone within 3/16 carrier of the nearest pilot (the
-specification, section Fine stage). Beside a continual pilot whose
+four octaves above the noise floor, or whose placement lies farther from
+the nearest pilot than the reach that the partner's clearance and
+samples allow, reads back cancelling 0, unless its fine stage placed the
+tone within 3/16 carrier of the nearest pilot (the specification, section
+Fine stage). Beside a continual pilot whose
 partner across the tone lies in the noise it reads back tracking 1 at a
 position that is not the tone's and can lie more than a carrier from it.
 From a strike of the subtraction guard on, the
