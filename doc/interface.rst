@@ -459,9 +459,10 @@ fine stage placed the tone within 3/16 carrier of the nearest pilot (the
 specification, section Fine stage). Beside a continual pilot whose
 partner across the tone lies in the noise it reads back tracking 1 at a
 position that is not the tone's and can lie more than a carrier from it.
-From a strike of the subtraction guard on, the
-slot reads back cancelling 0 until K - 1 updates in a row have found no
-strike (the specification, section Subtraction guard). After K
+From a large strike of the subtraction guard, or a
+second strike in a row, the slot reads back cancelling 0 until K - 1
+updates in a row have found no strike (the specification, section
+Subtraction guard). A single small strike leaves it cancelling. After K
 strikes in a row it reads back tracking 0 until its fine stage has placed
 the tone again with a placement that would let it subtract, and its
 position then follows the fine stage as after an assignment. While its
