@@ -28,7 +28,12 @@ of release 1.2 showed: the fine stage trusting pilots at the noise floor
 (R26, extended), a late cut (R56), a start beyond the last carrier (R57)
 and the guard's late stop (R58). The revised plan was reviewed the same
 way, from the requirements and the plan alone, and R59 to R67 are that
-review's findings. R49's stronger-neighbour case is open. Runs are those of the
+review's findings. Release 1.4 lets outer pairs of pilots vote on the
+side of a tone in the fine stage, bounds near by a reach set by the
+partner's clearance and samples (R26), and stops a slot's subtraction only
+at a large strike or a second in a row (R49, R58). The revised plan was
+reviewed the same way, and R68 to R77 are that review's findings. R49's
+stronger-neighbour case is open. Runs are those of the
 specification, section Verification. The unit testbench of the matcher
 (``make eco-match-unit``, on release 1.2's tree ``make eco2-match-unit``)
 compares the RTL with its own reading of the rule over 120,000 random
@@ -279,13 +284,21 @@ frame rule of release 1.2.
        offset of at most 3/16 carrier. A partner b below four octaves
        also sets near only for an offset of at most 3/16 carrier. A tone
        whose partner lies 3 dB or more below the noise is tracked and
-       not subtracted. Open for a partner between 3 dB below and 15 dB
-       above the noise, and for a tone 3/4 to 2 carriers from the pilot,
-       where the scatter of one or two samples of the partner can still
-       place the tone in the alias range, in up to a fifth of the
-       placements (specification, Settling and cancellation).
+       not subtracted. In release 1.4 near after a sure side also needs
+       an offset within the reach that the partner's clearance and samples
+       allow, so that in the specification's search under 0.1% of the
+       placements that set near lie beyond 3/8 carrier, and an outer pair
+       gives the side of a tone beyond a continual pilot as seen from x.
+       Open for a partner between 3 dB below and 19 dB above the noise
+       (15 dB within 1/2 carrier), for a tone 3/4 to 2 carriers from the
+       pilot and for a tone under Dx 3 more than 1/2 carrier from the
+       nearest pilot carrier with its partner under 20 dB. Such a tone is
+       now tracked without subtraction after most placements, so it gets
+       no cancellation (specification, Settling and cancellation).
      - fractions (tones beside continual pilots on both sides),
-       review_r26; the open range has no case
+       review_r26, review_r26_margin (fifteen tones 1.32 carriers from
+       the pilot with the partner at 9.9 dB, every symbol judged). The
+       outer pairs have no case (R69)
    * - R27
      - The fine stage read the raw pilot error, which a stronger tone
        14 carriers away dominates: 16 of 36 weaker tones 10 dB down
@@ -574,9 +587,14 @@ frame rule of release 1.2.
        specification as a known weakness and open, listed.
      - review runs (review_r49: a pair 12.1 carriers apart, which
        passes, and a weak tone 23 carriers from a 20 dB stronger one that
-       switches off, whose slot restarts at symbol 80: fails. Since the
-       first strike stops a slot, one beat strike at symbol 68 also holds
-       the weak tone to 6.8 dB against 15)
+       switches off, whose slot restarts at symbol 80: fails. Under
+       release 1.3's stop at every strike, one beat strike at symbol 68
+       held the weak tone to 6.8 dB against 15. In release 1.4 that
+       strike is small (``D / P`` of -0.06) and leaves the slot
+       subtracting, so by the specification the weak tone keeps its 15 dB
+       up to symbol 76 and the run fails only on the restart and on the
+       slot not cancelling at the end. A beat strike between S/2 and S can
+       still stop a slot, R72)
    * - R50
      - A replacement in step d could leave two active slots within 8
        carriers (slots at 1000.00 and 1012.00, a stronger carrier at
@@ -686,13 +704,18 @@ frame rule of release 1.2.
        raised the interference after the reaction time (+0.68 dB, and
        +1.10 dB at KP 1 with a step at symbol 18).
      - high
-     - Fixed in release 1.3. Every strike stops the subtraction, K - 1
-       updates in a row without a strike resume it and K strikes in a
-       row restart the slot. A single strike from a beat now costs K - 1
-       symbols of subtraction (review_r49's weak slot, listed).
+     - Fixed in release 1.3, where every strike stopped the
+       subtraction. In release 1.4 a large strike (``D < -2^msb(P)``), a
+       strike right after another and any strike while stopped stop it,
+       K - 1 updates in a row without a strike resume it and K strikes in
+       a row restart the slot. A single small strike, as from a beat,
+       leaves the slot subtracting. The first strikes of the two steps
+       are large (``D / P`` of -3.04 and -2.52). Open where the first
+       harmful symbol gives no strike and the next strike is small (R70),
+       and where the arithmetic leaves a large harm small (R71).
      - review runs (review_step_kp3, review_step_kp1: 0.00 dB after the
-       reaction time, +0.32 and +0.69 dB on release 1.2), unit testbench
-       of the update engine
+       reaction time on release 1.3, +0.32 and +0.69 dB on release 1.2),
+       unit testbench of the update engine
    * - R59
      - The fine stage's clear margin of ``2 noise + 48`` counts from the
        floor, a mean of LOG values that lies 0.1 to 0.9 octave below the
@@ -778,3 +801,147 @@ frame rule of release 1.2.
        With G_CUT of 38 or less the run fails, and G_CUT rests on the
        update's budget of 250 cycles.
      - review_late_cut
+   * - R68
+     - The outer tests' error bound (specification, Fine stage) holds for
+       residuals that carry one tone. A second tone that no slot subtracts
+       (the second of a pair within 16 carriers, R44) can dominate the
+       outer pilot of a pair, and ``apart`` then follows the beat, true for
+       37.5% of relative phases. A pair that is not apart counts nothing,
+       so the first such symbol after the second samples gives a vote
+       below 0 and places the tone at once. For a tone beyond R0 whose
+       inner test is right, with the other tone beyond L1 and R1 absent
+       from that symbol, release 1.3 took a = R0 from the powers, while
+       release 1.4 takes a = L0 and places the tone beyond L0.
+     - medium
+     - Open. Asks for the bound with a second tone in the window, or for
+       a rule that lets an outer test override the powers only where the
+       two nearest pilots lie within the scatter of their samples, and for
+       a case.
+     - none
+   * - R69
+     - No run shows the outer tests at work. Verification has no tone whose
+       side comes from an outer pair (a tone beyond a continual pilot as
+       seen from x, with the pilot across in the noise) or from the
+       override of the powers, so no case fails without that rule, and the
+       row of Settling and cancellation for Dx 6 to 24 "on either side of
+       x", with its 3 Dy + 12 symbols, is unchecked. review_r26_margin
+       covers the reach, but the specification does not say that it fails
+       on release 1.3. With one placement in 11 to 30 beyond 3/8 carrier,
+       its fifteen tones need not fail there.
+     - medium
+     - Open. Asks for a review run with such tones, seen to fail on
+       release 1.3, and for review_r26_margin's result on release 1.3.
+     - none
+   * - R70
+     - The specification, Subtraction guard, states that where the first
+       harmful symbol after a change gave no strike and the next strike
+       is small, the slot subtracts a third symbol with up to about 2 S
+       added. The reaction time of Verification still ends with the
+       symbol after the first harmful one, so that third symbol is harm
+       after the reaction time, against the goal that subtraction never
+       raises the interference beside a tone. Noise gives the same path
+       for a weak tone that vanishes. At rho = 10 the first strike is
+       small in about 28% of vanishings (P spread evenly over its octave
+       in log) and the next update finds no strike in 1.3%, so 0.35% of
+       them subtract a third symbol, where release 1.3 stopped at the
+       first strike.
+     - medium
+     - Open. Asks for the case to be listed in Verification as a known
+       miss of the reaction time, with a case, or for a rule that closes
+       it.
+     - none (the specification says that no case shows it)
+   * - R71
+     - The 3 sgn(A) term and the floors shift D and P by up to
+       3 (``|A_re| + |A_im|``) each, so D / P is not dP / S near the
+       guard's margin. The statements that a strike that added more than
+       S is always large, and that a jump of over 90 degrees strikes large
+       at once, fail at a larger KP or a smaller ``|A|``. Through the
+       guard's integer arithmetic without noise (A at random phase, E from
+       2^10 to 2^16), a vanished tone's first strike is large in 59% of
+       cases at KP 2 with ``|A|`` = 60, 82% at KP 3 with 250, and 15% at
+       KP 5 with 250 and at KP 7 with 1,000. A jump of 100 degrees is
+       large in 57% at KP 3 with 60 and 56% at KP 5 with 250. From KP 13
+       on the margin ``3 sqrt(2) / mu`` exceeds 17,000 and the guard sees
+       almost no tone, which the text, whose margins end at KP 7, does not
+       say. Where the first strike is small the stop comes an update
+       later, and for a step whose harmful symbols alternate with a
+       helpful one (R58) the slot subtracts after the reaction time as in
+       release 1.2.
+     - medium
+     - Open. Asks for the range of KP and ``|A|`` in which the bound holds,
+       a rule or a stated weakness for the rest, and a step case with a
+       weak tone at KP 3.
+     - none
+   * - R72
+     - The 15 dB of review_beat's weak tones rests on its noise draw. The
+       specification gives beat strikes of -0.64 and -0.88 in two other
+       draws of the same pair. They are large when P lies in the upper 36%
+       and 82% of its octave (in log), and the stop then costs the K - 1
+       symbols that left the weak tones of review_r49 and review_beat at
+       6.8 and 6.2 dB under release 1.3's rule. The specification says
+       that such strikes may stop the slot, while the pass condition of
+       review_beat and R49's status treat the 15 dB as met.
+     - medium
+     - Open. Asks for the weak tone's 15 dB to be stated as met only for
+       beat strikes up to S/2 and the rest listed, or for review_beat to
+       run over several draws.
+     - review_beat (one draw)
+   * - R73
+     - The specification, Subtraction guard, still says that a drift
+       beyond the loop's range stops the slot at the first strike, and that
+       a vanished tone stops it after one symbol. Its rule and its table of
+       cases give the first large strike or the second in a row, and one
+       or two symbols.
+     - low
+     - Open. Asks for the text to follow the rule.
+     - review of the text
+   * - R74
+     - The outcome of ``apart`` is said to be taken as the residual of the
+       pair's farther pilot arrives. On the left the farther pilot (C_L1)
+       arrives first, and which two left candidates remain is known only
+       at the first right candidate, so the outcome must be taken as each
+       left candidate arrives, against the sign bits of the one before.
+       In the same code block k names the reach's index while ``k_a``,
+       ``k_b`` and "the carrier k" name carriers, and ``R[k]`` stands beside
+       the entries R0 and R1.
+     - low
+     - Open. Asks for the timing of the left pair to be stated and for
+       the index to get a name of its own.
+     - review of the text
+   * - R75
+     - The settling time "up to 3 Dy + 12" with a vote of an outer pair
+       does not hold in the case that the override of the powers was made
+       for. When noise makes L0 read stronger, a = R0 is not the strongest
+       entry, so the placement is not held and a second pass follows, up
+       to 5 Dy + 12 with a vote in it and 7 Dy + 12 without.
+     - low
+     - Open. Asks for the row and the text of Settling and cancellation
+       to give the second pass. The bound of 8 Dy + 12 still holds.
+     - none
+   * - R76
+     - The specification says that at 15 dB the reach admits every
+       placement of a tone 3/4 carrier from the pilot at c = 1 with two
+       samples. The stage's arithmetic on complex Gaussian noise at the
+       bench's noise power (N = 32, floor taken as the locator forms it)
+       gives 89%, 77% and 100% for S = 6, 12 and 24. The index sits at
+       k = 4 (``R[4]`` = 52), and at S = 12 j = 31 gives an offset of 48
+       where j = 30 gives 54, so one step of j decides. The share depends
+       on S and on where N lies between powers of two.
+     - low
+     - Open. Asks for the figure to be corrected or given with its S and
+       noise power.
+     - none
+   * - R77
+     - The first Dx 3, Dy 4 row of Settling and cancellation (a tone 0.26
+       to 1/2 carrier from the nearest pilot carrier) says "cancelled, at
+       least 15 dB" with no level for the partner, while the Fine stage
+       text gives near in 90% of placements at 13 dB. With b an outer
+       entry of one sample less than 8 steps above the margin (``R[0]`` =
+       30), an exact placement 1/2 carrier from a (offset 32) is not
+       admitted. Verification judges only Dx 3
+       tones beyond 1/2 carrier by the rows, so the row's claim is never
+       checked.
+     - low
+     - Open. Asks for the row to give the partner's level (15 dB, as for
+       the continual pilot) and the bench to judge it.
+     - none
