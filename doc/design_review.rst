@@ -829,9 +829,15 @@ frame rule of release 1.2.
        on release 1.3. With one placement in 11 to 30 beyond 3/8 carrier,
        its fifteen tones need not fail there.
      - medium
-     - Open. Asks for a review run with such tones, seen to fail on
-       release 1.3, and for review_r26_margin's result on release 1.3.
-     - none
+     - Partly answered. review_beside_continual (specification,
+       Verification) is such a tone on the right, placed by the right
+       outer pair, and fails on release 1.3, as does review_r26_margin
+       (run record Release 1.4 cases). No run of the whole design has a
+       tone on the left or the override of the powers. The update
+       engine's unit testbench places by both outer pairs and with the
+       other side's pilot the stronger.
+     - review_beside_continual, review_r26_margin, update engine unit
+       testbench
    * - R70
      - The specification, Subtraction guard, states that where the first
        harmful symbol after a change gave no strike and the next strike
@@ -893,7 +899,8 @@ frame rule of release 1.2.
        cases give the first large strike or the second in a row, and one
        or two symbols.
      - low
-     - Open. Asks for the text to follow the rule.
+     - Mended in the text: the drift and the vanished tone now stop at
+       the first large strike or the second in a row.
      - review of the text
    * - R74
      - The outcome of ``apart`` is said to be taken as the residual of the
@@ -905,8 +912,8 @@ frame rule of release 1.2.
        ``k_b`` and "the carrier k" name carriers, and ``R[k]`` stands beside
        the entries R0 and R1.
      - low
-     - Open. Asks for the timing of the left pair to be stated and for
-       the index to get a name of its own.
+     - Mended in the text: the left pair is judged as C_L0 arrives, and
+       the reach's index is called grade.
      - review of the text
    * - R75
      - The settling time "up to 3 Dy + 12" with a vote of an outer pair
@@ -915,8 +922,7 @@ frame rule of release 1.2.
        entry, so the placement is not held and a second pass follows, up
        to 5 Dy + 12 with a vote in it and 7 Dy + 12 without.
      - low
-     - Open. Asks for the row and the text of Settling and cancellation
-       to give the second pass. The bound of 8 Dy + 12 still holds.
+     - Mended in the text and the row: 5 Dy + 12 after a second pass.
      - none
    * - R76
      - The specification says that at 15 dB the reach admits every
@@ -928,8 +934,8 @@ frame rule of release 1.2.
        where j = 30 gives 54, so one step of j decides. The share depends
        on S and on where N lies between powers of two.
      - low
-     - Open. Asks for the figure to be corrected or given with its S and
-       noise power.
+     - Mended in the text: 77% to all of them, as S and the noise power
+       move j by a step.
      - none
    * - R77
      - The first Dx 3, Dy 4 row of Settling and cancellation (a tone 0.26
@@ -942,6 +948,9 @@ frame rule of release 1.2.
        tones beyond 1/2 carrier by the rows, so the row's claim is never
        checked.
      - low
-     - Open. Asks for the row to give the partner's level (15 dB, as for
-       the continual pilot) and the bench to judge it.
+     - Mended in the row, which now starts at 0.4 carrier and gives the
+       leakage at the pilots (24 dB or more above the noise), derived from
+       the noise on the scores. The bench judges every Dx 3 tone within
+       1/2 carrier as cancelled, stricter than the row, and none of its
+       tones is judged there (specification, Verification).
      - none
