@@ -108,20 +108,21 @@ SLOT = re.compile(r"g_slot\[(\d+)\]")
 
 
 def fail(text):
-    print(f"eco2_reach: {text}")
+    print(f"{os.path.splitext(os.path.basename(sys.argv[0]))[0]}: {text}")
     sys.exit(1)
 
 
-def prepare(tree, out):
+# a file that takes several probes takes them in turn, each before its endmodule
+def prepare(tree, out, probes=PROBES, release="1.2"):
     if os.path.exists(out):
         shutil.rmtree(out)
     shutil.copytree(os.path.join(tree, "rtl"), os.path.join(out, "rtl"))
-    for name, probe, needed in PROBES:
+    for name, probe, needed in probes:
         path = os.path.join(out, "rtl", name)
         text = open(path).read()
         missing = [word for word in needed if not re.search(rf"\b{word}\b", text)]
         if missing:
-            fail(f"{path} has no {', '.join(missing)}, so it is not release 1.2's")
+            fail(f"{path} has no {', '.join(missing)}, so it is not release {release}'s")
         end = text.rstrip().rfind("endmodule")
         if end < 0:
             fail(f"{path}: no endmodule")
@@ -134,18 +135,18 @@ def prepare(tree, out):
     open(os.path.join(out, "files_ihp.f"), "w").write("\n".join(listed) + "\n")
 
 
-def read_line(line):
+def read_line(line, events=EVENTS, fields_of=FIELDS, placed=("guard",)):
     words = line.split()
     unit, event = words[1], words[2]
-    if event not in EVENTS.get(unit, ()):
+    if event not in events.get(unit, ()):
         raise ValueError
     rest = words[3:]
     place = None
-    if unit == "guard":
+    if unit in placed:
         place = rest.pop(0)
         if not SLOT.search(place):
             raise ValueError
-    fields = FIELDS[unit]
+    fields = fields_of[unit]
     if len(rest) != 2 * len(fields):
         raise ValueError
     values = {}
@@ -156,7 +157,8 @@ def read_line(line):
     return unit, event, place, values
 
 
-def report(log):
+# counts of every event, the guard's events of each slot, and the frame starts of each channel
+def tally(log, events=EVENTS, fields_of=FIELDS, placed=("guard",)):
     if not os.path.isfile(log):
         fail(f"{log} is missing")
     counts = Counter()
@@ -166,8 +168,8 @@ def report(log):
         if not line.startswith("REACH "):
             continue
         try:
-            unit, event, place, values = read_line(line)
-        except (IndexError, ValueError):
+            unit, event, place, values = read_line(line, events, fields_of, placed)
+        except (IndexError, KeyError, ValueError):
             fail(f"unread line: {line.strip()}")
         counts[unit, event] += 1
         if unit == "guard":
@@ -177,7 +179,11 @@ def report(log):
             frame_starts[values["channel"]] += 1
     if not counts:
         fail(f"{log}: no print")
+    return counts, slots, frame_starts
 
+
+# prints release 1.2's counts and returns what the workload missed of its cases
+def release_1_2(counts, slots, frame_starts):
     for unit, events in EVENTS.items():
         print(f"{unit}: " + ", ".join(f"{event} {counts[unit, event]}" for event in events))
     print("frame starts by channel: " + (", ".join(f"{channel}: {count}" for channel, count in
@@ -194,7 +200,11 @@ def report(log):
         (counts["frame", "third"], "no frame counter was aligned by a third dense symbol in a row"),
         (counts["frame", "closing"], "no frame counter took a dense closing symbol as the frame's last"),
     )
-    missing = [text for count, text in needed if count == 0]
+    return [text for count, text in needed if count == 0]
+
+
+def report(log):
+    missing = release_1_2(*tally(log))
     for text in missing:
         print(f"  {text}")
     if missing:

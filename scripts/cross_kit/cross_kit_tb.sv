@@ -205,6 +205,8 @@ module cross_kit_tb;
     } level_t;
 
     bit     guard_cases = 1'b0;
+    bit     fine_cases = 1'b0;
+    bit     changing = 1'b0;
     drift_t drifts[$];
     level_t levels[$];
     real    tone_position[$];
@@ -213,7 +215,8 @@ module cross_kit_tb;
 
     // continual pilots of every symbol, one beside each tone that is to be cancelled: a
     // tone whose two nearest pilots share a symbol is placed in about 2 Dy symbols
-    int continual_carriers[5] = '{100, 900, 1701, 2501, 4072};
+    int continual_carriers[$] = '{100, 900, 1701, 2501, 4072};
+    int fine_continual[7] = '{2101, 2103, 2105, 2200, 2201, 2302, 2304};
     bit continual[8192];
 
     // the tone at 3000.7 has scattered pilots alone beside it, which never share a symbol,
@@ -258,6 +261,29 @@ module cross_kit_tb;
             levels.push_back('{tones.size(), 8, 1000.0});
             tones.push_back('{0, 3011.9, 1000.0, 0.55});
         end
+        // +fine_cases adds the fine stage's and the guard's cases of releases 1.3 and 1.4, with their
+        // own continual pilots. Channel 1's slot for the tone at 2303.74 sits at 2304, so the tone lies
+        // beyond its nearest left pilot, and the nearest right one (2307) gets leakage near the noise:
+        // the left outer pair alone gives the vote, and its far pilot, under the clear margin, sets no
+        // near. The slot for the tone at 2103.26 sits at 2102, so the right outer pair gives a step
+        // together with the inner test, and the tone falls by 8 dB at symbol 17, after it subtracts,
+        // which gives a small strike. Channel 0's tone at 2200.5 subtracts from symbol 14 and switches
+        // off at 16, so the guard restarts its slot, whose quiet placements then keep it in the fine
+        // stage. The tone at 4072.3 is 80 from the start, so its partner pilot is weak and most sign
+        // tests of its slot find a residual under the clear margin.
+        if ($test$plusargs("fine_cases")) begin
+            fine_cases = 1'b1;
+            foreach (fine_continual[i]) begin
+                continual_carriers.push_back(fine_continual[i]);
+            end
+            tones.push_back('{1, 2303.74, 140.0, 0.70});
+            tones.push_back('{1, 2103.26, 350.0, 0.20});
+            levels.push_back('{tones.size() - 1, 17, 140.0});
+            tones.push_back('{0, 2200.5, 250.0, 0.30});
+            levels.push_back('{tones.size() - 1, 16, 0.0});
+            levels.push_back('{3, 0, 80.0});
+        end
+        changing = guard_cases || fine_cases;
         foreach (tones[t]) begin
             tone_position.push_back(tones[t].position);
             tone_level.push_back(tones[t].amplitude);
@@ -315,7 +341,7 @@ module cross_kit_tb;
     task automatic leakage(int channel, int index, int carrier, output real leak_re, output real leak_im);
         leak_re = 0.0;
         leak_im = 0.0;
-        if (guard_cases) begin
+        if (changing) begin
             changing_leakage(channel, index, carrier, leak_re, leak_im);
             return;
         end
@@ -461,7 +487,7 @@ module cross_kit_tb;
         int index;
         index = symbol_index[channel];
         dense_symbol = kind != DATA;
-        if (guard_cases) begin
+        if (changing) begin
             tone_state(channel, index, kind == FIRST_P2);
         end
         for (int k = 0; k <= LAST_CARRIER; k++) begin
@@ -473,7 +499,7 @@ module cross_kit_tb;
                 send_cell(channel, index, 1400, 1'b0);
             end
         end
-        if (guard_cases) begin
+        if (changing) begin
             tone_turn(channel);
         end
         dense_symbol = 1'b0;
@@ -600,6 +626,14 @@ module cross_kit_tb;
     localparam int GAP_CYCLES = 1540;
     localparam int FRAME_CYCLES = 5 * SYMBOL_CYCLES + 4 * GAP_CYCLES + FRAME_WAIT;
 
+    // the fine-case run ends with channel 3 stalled after CUT_CARRIER carriers for longer than
+    // G_MIN - G_CUT, cut by channel 2's start on the last carrier, and then a start of channel 3
+    // beyond the last carrier
+    localparam int CUT_CARRIER = 2000;
+    localparam int CUT_WAIT = 1400;
+    localparam int G_CUT_CYCLES = 260;
+    localparam int CUT_CYCLES = CUT_CARRIER + CUT_WAIT + G_CUT_CYCLES + 4;
+
     initial begin
         int channel;
         int reserve;
@@ -619,7 +653,7 @@ module cross_kit_tb;
         send_symbol(1, 1'b0);
         send_symbol(3, 1'b0);
         channel = 0;
-        reserve = guard_cases ? FRAME_CYCLES : 0;
+        reserve = (guard_cases ? FRAME_CYCLES : 0) + (fine_cases ? CUT_CYCLES : 0);
         while (core_cycle + SYMBOL_CYCLES + TAIL_CYCLES + reserve < cycles) begin
             send_symbol(channel, 1'b0);
             channel = 1 - channel;
@@ -637,6 +671,15 @@ module cross_kit_tb;
             send_symbol(2, 1'b0, DATA);
             core_idle(GAP_CYCLES);
             send_symbol(2, 1'b0, CLOSING);
+        end
+        if (fine_cases) begin
+            for (int k = 0; k < CUT_CARRIER; k++) begin
+                send_cell(3, symbol_index[3], k, k == 0);
+            end
+            core_idle(CUT_WAIT);
+            send_cell(2, symbol_index[2], LAST_CARRIER, 1'b1);
+            core_idle(G_CUT_CYCLES);
+            send_cell(3, symbol_index[3], LAST_CARRIER + 4, 1'b1);
         end
         core_idle(1);
     end

@@ -42,6 +42,9 @@ RUN_CYCLES = 200000
 # release 1.2's cases start once the slots subtract, and channel 2's frames follow them
 GUARD_RUN_CYCLES = 250000
 
+# the fine cases' late cut and starts beyond the last carrier follow channel 2's frames
+FINE_RUN_CYCLES = GUARD_RUN_CYCLES + 3700
+
 # the sky130 memory model reports every access
 MEMORY_TRACE = re.compile(r"^\s*\d+\s+(Reading|Writing)\s")
 
@@ -200,17 +203,25 @@ def main():
     parser.add_argument("--reference", type=side, required=True,
                         help="KIT=NETLIST, or KIT=FILES.f for the RTL with that kit's wrappers")
     parser.add_argument("--candidate", type=side, required=True, help="as --reference")
-    parser.add_argument("--cycles", type=int, help=f"core_clk cycles, {RUN_CYCLES} by default and "
-                        f"{GUARD_RUN_CYCLES} with --guard-cases")
+    parser.add_argument("--cycles", type=int, help=f"core_clk cycles, {RUN_CYCLES} by default, "
+                        f"{GUARD_RUN_CYCLES} with --guard-cases and {FINE_RUN_CYCLES} with --fine-cases")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds per simulation")
     parser.add_argument("--close-tones", action="store_true",
                         help="add release 1.1's close-tone pairs on channel 1 to the workload")
     parser.add_argument("--guard-cases", action="store_true",
                         help="add release 1.2's cases to the workload: drift, switch-off and steps of tracked "
                              "tones, a stronger tone beside a tracked one, frames with closing symbols on channel 2")
+    parser.add_argument("--fine-cases", action="store_true",
+                        help="add the cases of releases 1.3 and 1.4 to the workload: tones beyond a continual pilot "
+                             "as seen from their slots, a tone that falls by 8 dB and one that switches off, a "
+                             "late cut and starts beyond the last carrier")
     args = parser.parse_args()
+    if args.fine_cases and not args.guard_cases:
+        parser.error("--fine-cases runs on the timeline of --guard-cases, so it needs that option too")
     if args.cycles is None:
-        args.cycles = GUARD_RUN_CYCLES if args.guard_cases else RUN_CYCLES
+        args.cycles = RUN_CYCLES
+        if args.guard_cases:
+            args.cycles = FINE_RUN_CYCLES if args.fine_cases else GUARD_RUN_CYCLES
 
     out = Path(os.path.abspath(args.out))
     failures = []
@@ -230,7 +241,8 @@ def main():
         status, seconds, log_path = simulate(args.simulate, folder,
                                              [f"+stream={stems[role]}", f"+cycles={args.cycles}"]
                                              + (["+close_tones"] if args.close_tones else [])
-                                             + (["+guard_cases"] if args.guard_cases else []),
+                                             + (["+guard_cases"] if args.guard_cases else [])
+                                             + (["+fine_cases"] if args.fine_cases else []),
                                              args.timeout)
         print(f"{role}: {kit} {path}, simulator exit {status} after {seconds:.0f} s, log {log_path}")
         figures[role] = workload(log_path)
@@ -253,6 +265,10 @@ def main():
         print("release 1.2's cases change tracked tones from symbol 19 of channels 0 and 1, two symbols after "
               "their slots first subtract, and the subtraction guard needs up to four updates of a slot to stop "
               "and restart it. Channel 2's five frame symbols follow.")
+    if args.fine_cases:
+        print("the fine cases add three tones beside continual pilots and lower a fourth from the start; one "
+              "subtracting tone falls by 8 dB at symbol 17 and another switches off at symbol 16. The run ends "
+              "with a late cut of channel 3 and two starts beyond the last carrier, 3,700 cycles.")
     if len(stems) == 2:
         failures += compare(stems["reference"], stems["candidate"], args.cycles)
     else:
