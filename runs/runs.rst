@@ -452,6 +452,81 @@ was run.
      - 0
      - not read
      - not read
+   * - 1.4 change, first layout, 1.3's two-cycle paths
+     - 1.4 patches
+     - GDS
+     - -3.90
+     - -52.9
+     - +0.049
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.4 change, reach in registers
+     - as above
+     - routed, stopped
+     - -7.55 (routed)
+     - -244.0 (routed)
+     - +0.023 (routed)
+     - not read
+     - not read
+     - not read
+     - not read
+   * - 1.4 change, fine-stage loads as two-cycle paths
+     - as above
+     - GDS
+     - -2.68
+     - -88.0
+     - +0.030
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.4 change, the layout steps read them
+     - as above
+     - GDS
+     - -1.26
+     - -26.5
+     - +0.044
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.4 change, floor and residual power in registers
+     - as above
+     - GDS
+     - -0.56
+     - -5.2
+     - +0.034
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.4 change, quiet from the floor, two more two-cycle paths
+     - as above
+     - GDS
+     - +0.02
+     - 0.00
+     - +0.035
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.4 change, L1's power read at step 0 (final)
+     - as above
+     - GDS with fill
+     - +0.016
+     - 0.00
+     - +0.034
+     - not read
+     - 0
+     - not read
+     - not read
+
+The 1.4 rows give the flow's final report of each layout of the 1.4 change
+on the 1.3 layout (run record Release 1.4); the second was stopped in its
+routed repair, and its figures are the routed repair's first reading.
+Placed utilization of the final one is 71.18%.
 
 The 1.2 rows give the flow's final report of the 1.2 change flow on the
 1.1 layout, first with an empty patch set and then with the 1.2 patches
@@ -503,7 +578,9 @@ swap it was 66.06 % for the 93,915-cell netlist and 66.00 % for the
 * ``flow_report_check.rst``: the flow report check against the figures of the pending rows.
 * ``cases_1_3.rst``: the cases of release 1.3's mends and of the review of its rules, on releases 1.2 and 1.3.
 * ``release_1_3.rst``: release 1.3's faults and mends, its change flow, and its sign-off in the working tree.
-* ``release_layouts.txt``: digests of the signed-off 1.0, 1.1 and 1.2 layouts (``make release-layouts-record``).
+* ``cases_1_4.rst``: the cases of release 1.4's mends on releases 1.3 and 1.4, the Dx 3 measurements and the review of its rules.
+* ``release_1_4.rst``: release 1.4's faults and mends, its change flow and timing, and its sign-off in the working tree.
+* ``release_layouts.txt``: digests of the signed-off 1.0, 1.1 and 1.2 layouts and of the 1.3 layout (``make release-layouts-record``).
 
-``eco2_change.png`` shows what release 1.2 changed on the 1.1 layout (``make eco2-image``), and ``eco3_change.png`` what release 1.3 changed on the 1.2 layout (``make eco3-image``). ``floorplan.png`` shows the release layout's cells and SRAMs, ``placed.png`` an earlier placement, ``routed.png`` the routed layout and
+``eco2_change.png`` shows what release 1.2 changed on the 1.1 layout (``make eco2-image``), ``eco3_change.png`` what release 1.3 changed on the 1.2 layout (``make eco3-image``), and ``eco4_change.png`` what release 1.4 changed on the 1.3 layout (``make eco4-image``). ``floorplan.png`` shows the release layout's cells and SRAMs, ``placed.png`` an earlier placement, ``routed.png`` the routed layout and
 ``congestion.png`` the global route's congestion over it.

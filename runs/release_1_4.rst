@@ -1,0 +1,142 @@
+Release 1.4
+===========
+
+Release 1.4 mends three faults that release 1.3 showed at its ports. It
+is a functional change on the routed 1.3 layout, built by the change
+flow's template with a fourth instance: ``eco/patches_1_4`` holds the RTL
+(``01``), the model, testbench and cases (``02``) and the constraints
+(``03``), applied after the patches of 1.1 to 1.3. Releases 1.0 to 1.3
+rebuild from this tree with their recorded final DEF and filled GDS
+(``make release-layouts``, ``runs/release_layouts.txt``, where 1.3 now
+has its row).
+
+Faults and mends
+----------------
+
+Each rule that changes is derived in the specification, followed by the
+reference model and then built. The cases are in run record Release 1.4
+cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 30 20
+
+   * - Fault (design review)
+     - Cause
+     - Mend
+     - Case, release 1.3 against 1.4
+   * - A tone just beyond a continual pilot, as seen from its slot, not
+       subtracted (R26, R69)
+     - The sign test paired only C_L0 and C_R0; with the far one in the
+       noise no vote formed, and near needed a vote or an offset of at
+       most 12.
+     - The outer pairs (C_L1, C_L0) and (C_R0, C_R1) also vote, counting
+       only residuals that point apart, once L0 and R0 hold two samples,
+       and a vote of an outer pair names the side.
+     - review_beside_continual: tracked, 0.0 dB against 27.6 dB
+   * - A partner near the clear margin placing a tone beyond the loop's
+       range, its first subtraction raising the interference (R26)
+     - near after a sure side rested on the vote and the clear margin
+       alone.
+     - near also needs the offset within the reach ``R[grade]`` that b's
+       clearance and samples allow.
+     - review_r26_margin: +2.13 dB in symbol 17 against no harmful
+       symbol
+   * - The guard's stop at a single strike from a neighbour's beat (R49)
+     - Every strike stopped the subtraction for K - 1 symbols.
+     - A strike stops at once only when large (``D < -2^msb(P)``), after
+       another strike, or while stopped.
+     - review_beat: 6.7 and 6.2 dB against 15.3 and 15.2 dB; review_r49's
+       weak tone 6.8 against 15.5 dB
+
+The merged sources add 50 registers to the slots for the outer tests
+(ten a slot), 30 for the guard's size test (six a slot) and, after the
+layout work below, 170 for the reach and the clear tests (34 a slot:
+the reach's grade and limit, the floor taken at the start and the
+residual power taken a step ahead), 250 in all. The twelve runs, the
+unit testbenches and nine of the ten review runs pass on them (review_r49
+fails on its restart, listed). The specification's review of the three
+rules gave R68 to R77 (run record Release 1.4 cases).
+
+Change flow
+-----------
+
+The first layout of the change, with release 1.3's two-cycle paths,
+read -3.90 ns (TNS -52.9 ns) in the flow's final report. Its worst ends
+were ``quiet`` and ``near_new``, from ``right`` through the reach's table
+and compare, which the fine stage loads at its step 10 from registers
+that settle at step 6. The fine stage now takes the reach's grade at
+step 8 and its limit at step 9 into registers, and loads that settle
+two or more edges before their destination gained two-cycle paths in the
+functional mode, each under an assertion of the engine that was seen to
+fail on a bad input (specification, Two-cycle paths of the update
+engine). The change's placement and routed repair had read neither the
+channel's two-cycle path into ``sure`` and ``near_new`` nor the new ones,
+so the placement's repair took its target for out of reach and stopped
+early; from release 1.4 they read them.
+
+Three more rounds followed the layouts' worst paths. The noise floor of
+the clear tests is now taken at the start and each residual's power a
+step ahead, so that the clear compares start from registers, and the
+partner's clear test has its own compare; ``quiet`` compares with the
+floor taken at the start. A first version also took L1's power at the
+start, before the held powers settle: the update engine's unit
+testbench passed it, but the bench's fractions and tracking runs and
+review_r26_margin failed on a slot's read-back position (``dut 1
+3450a4af, expected 1 3450a4b1``), so L1's power is read at step 0
+directly and only the three after it are taken a step ahead. One round also derived ``skip`` from
+``near_new``, which changed the cone of every context register (10,171
+cells created, against 7,712), and was taken back before routing, as in
+release 1.3.
+
+.. list-table:: The change's layouts, flow's final report at the slow corner
+   :header-rows: 1
+
+   * - Layout
+     - Setup (ns)
+     - TNS (ns)
+     - Hold (ns)
+   * - first, release 1.3's exceptions
+     - -3.904
+     - -52.9
+     - +0.049
+   * - reach in registers
+     - -7.55 routed, stopped
+     -
+     -
+   * - channel, right, outer and entries' powers into the fine stage's
+       loads as two-cycle paths
+     - -2.683
+     - -88.0
+     - +0.030
+   * - the layout steps read them and those of ``sure`` and ``near_new``,
+       position, noise and write-back
+     - -1.255
+     - -26.5
+     - +0.044
+   * - floor and residual power in registers, entries and row two-cycle
+     - -0.564
+     - -5.2
+     - +0.034
+   * - ``quiet`` from the floor, ``right`` into ``partner_weak`` and the
+       floor into ``grade`` two-cycle (final)
+     - +0.021
+     - 0.0
+     - +0.035
+
+The final layout:
+
+.. code-block:: text
+
+   eco: 250 registers added, 0 removed, 120 changed; 7462 cells copied, 0 nets reused, 870 ends rewired
+   eco: 7712 cells created, 250 of them flops, 0 registers to remove
+   eco: 4200 cells without loads removed
+   eco: 8302 new cells after repair (6929 of the edit's 8002 kept), 144627 held, moved 112.3 um on average and 903.5 um at most
+   routed repair: setup -0.343 ns after routing, kept after its first round
+   repair stage: 95 cells added, resized or moved, no clock gate buffered
+   final report: setup +0.021 ns, hold +0.035 ns, no slew, capacitance or fanout miss
+
+Placed utilization is 71.18% and the centre band 71.38% full, over the
+floorplan check's 70% (70.39% and 69.97% in 1.3): the change copies the
+cones of its 120 changed and 250 new registers and keeps the old cells
+that other registers still use.
