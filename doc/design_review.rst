@@ -748,9 +748,12 @@ frame rule of release 1.2.
        near rule for a tone under 0.26 carrier from a Dx 3 pilot.
      - low
      - Fixed in the text: the list states the rule as built, and the Dx
-       3, Dy 4 row is split at 3/16 and 0.26 carrier.
-     - none (no bench tone of that pattern lies within 0.26 carrier of a
-       pilot), listed
+       3, Dy 4 rows are split at 3/16 and 0.4 carrier, the second bound
+       derived from the noise on the scores and measured on eight tones
+       at each of six distances (run record Release 1.4 cases).
+     - none in the bench, whose tones of that pattern within 0.4 carrier
+       of a pilot move, lie beside another tone or settle after their
+       run; the scratch runs of that record, listed
    * - R62
      - review_r49 was specified to pass at least 15 dB while the text
        said it reads 6.8 dB.

@@ -119,24 +119,30 @@ release 1.3.
      - -5.2
      - +0.034
    * - ``quiet`` from the floor, ``right`` into ``partner_weak`` and the
-       floor into ``grade`` two-cycle (final)
+       floor into ``grade`` two-cycle
      - +0.021
      - 0.0
      - +0.035
+   * - L1's power read at step 0 (final)
+     - +0.016
+     - 0.0
+     - +0.034
 
 The final layout:
 
 .. code-block:: text
 
-   eco: 250 registers added, 0 removed, 120 changed; 7462 cells copied, 0 nets reused, 870 ends rewired
-   eco: 7712 cells created, 250 of them flops, 0 registers to remove
-   eco: 4200 cells without loads removed
-   eco: 8302 new cells after repair (6929 of the edit's 8002 kept), 144627 held, moved 112.3 um on average and 903.5 um at most
-   routed repair: setup -0.343 ns after routing, kept after its first round
-   repair stage: 95 cells added, resized or moved, no clock gate buffered
-   final report: setup +0.021 ns, hold +0.035 ns, no slew, capacitance or fanout miss
+   eco: 250 registers added, 0 removed, 120 changed; 7544 cells copied, 0 nets reused, 870 ends rewired
+   eco: 7794 cells created, 250 of them flops, 0 registers to remove
+   eco: 4219 cells without loads removed
+   eco: 8373 new cells after repair (6934 of the edit's 8083 kept), 144608 held, moved 120.5 um on average and 1103.8 um at most
+   routed repair: setup -0.293 ns after routing, kept after its first round
+   repair stage: 105 cells added, resized or moved, no clock gate buffered
+   final report: setup +0.016 ns, hold +0.034 ns, no slew, capacitance or fanout miss
 
-Placed utilization is 71.18% and the centre band 71.38% full, over the
+Placed utilization is 71.19% and the centre band 71.41% full, over the
 floorplan check's 70% (70.39% and 69.97% in 1.3): the change copies the
 cones of its 120 changed and 250 new registers and keeps the old cells
-that other registers still use.
+that other registers still use. Six new flops whose gated clock had no
+leaf with room were hung on the nearest leaf net; no clock net exceeds
+the fanout limit.

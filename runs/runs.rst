@@ -526,7 +526,7 @@ was run.
 The 1.4 rows give the flow's final report of each layout of the 1.4 change
 on the 1.3 layout (run record Release 1.4); the second was stopped in its
 routed repair, and its figures are the routed repair's first reading.
-Placed utilization of the final one is 71.18%.
+Placed utilization of the final one is 71.19%.
 
 The 1.2 rows give the flow's final report of the 1.2 change flow on the
 1.1 layout, first with an empty patch set and then with the 1.2 patches
