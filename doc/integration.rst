@@ -177,6 +177,37 @@ functional change on the routed 1.2 layout. For the chip it changes this:
   eco3-integration-figures`` measures the tables below on the 1.3 layout
   into ``build/eco3/integration/``.
 
+Release 1.4
+===========
+
+Release 1.4 mends the fine stage's side beside a continual pilot, its
+placement with a partner near the clear margin, and the subtraction
+guard's stop at a single strike (the specification, sections Fine stage
+and Subtraction guard). It is built as a functional change on the routed
+1.3 layout. For the chip it changes this:
+
+* A slot whose placement lies farther from the nearest pilot than the
+  reach of its partner reads back cancelling 0, and a tone beyond a
+  continual pilot as seen from its slot can now be placed and subtracted.
+* A single strike that is not large leaves a slot cancelling; a large
+  strike or a second one in a row makes it read back cancelling 0 until
+  K - 1 updates in a row have found none (interface description, slot
+  registers).
+* The outline, the pins and their order, the power grid, the SRAMs and the
+  clock tree's buffers are those of release 1.3, as the 1.4 sign-off's
+  frozen check compares them with the 1.3 DEF, but for 39 new leaves of
+  gated clocks that clock the new flops (and six new flops on existing
+  leaf nets). Register skew at the slow corner is 0.502 ns (0.392 ns in
+  1.3).
+* The functional mode's constraints give twelve kinds of path inside the
+  update engines two cycles. A chip-level timing run that reads the block
+  flat must read them; the hand-off views are written with them.
+* Scan patterns and the chain table must be taken from the 1.4 netlist.
+* ``make views`` builds the hand-off views from the 1.4 layout, ``make
+  views-1.3`` and the others the earlier releases'. ``make
+  eco4-integration-figures`` measures the tables below on the 1.4 layout
+  into ``build/eco4/integration/``.
+
 
 Outline and pins
 ================

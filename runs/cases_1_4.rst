@@ -7,9 +7,9 @@ each on the release 1.3 sources, and then merged. The figures of the
 first three sections come from the testbench on each mend's sources and
 on the release 1.3 sources with that mend's case file, in the four-state
 simulator; those of the last sections from the merged sources
-(``build/eco4/tree``, ``make eco4-review-runs``, ``make eco4-unit-update``
-and the bench check of ``signoff run signoff/pyrite_aci_eco4.toml --only
-lock,design,bench,coverage``).
+(``build/eco4/tree`` of the final sources, ``make eco4-review-runs``,
+``make eco4-unit-update`` and the bench check of ``signoff run
+signoff/pyrite_aci_eco4.toml --only lock,design,bench,coverage``).
 
 Tone just beyond a continual pilot (R26, R69)
 ---------------------------------------------
@@ -158,7 +158,8 @@ Merged sources
    * - Run
      - Result
    * - twelve runs (sign-off's bench check)
-     - pass; FIGURE cancellation 32.4, 32.2 and 26.8 dB, increase 0.0
+     - pass; FIGURE cancellation 32.4, 32.2 and 26.8 dB, increase 0.0,
+       also in the whole sign-off of the final layout
    * - review runs
      - 9 of 10 pass; review_r49 fails on the restart and the end state
        (listed)
@@ -167,7 +168,7 @@ Merged sources
    * - frame counter and matcher unit testbenches
      - pass
    * - coverage (sign-off)
-     - pass, 1 of 1,788 points left out by the existing exclusion
+     - pass, with the configuration's existing exclusions only
 
 Dx 3, Dy 4 rows
 ---------------
