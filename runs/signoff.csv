@@ -68,3 +68,21 @@ pyrite_aci_eco3,setup_slack_ns,0.028738
 pyrite_aci_eco3,synth_cells,115763
 pyrite_aci_eco3,timed_endpoints,95709
 pyrite_aci_eco3,wire_length_um,9.89058e+06
+pyrite_aci_eco4,bench_cancellation_db,32.2
+pyrite_aci_eco4,bench_cells_per_clock,1
+pyrite_aci_eco4,bench_increase_db,0
+pyrite_aci_eco4,bench_latency_cycles,12
+pyrite_aci_eco4,cell_area_um2,2.52766e+06
+pyrite_aci_eco4,core_area_um2,6.0804e+06
+pyrite_aci_eco4,die_area_um2,6.3894e+06
+pyrite_aci_eco4,excepted_endpoints,19006
+pyrite_aci_eco4,exceptions,46
+pyrite_aci_eco4,hold_slack_ns,0.060402
+pyrite_aci_eco4,max_delays_ns,7.8
+pyrite_aci_eco4,multicycles,3
+pyrite_aci_eco4,period_ns,7.8125
+pyrite_aci_eco4,power_mw,58.9053
+pyrite_aci_eco4,setup_slack_ns,0.042291
+pyrite_aci_eco4,synth_cells,119111
+pyrite_aci_eco4,timed_endpoints,96709
+pyrite_aci_eco4,wire_length_um,1.0141e+07
