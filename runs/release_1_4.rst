@@ -146,3 +146,68 @@ cones of its 120 changed and 250 new registers and keeps the old cells
 that other registers still use. Six new flops whose gated clock had no
 leaf with room were hung on the nearest leaf net; no clock net exceeds
 the fanout limit.
+
+Sign-off
+--------
+
+The whole sign-off of the final layout ran in the working tree with the
+sources and configuration of commit 0d5d3b9, ``signoff run
+signoff/pyrite_aci_eco4.toml --record -j 4``, from 14:28 to 15:31 UTC,
+with the project's checks and a clean-clone run of the test command
+beside it, and wrote this configuration's rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed    setup +0.042 ns (func, slow), hold +0.060 ns (func, fast), shift +0.413 ns
+   PASS  frozen       6 of 6 items passed      4,219 cells removed, 8,332 added, 64 resized, 26 moved
+   PASS  clocks       16 of 16 items passed    register skew 0.505 ns, clock slew 140 ps
+   PASS  bench        16 of 16 items passed    28.8 s of simulation, increase 0.0 dB, cancellation 26.8 to 32.4 dB
+   PASS  mutants      2 of 2 items passed      86.7% killed; survivors 0, 3, 21, 29, 99, 101, 104, 106
+   PASS  drc          3 of 3 items passed      0 violations (the kit's extra rules not run)
+   PASS  lvs, equiv, rtl, gatesim, coverage, electrical, power (58.9 mW), ir (0.032%), routing, and the rest
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pyrite_aci_eco4: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Two survivors of this draw are new. Survivor 3 holds slot 1's turned sum
+bit of an arriving residual at 1, so ``apart`` loses its 45-degree test
+and an outer pair can miss a vote; the twelve runs have no tone whose
+side rests on an outer pair, and review_beside_continual, run with the
+mutant, passes. Survivor 21 is 1.3's survivor 6 under
+another index (slot 4's far right entry's distance bit). The other six
+survived the earlier draws (run record Mutant survivors).
+
+The project's checks on the layout (``make eco4-checks``), beside the
+sign-off:
+
+.. code-block:: text
+
+   == eco4-flow-reports passed        setup +0.016 ns, hold +0.034 ns, no listed row needed
+   == eco4-flow-check FAILED          placed utilization 71.19%, band 71.41%, over 70.0% (listed)
+   == eco4-scan-sim passed
+   == eco4-equiv passed               EQUIVALENT
+   == eco4-reset-sim passed
+   == eco4-cross-kit passed           253,700 cycles, 0 mismatches
+   == eco4-cross-kit-reach passed     vote outer_left 1, outer_right 1; near refused 1; strike small 1, large 4
+   == eco4-port-record passed
+   == eco4-views passed
+   == eco4-integration-figures passed register skew 0.502 ns slow
+   9 passed, 1 failed
+
+The unit testbenches on the final 1.4 tree pass (update engine with 670
+directed checks, frame counter, matcher at three to eight slots), and the
+review runs give 9 passed, 1 failed (review_r49, listed).
+
+The test command (``.ci/run``) passed in a clean clone of commit 2e62d95
+with an empty ``HOME``: 35 steps, 3,736 s. Its 1.4 layout has the same
+final DEF as the working tree's (SHA-256 ``2338210b...``) and its 1.3
+layout that of 1.3's sign-off (``0b210e3f...``).
+
+The kit's extra DRC rules (``signoff run signoff/pyrite_aci_eco4_decks.toml
+--only drc -j 4``) were started at 15:24 UTC beside the whole sign-off's
+last checks and then the release bars. With both running, memory in use
+reached 44 of 47 GB, and at 16:01 the kernel ended the decks run's
+sign-off process (its score had been raised so that it, and not the
+release bars, would go first); its four rule processes were then ended
+by hand. It gave no result, so the extra rules were not run on the 1.4
+GDS. A whole run of them takes about 85 minutes alone (run record Extra
+and density DRC rules).
