@@ -211,3 +211,21 @@ release bars, would go first); its four rule processes were then ended
 by hand. It gave no result, so the extra rules were not run on the 1.4
 GDS. A whole run of them takes about 85 minutes alone (run record Extra
 and density DRC rules).
+
+Release bars
+------------
+
+The release bars (``signoff run signoff/pyrite_aci_eco4.toml --release
+-j 4``) take the rows that the whole sign-off wrote, committed at
+f614228. A first run, from 15:33 UTC beside the decks run, lost its
+density DRC item when that item's rule process was ended together with
+the decks run's orphaned rule processes, which the command that ended
+them also matched; it read ERROR on drc after 48 minutes and was stopped
+at 16:27. The bars then ran again alone from 16:27:
+
+.. code-block:: text
+
+   SIGNOFF PASS pyrite_aci_eco4: 31 passed; not applicable: rebuilt, levels, faults
+
+The release bars passed from 16:27 to 17:28 UTC.
+
