@@ -179,6 +179,7 @@ include tools/eco_tools.mk
 include tools/match_unit.mk
 include tools/unit_1_2.mk
 include eco/eco.mk
+include tools/survivors.mk
 include scripts/mutant_timing.mk
 include scripts/release_layouts.mk
 
@@ -282,7 +283,7 @@ PROJECT_CHECKS := flow-reports flow-check scan-sim equiv-scan reset-sim cross-ki
 ECO_UNITS := eco-match-unit
 ECO2_UNITS := eco2-match-unit unit-update unit-frame review-runs
 ECO3_UNITS := eco3-match-unit eco3-unit-update eco3-unit-frame eco3-review-runs
-ECO4_UNITS := eco4-match-unit eco4-unit-update eco4-unit-frame eco4-review-runs
+ECO4_UNITS := eco4-match-unit eco4-unit-update eco4-unit-frame eco4-review-runs eco4-survivors
 # a release run records its figures in runs/signoff.csv: make signoff SIGNOFF_RECORD=--record
 SIGNOFF_RECORD ?=
 

@@ -332,3 +332,61 @@ cycles, so no test of it can catch the mutant, and, as 99, it stays a
 survivor. The matcher's unit testbench catches it at eight slots, on the
 839 cycles that the specification derives for that size; the block has
 five.
+
+Release 1.4 draw
+----------------
+
+The whole sign-off of the 1.4 configuration caught 86.7% of its draw and
+left eight alive: 0, 29, 99, 101, 104 and 106, which survived the earlier
+draws under the same or another index, and two in the fine stage. The
+twelve runs reach neither.
+
+.. code-block:: text
+
+   3   aci_slot_fine.sv:148: g_slot[1].u_slot.u_fine.arriving_sum[13] stuck at 1
+   21  aci_slot_fine.sv:79: g_slot[4].u_slot.u_fine.distance[19] stuck at 0
+
+Mutant 3 holds the sign of slot 1's sum ``re + im`` of an arriving
+residual, so the outer pairs' test loses the quadrants turned by 45
+degrees and keeps only the plain ones. Two residuals of one tone are
+parallel or opposite, up to the noise, and the plain quadrants tell
+opposite ones apart unless both lie within the noise of an axis. A tone
+whose side rests on an outer pair then loses that symbol's vote and is
+placed a symbol or more later. In review_beside_continual slot 0 places
+the tone, which the mutant does not touch. Put into slot 1 with that
+case's phase of 190 degrees, the tone's residuals in the placing symbol
+read (258, -173) and (-43, 26), in opposite quadrants, and the run with
+the mutant passed with no mismatch.
+
+Mutant 21 holds bit 1 of slot 4's far right distance, so a far right pilot
+2 or 3 carriers from x reads 0 or 1, and the outer pair's distance no
+longer matches its entry. No run gives a channel five tones.
+
+Each now has a review case (specification, Verification, review run of the
+fine stage) in ``eco/cases_1_4``. review_outer_turned puts the tone of
+review_beside_continual into slot 1 behind a stronger tone and turns its
+phase to 223.85 degrees, so that in the placing symbol the residuals of
+the continual pilot and the partner read (308, 1) and (-50, 0).
+review_fifth_slot puts it into slot 4 behind four stronger tones beside
+scattered pilot carriers. ``make eco4-survivors`` runs each case on the
+release 1.4 tree and again with the mutant's bit held by a ``force`` from
+the testbench (``held_turned_sum.sv``, ``held_far_distance.sv``), and
+passes when the first run passes and the second fails. A run that ends
+without its summary counts as no verdict, and the check fails.
+
+.. code-block:: text
+
+   review_outer_turned: passes on the design, fails with held_turned_sum (746 core mismatches)
+   review_fifth_slot: passes on the design, fails with held_far_distance (2730 core mismatches)
+
+Both held runs fail on the comparison with the model, and both tones are
+still cancelled (28.3 dB with mutant 3), so the catch rests on the
+model's timing of the vote, not on the cancellation. The phase of
+review_outer_turned sits in a window about 0.3 degrees wide (223.7 to
+224.0 for this noise draw). At 223 and 226 degrees the residuals lie in
+opposite quadrants, and runs with the mutant passed with no mismatch. The check was seen
+to fail with a hold file that holds nothing (the held run passes) and
+with one that does not compile (no verdict).
+
+The sign-off's mutant check runs only the twelve runs, so it still lists
+3 and 21 as survivors.

@@ -168,13 +168,14 @@ beside it, and wrote this configuration's rows of ``runs/signoff.csv``:
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS pyrite_aci_eco4: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Two survivors of this draw are new. Survivor 3 holds slot 1's turned sum
-bit of an arriving residual at 1, so ``apart`` loses its 45-degree test
-and an outer pair can miss a vote; the twelve runs have no tone whose
-side rests on an outer pair, and review_beside_continual, run with the
-mutant, passes. Survivor 21 is 1.3's survivor 6 under
-another index (slot 4's far right entry's distance bit). The other six
-survived the earlier draws (run record Mutant survivors).
+Two survivors of this draw are new to the change. Survivor 3 holds slot
+1's sum bit of an arriving residual at 1, so ``apart`` loses its test
+turned by 45 degrees and an outer pair can miss a vote. Survivor 21 is
+1.3's survivor 6 under another index (slot 4's far right entry's distance
+bit). The twelve runs reach neither. Each is now caught by a review case
+of its own, run by ``make eco4-survivors`` on the design and with the bit
+held (run record Mutant survivors, section Release 1.4 draw). The other
+six survived the earlier draws.
 
 The project's checks on the layout (``make eco4-checks``), beside the
 sign-off:
