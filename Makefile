@@ -180,6 +180,7 @@ include tools/match_unit.mk
 include tools/unit_1_2.mk
 include eco/eco.mk
 include tools/survivors.mk
+include tools/beat_draws.mk
 include scripts/mutant_timing.mk
 include scripts/release_layouts.mk
 

@@ -893,8 +893,13 @@ frame rule of release 1.2.
      - medium
      - Open. Asks for the weak tone's 15 dB to be stated as met only for
        beat strikes up to S/2 and the rest listed, or for review_beat to
-       run over several draws.
-     - review_beat (one draw)
+       run over several draws. Over nine draws (``make beat-draws``) both
+       weak tones reach 15 dB only in review_beat's own draw, 7 of the 18
+       reach it, 8 are cancelled by 13.3 to 14.9 dB, and in 3 draws
+       channel 0's weak tone is placed but its side is never told, so it
+       is tracked and not subtracted, as on release 1.3.
+     - review_beat (one draw), ``make beat-draws`` (nine draws, an
+       investigation)
    * - R73
      - The specification, Subtraction guard, still says that a drift
        beyond the loop's range stops the slot at the first strike, and that

@@ -230,3 +230,46 @@ at 16:27. The bars then ran again alone from 16:27:
 
 The release bars passed from 16:27 to 17:28 UTC.
 
+
+review_beat over nine draws
+---------------------------
+
+review_beat passes in its own noise draw (seed 1). ``make beat-draws``
+runs it with seeds 1 to 9 on the 1.3 and 1.4 trees and reads each weak
+tone's cancellation over symbols 69 to 75 and its slot's flags at the end
+(``build/beat_draws/summary.txt``). Only seed 1 passes, on 1.4.
+
+.. list-table:: Weak tones of review_beat, 18 in nine draws
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Outcome
+     - Release 1.3
+     - Release 1.4
+   * - 15 dB or more
+     - 4 (15.2 to 15.8 dB)
+     - 7 (15.0 to 15.8 dB)
+   * - 13 to 15 dB
+     - 2 (13.7, 14.7 dB)
+     - 8 (13.3 to 14.9 dB)
+   * - 5 to 10 dB
+     - 9 (5.3 to 9.7 dB)
+     - none
+   * - 3.4 dB, tracked and not subtracted
+     - 3 (channel 0, seeds 3, 4, 8)
+     - 3 (the same)
+
+Seed 1's two on 1.3 are the stops after a single beat strike (run
+record Release 1.4 cases); the other seven of that row were not traced.
+On 1.4 no weak tone lies between 5 and 13 dB. What is left is the cap of
+section Verification of the specification: the stronger
+tone's leakage beyond the weak slot's window, 23 carriers away, holds the
+weak tone to about 15.5 dB, so the 15 dB of the pass condition rests on
+the noise draw (R72, open). In the three draws of the last row, channel
+0's weak tone (Dx 3, 0.45 carrier from the pilot carrier 2283) is placed
+within 0.003 carrier by symbol 40, and its vote and near stay 0 to the
+end (seed 4, read from the slot's write-back in a run with prints), so
+it is tracked and passes unchanged, with no increase. That is the
+fine stage's outcome for a Dx 3 tone whose scores the noise leaves
+undecided (specification, Settling and cancellation), with the stronger
+tone's leakage added to the noise.
