@@ -203,6 +203,23 @@ with an empty ``HOME``: 35 steps, 3,736 s. Its 1.4 layout has the same
 final DEF as the working tree's (SHA-256 ``2338210b...``) and its 1.3
 layout that of 1.3's sign-off (``0b210e3f...``).
 
+The CI run of commit 99c78cd then failed after 3,546 s, 32 steps passed
+and 3 failed: the 1.4 change's final report could not write its netlist.
+
+.. code-block:: text
+
+   [ERROR ORD-2100] cannot write .../build/eco4/flow/results/ihp-sg13g2/pyrite_aci/eco/6_final.v: No space left on device (os error 28)
+   == eco4-flow FAILED, 169 s
+
+A clean run leaves about 21 GB under ``build/``. The disk that it shared
+with the working build then had 19 GB free, because three earlier
+clean-clone builds (54 GB) were still kept beside it. They were removed,
+and ``.ci/run`` now prints the free space and stops at once, as a failed
+run, with less than 23 GB free under ``build/`` (seen to stop with the
+limit set above the free space, and to pass below it). The test command
+then passed in a clean clone of commit b541580, with ``HOME`` an empty
+folder: 35 steps, 3,892 s, the same 1.4 and 1.3 final DEF digests.
+
 The kit's extra DRC rules (``signoff run signoff/pyrite_aci_eco4_decks.toml
 --only drc -j 4``) were started at 15:24 UTC beside the whole sign-off's
 last checks and then the release bars. With both running, memory in use
