@@ -879,8 +879,11 @@ frame rule of release 1.2.
      - medium
      - Open. Asks for the range of KP and ``|A|`` in which the bound holds,
        a rule or a stated weakness for the rest, and a step case with a
-       weak tone at KP 3.
-     - none
+       weak tone at KP 3. The step case is review_step_kp3_weak (a tone of
+       60), whose slot stops within the reaction time, as it did at twelve
+       phases from 0 to 330 degrees on copies of the case. The range is
+       not stated.
+     - review_step_kp3_weak
    * - R72
      - The 15 dB of review_beat's weak tones rests on its noise draw. The
        specification gives beat strikes of -0.64 and -0.88 in two other

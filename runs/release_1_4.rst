@@ -290,3 +290,27 @@ it is tracked and passes unchanged, with no increase. That is the
 fine stage's outcome for a Dx 3 tone whose scores the noise leaves
 undecided (specification, Settling and cancellation), with the stronger
 tone's leakage added to the noise.
+
+Review cases added after the sign-off
+-------------------------------------
+
+``eco/cases_1_4`` holds review cases that the sign-off's runs do not
+read: review_outer_turned and review_fifth_slot for mutants 3 and 21 (run
+record Mutant survivors, section Release 1.4 draw) and
+review_step_kp3_weak for R71, review_step_kp3 with channel 2's tone at 60
+in place of 380. ``make eco4-review-cases`` runs them on the 1.4 tree:
+
+.. code-block:: text
+
+   review_fifth_slot: pass, 40 s
+   review_outer_turned: pass, 33 s
+   review_step_kp3_weak: pass, 20 s
+   review cases: 3 run, 0 failed
+
+The weak tone's slot subtracts up to the step and raises the residual in
+the two symbols of the reaction time (+3.29 dB from symbol 17), then
+stops. Copies of the case at phases 0 to 330 degrees in steps of 30 all
+passed, from +3.06 to +3.36 dB over those two symbols. The target was
+seen to fail on a case file it could not read and on a folder without
+cases. Neither the RTL nor the layout changes, so the sign-off's figures
+stand.
