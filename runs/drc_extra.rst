@@ -218,3 +218,27 @@ Every part ended with no marker (each report database holds no item):
 
 So the kit's extra rules pass on the filled layouts of both releases, and
 the Activ part again set the run's length (76 minutes).
+
+Release 1.4, filled layout, whole die
+-------------------------------------
+
+The decks configuration of release 1.4
+(``signoff run signoff/pyrite_aci_eco4_decks.toml --only drc -j 4``) ran
+to the end on the filled GDS of the 1.4 change layout in the working
+build (final DEF SHA-256 ``2338210b...``, the layout of the whole
+sign-off), from 18:31 to 20:08 UTC, beside the test command in a clean
+clone (from 18:30), review runs and then ``make signoff`` in that clone,
+with memory in use at most 25 GB of 47 where read. Its own process had its OOM score raised so that it, and not those
+runs, would be ended first.
+
+.. code-block:: text
+
+   signoff 1.6d: pyrite_aci_eco4 (block, ihp-sg13g2)
+   PASS  drc          3 of 3 items passed, 5770 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+   deck: ran 862 KLayout rules, density
+
+Every report database holds no item (front, back, wells, density and
+the six extra parts). The longest part was again the extra rules for the
+Activ, gate, implant and contact layers, 4,778 s at up to 6.9 GB, and the
+density rules took 1,276 s.

@@ -227,8 +227,14 @@ reached 44 of 47 GB, and at 16:01 the kernel ended the decks run's
 sign-off process (its score had been raised so that it, and not the
 release bars, would go first); its four rule processes were then ended
 by hand. It gave no result, so the extra rules were not run on the 1.4
-GDS. A whole run of them takes about 85 minutes alone (run record Extra
-and density DRC rules).
+GDS then. A second run, from 18:31 to 20:08 UTC the same day, beside
+the test command and review runs but no sign-off, passed with no marker
+in any part (run record Extra and density DRC rules, section Release
+1.4).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5770 s
 
 Release bars
 ------------
