@@ -228,7 +228,8 @@ sign-off process (its score had been raised so that it, and not the
 release bars, would go first); its four rule processes were then ended
 by hand. It gave no result, so the extra rules were not run on the 1.4
 GDS then. A second run, from 18:31 to 20:08 UTC the same day, beside
-the test command and review runs but no sign-off, passed with no marker
+the test command, review runs and the builds of a clean-clone ``make
+signoff`` but no whole sign-off, passed with no marker
 in any part (run record Extra and density DRC rules, section Release
 1.4).
 
