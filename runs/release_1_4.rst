@@ -321,3 +321,30 @@ passed, from +3.06 to +3.36 dB over those two symbols. The target was
 seen to fail on a case file it could not read and on a folder without
 cases. Neither the RTL nor the layout changes, so the sign-off's figures
 stand.
+
+make signoff in a clean clone
+-----------------------------
+
+``make signoff`` ran from 19:37 to 23:04 UTC (206 minutes) in the clean
+clone that had just passed the test command at commit b541580, after a
+fast-forward to commit 26425d8. The commits between them add review
+cases, a make target and records and change no input of a layout step,
+so make kept the layouts that the clone's test command had built and ran
+the rest: the density fills of 1.0 to 1.3, the comparison of their
+layouts with ``runs/release_layouts.txt``, the 1.4 unit testbenches and
+review runs, the whole sign-off, the project checks and the release
+bars. The lock item is not applicable in the clone, which has no locked
+copy to compare with; the working tree's runs compared it and passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS pyrite_aci_eco4: 30 passed; not applicable: lock, rebuilt, levels, faults   (whole, 4,166 s)
+   PASS  record       20 of 20 items passed   (setup +0.042 ns, hold +0.060 ns, 58.9 mW, as the committed rows)
+   SIGNOFF PASS pyrite_aci_eco4: 30 passed; not applicable: lock, rebuilt, levels, faults   (release bars, 3,569 s)
+   33 passed, 2 failed
+
+The two failed steps are the listed ones: ``eco4-review-runs`` (review_r49
+fails on its restart, the other nine review runs pass) and
+``eco4-flow-check`` (placed utilization 71.19%). ``eco4-survivors``
+passed; ``eco4-review-cases`` came after that commit and was run in the
+working tree (section Review cases added after the sign-off).
