@@ -899,8 +899,8 @@ frame rule of release 1.2.
        run over several draws. Over nine draws (``make beat-draws``) both
        weak tones reach 15 dB only in review_beat's own draw, 7 of the 18
        reach it, 8 are cancelled by 13.3 to 14.9 dB, and in 3 draws
-       channel 0's weak tone is placed but its side is never told, so it
-       is tracked and not subtracted, as on release 1.3.
+       channel 0's weak tone is tracked and not subtracted, as on release
+       1.3.
      - review_beat (one draw), ``make beat-draws`` (nine draws, an
        investigation)
    * - R73

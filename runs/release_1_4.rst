@@ -289,14 +289,15 @@ On 1.4 no weak tone lies between 5 and 13 dB. What is left is the cap of
 section Verification of the specification: the stronger
 tone's leakage beyond the weak slot's window, 23 carriers away, holds the
 weak tone to about 15.5 dB, so the 15 dB of the pass condition rests on
-the noise draw (R72, open). In the three draws of the last row, channel
-0's weak tone (Dx 3, 0.45 carrier from the pilot carrier 2283) is placed
-within 0.003 carrier by symbol 40, and its vote and near stay 0 to the
-end (seed 4, read from the slot's write-back in a run with prints), so
-it is tracked and passes unchanged, with no increase. That is the
-fine stage's outcome for a Dx 3 tone whose scores the noise leaves
-undecided (specification, Settling and cancellation), with the stronger
-tone's leakage added to the noise.
+the noise draw (R72, open). In seeds 4 and 8 of the last row, channel 0's weak tone (Dx 3, 0.45
+carrier from the pilot carrier 2283) is placed within 0.003 carrier by
+symbol 40, and its vote and near stay 0 to the end (seed 4, read from the
+slot's write-back in a run with prints), so it is tracked and passes
+unchanged. That is the fine stage's outcome for a Dx 3 tone whose scores
+the noise leaves undecided (specification, Settling and cancellation),
+with the stronger tone's leakage added to the noise. In seed 3 the slot
+ends 0.79 carrier below the tone, not cancelling; that draw was not
+traced further. None of the three raises the interference.
 
 Review cases added after the sign-off
 -------------------------------------
