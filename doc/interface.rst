@@ -461,10 +461,13 @@ tone within 3/16 carrier of the nearest pilot (the specification, section
 Fine stage). Beside a continual pilot whose
 partner across the tone lies in the noise it reads back tracking 1 at a
 position that is not the tone's and can lie more than a carrier from it.
-From a large strike of the subtraction guard, or a
-second strike in a row, the slot reads back cancelling 0 until K - 1
-updates in a row have found no strike (the specification, section
-Subtraction guard). A single small strike leaves it cancelling. After K
+From a large strike of the subtraction guard, one that
+added more than the slot's own leakage power, or from a strike after an
+update that struck or found its subtraction removing less than about an
+eighth of that power, the slot reads back cancelling 0 until K - 1
+updates in a row have found that the subtraction would remove more than
+about a quarter of it (the specification, section Subtraction guard). A
+smaller strike after any other update leaves it cancelling. After K
 strikes in a row it reads back tracking 0 until its fine stage has placed
 the tone again with a placement that would let it subtract, and its
 position then follows the fine stage as after an assignment. While its
