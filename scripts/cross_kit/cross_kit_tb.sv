@@ -250,10 +250,18 @@ module cross_kit_tb;
         // after symbol 23 finds it stronger than its slot by more than the margin and matches it in
         // place. A tone 11.2 carriers above the tracked one at 3000.7 and 14 dB stronger appears at
         // channel 0's symbol 8 and replaces that slot. Channel 2's frames close the run.
+        // +resume_cases adds release 1.5's guard cases: the tone at 1700.55 steps by 0.688 carrier at
+        // symbol 19 instead of switching off, which strikes large, and the tone at 2103.26 falls to 0.52
+        // of its level at symbol 19 and to 0.3 at 20 in place of its fall of 8 dB at 17: a strike after
+        // an update that helped too little, and updates of the stopped slot that help too little.
         if ($test$plusargs("guard_cases")) begin
             guard_cases = 1'b1;
             drifts.push_back('{0, 19, 22, 2.0});
-            levels.push_back('{1, 19, 0.0});
+            if ($test$plusargs("resume_cases")) begin
+                drifts.push_back('{1, 19, 19, 0.688});
+            end else begin
+                levels.push_back('{1, 19, 0.0});
+            end
             levels.push_back('{5, 19, 0.0});
             levels.push_back('{5, 21, 220.0});
             levels.push_back('{4, 20, 1300.0});
@@ -278,7 +286,12 @@ module cross_kit_tb;
             end
             tones.push_back('{1, 2303.74, 140.0, 0.70});
             tones.push_back('{1, 2103.26, 350.0, 0.20});
-            levels.push_back('{tones.size() - 1, 17, 140.0});
+            if ($test$plusargs("resume_cases")) begin
+                levels.push_back('{tones.size() - 1, 19, 182.0});
+                levels.push_back('{tones.size() - 1, 20, 105.0});
+            end else begin
+                levels.push_back('{tones.size() - 1, 17, 140.0});
+            end
             tones.push_back('{0, 2200.5, 250.0, 0.30});
             levels.push_back('{tones.size() - 1, 16, 0.0});
             levels.push_back('{3, 0, 80.0});

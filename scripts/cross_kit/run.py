@@ -215,7 +215,12 @@ def main():
                         help="add the cases of releases 1.3 and 1.4 to the workload: tones beyond a continual pilot "
                              "as seen from their slots, a tone that falls by 8 dB and one that switches off, a "
                              "late cut and starts beyond the last carrier")
+    parser.add_argument("--resume-cases", action="store_true",
+                        help="add the guard cases of release 1.5: a subtracting tone that steps by 0.688 carrier in "
+                             "place of one that switches off, and one that falls to 0.52 and then 0.3 of its level in place of 8 dB")
     args = parser.parse_args()
+    if args.resume_cases and not (args.guard_cases and args.fine_cases):
+        parser.error("--resume-cases changes cases of --guard-cases and --fine-cases, so it needs both")
     if args.fine_cases and not args.guard_cases:
         parser.error("--fine-cases runs on the timeline of --guard-cases, so it needs that option too")
     if args.cycles is None:
@@ -242,7 +247,8 @@ def main():
                                              [f"+stream={stems[role]}", f"+cycles={args.cycles}"]
                                              + (["+close_tones"] if args.close_tones else [])
                                              + (["+guard_cases"] if args.guard_cases else [])
-                                             + (["+fine_cases"] if args.fine_cases else []),
+                                             + (["+fine_cases"] if args.fine_cases else [])
+                                             + (["+resume_cases"] if args.resume_cases else []),
                                              args.timeout)
         print(f"{role}: {kit} {path}, simulator exit {status} after {seconds:.0f} s, log {log_path}")
         figures[role] = workload(log_path)
@@ -265,6 +271,10 @@ def main():
         print("release 1.2's cases change tracked tones from symbol 19 of channels 0 and 1, two symbols after "
               "their slots first subtract, and the subtraction guard needs up to four updates of a slot to stop "
               "and restart it. Channel 2's five frame symbols follow.")
+    if args.resume_cases:
+        print("release 1.5's cases step the tone at 1700.55 by 0.688 carrier at symbol 19 in place of switching it "
+              "off, and lower the tone at 2103.26 to 0.52 and 0.3 of its level at symbols 19 and 20 in place of its "
+              "fall of 8 dB at 17.")
     if args.fine_cases:
         print("the fine cases add three tones beside continual pilots and lower a fourth from the start; one "
               "subtracting tone falls by 8 dB at symbol 17 and another switches off at symbol 16. The run ends "
