@@ -273,18 +273,20 @@ ci: | build
 	$(call ci_change_steps,eco2,ECO2,eco-flow,eco2-match-unit unit-update unit-frame) \
 	$(call ci_change_steps,eco3,ECO3,eco2-flow,eco3-match-unit eco3-unit-update eco3-unit-frame) \
 	$(call ci_change_steps,eco4,ECO4,eco3-flow,eco4-match-unit eco4-unit-update eco4-unit-frame) \
+	$(call ci_change_steps,eco5,ECO5,eco4-flow,eco5-match-unit eco5-unit-update eco5-unit-frame) \
 	$(call close_steps,$(CI_DIR))
 
-# whole sign-off of the current release, 1.4: every build from a clean checkout, releases 1.0 to 1.3
-# shown equal to their recorded layouts, then release 1.4's unit testbenches, review runs, sign-off,
+# whole sign-off of the current release, 1.5: every build from a clean checkout, releases 1.0 to 1.4
+# shown equal to their recorded layouts, then release 1.5's unit testbenches, review runs, sign-off,
 # project checks, and its release bars when nothing is open. The whole sign-offs of the earlier
-# releases are make signoff-1.0 to make signoff-1.3.
+# releases are make signoff-1.0 to make signoff-1.4.
 SIGNOFF_DIR := build/signoff
 PROJECT_CHECKS := flow-reports flow-check scan-sim equiv-scan reset-sim cross-kit port-record views-1.0 integration-figures
 ECO_UNITS := eco-match-unit
 ECO2_UNITS := eco2-match-unit unit-update unit-frame review-runs
 ECO3_UNITS := eco3-match-unit eco3-unit-update eco3-unit-frame eco3-review-runs
 ECO4_UNITS := eco4-match-unit eco4-unit-update eco4-unit-frame eco4-review-runs eco4-survivors eco4-review-cases
+ECO5_UNITS := eco5-match-unit eco5-unit-update eco5-unit-frame eco5-review-runs eco5-review-cases
 # a release run records its figures in runs/signoff.csv: make signoff SIGNOFF_RECORD=--record
 SIGNOFF_RECORD ?=
 
@@ -316,7 +318,7 @@ for check in $($(2)_PROJECT_CHECKS); do after $(1)-layout $$check $(MAKE) --no-p
 after $(1)-sign-off $(1)-release $(MAKE) --no-print-directory $(1)-signoff-release;
 endef
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
 signoff: | build
 	@mkdir -p $(SIGNOFF_DIR)
 	@$(call steps,$(SIGNOFF_DIR)); \
@@ -324,9 +326,20 @@ signoff: | build
 	$(call change_build_steps,eco,fill) \
 	$(call change_build_steps,eco2,eco-layout) \
 	$(call change_build_steps,eco3,eco2-layout) \
-	after eco3-layout release-layouts $(MAKE) --no-print-directory release-layouts; \
-	$(call change_signoff_steps,eco4,ECO4,eco3-layout) \
+	$(call change_build_steps,eco4,eco3-layout) \
+	after eco4-layout release-layouts $(MAKE) --no-print-directory release-layouts; \
+	$(call change_signoff_steps,eco5,ECO5,eco4-layout) \
 	$(call close_steps,$(SIGNOFF_DIR))
+
+signoff-1.4: | build
+	@mkdir -p $(SIGNOFF_DIR)/1.4
+	@$(call steps,$(SIGNOFF_DIR)/1.4); \
+	$(release_1_0_steps) \
+	$(call change_build_steps,eco,fill) \
+	$(call change_build_steps,eco2,eco-layout) \
+	$(call change_build_steps,eco3,eco2-layout) \
+	$(call change_signoff_steps,eco4,ECO4,eco3-layout) \
+	$(call close_steps,$(SIGNOFF_DIR)/1.4)
 
 signoff-1.3: | build
 	@mkdir -p $(SIGNOFF_DIR)/1.3
@@ -385,6 +398,7 @@ $(1)-review-runs: $(1)-tree
 endef
 $(eval $(call change_unit_targets,eco3,ECO3))
 $(eval $(call change_unit_targets,eco4,ECO4))
+$(eval $(call change_unit_targets,eco5,ECO5))
 
 # the release bars, run only when the whole sign-off left nothing open
 signoff-release: | build
@@ -395,9 +409,10 @@ signoff-release: | build
 	    echo "release not run: the whole sign-off ended $$verdict"; exit 1; \
 	fi
 
-# hand-off views of release 1.4, from its layout; views-1.3 to views-1.0 build the earlier releases'
-.PHONY: views-1.1 views-1.2 views-1.3
-views: eco4-views
+# hand-off views of release 1.5, from its layout; views-1.4 to views-1.0 build the earlier releases'
+.PHONY: views-1.1 views-1.2 views-1.3 views-1.4
+views: eco5-views
+views-1.4: eco4-views
 views-1.3: eco3-views
 views-1.2: eco2-views
 views-1.1: eco-views
@@ -418,4 +433,4 @@ spef: flow-spef
 sdc: flow-sdc
 
 clean:
-	rm -rf $(SYNTH_DIR) $(SYNTH_SKY130_DIR) $(BENCH_DIR) $(EQUIV_DIR) $(EQUIV_SCAN_DIR) $(CHECKS_DIR) $(CI_DIR) $(SIGNOFF_DIR) $(ECO_DIR) $(ECO2_DIR) $(ECO3_DIR) $(ECO4_DIR)
+	rm -rf $(SYNTH_DIR) $(SYNTH_SKY130_DIR) $(BENCH_DIR) $(EQUIV_DIR) $(EQUIV_SCAN_DIR) $(CHECKS_DIR) $(CI_DIR) $(SIGNOFF_DIR) $(ECO_DIR) $(ECO2_DIR) $(ECO3_DIR) $(ECO4_DIR) $(ECO5_DIR)

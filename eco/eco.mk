@@ -390,3 +390,20 @@ ECO4_FLOW_OPTIONS := ECO_CLOCK_LEAVES="$(ECO_NAME)_clock_leaf_* $(ECO2_NAME)_clo
     ECO_WIRE_CAP_SCALE=$(ECO2_WIRE_CAP_SCALE) ECO_PLACE_REPAIR=$(ECO_PLACE_REPAIR) ECO_PLACE_TIMING_DRIVEN=1 \
     ECO_LEAF_RADIUS=$(ECO2_LEAF_RADIUS)
 $(call change_release_rules,eco4,ECO4)
+
+# release 1.5: the patches of 1.1 to 1.4 and then its own on the routed 1.4 layout after its repair stage
+ECO5_PATCHES ?= eco/patches eco/patches_1_2 eco/patches_1_3 eco/patches_1_4 eco/patches_1_5
+ECO5_DIR := build/eco5
+ECO5_DESIGN := eco/design_1_5.json
+ECO5_BASE := $(ECO4_RESULTS)
+ECO5_BASE_TARGET := $(ECO4_RESULTS)/6_final.gds
+ECO5_OLD_NETLIST := $(ECO4_NETLIST)
+ECO5_CONFIG := signoff/$(TOP)_eco5.toml
+ECO5_CROSS_KIT_OPTIONS := --close-tones --guard-cases --fine-cases --resume-cases
+ECO5_REACH_SCRIPT := scripts/eco5_reach.py
+ECO5_NAME := eco5
+ECO5_REPAIR_OPTIONS := $(ECO3_REPAIR_OPTIONS)
+ECO5_FLOW_OPTIONS := ECO_CLOCK_LEAVES="$(ECO_NAME)_clock_leaf_* $(ECO2_NAME)_clock_leaf_* $(ECO3_NAME)_clock_leaf_* $(ECO4_NAME)_clock_leaf_* $(ECO5_NAME)_clock_leaf_*" \
+    ECO_WIRE_CAP_SCALE=$(ECO2_WIRE_CAP_SCALE) ECO_PLACE_REPAIR=$(ECO_PLACE_REPAIR) ECO_PLACE_TIMING_DRIVEN=1 \
+    ECO_LEAF_RADIUS=$(ECO2_LEAF_RADIUS)
+$(call change_release_rules,eco5,ECO5)
