@@ -39,33 +39,39 @@ eco4-survivors: eco4-tree
 	done; \
 	[ $$failed -eq 0 ]
 
-# the review cases of eco/cases_1_4 on the release 1.4 tree, beside the tree's own cases, which
-# some of them read (the continual pilots of a channel of pilots alone)
-REVIEW_CASES_DIR := $(ECO4_DIR)/review_cases
+# the review cases of eco/cases_1_4 on the tree of release 1.4 or later, beside the tree's own cases,
+# which some of them read (the continual pilots of a channel of pilots alone): $(1) is the release's
+# target prefix and $(2) its variable prefix
+define review_cases_rule
+$(2)_REVIEW_CASES_DIR := $$($(2)_DIR)/review_cases
 
-.PHONY: eco4-review-cases
-eco4-review-cases: eco4-tree
-	rm -rf $(REVIEW_CASES_DIR)
-	mkdir -p $(REVIEW_CASES_DIR)/cases
-	cp $(ECO4_TREE)/tests/cases/* $(SURVIVOR_CASES)/*.txt $(REVIEW_CASES_DIR)/cases/
+.PHONY: $(1)-review-cases
+$(1)-review-cases: $(1)-tree
+	rm -rf $$($(2)_REVIEW_CASES_DIR)
+	mkdir -p $$($(2)_REVIEW_CASES_DIR)/cases
+	cp $$($(2)_TREE)/tests/cases/* $$(SURVIVOR_CASES)/*.txt $$($(2)_REVIEW_CASES_DIR)/cases/
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
 	    print(*["+incdir+" + i for i in d["inc"] + b["inc"]], *d["files"], *b["files"], sep="\n")' \
-	    $(ECO4_DESIGN) > $(REVIEW_CASES_DIR)/files.f
-	@cases=$$(ls $(SURVIVOR_CASES)/review_*.txt 2>/dev/null); \
-	[ -n "$$cases" ] || { echo "review cases: no review_*.txt in $(SURVIVOR_CASES)"; exit 1; }; \
+	    $$($(2)_DESIGN) > $$($(2)_REVIEW_CASES_DIR)/files.f
+	@cases=$$$$(ls $$(SURVIVOR_CASES)/review_*.txt 2>/dev/null); \
+	[ -n "$$$$cases" ] || { echo "review cases: no review_*.txt in $$(SURVIVOR_CASES)"; exit 1; }; \
+	top=$$$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $$($(2)_DESIGN)); \
 	failed=0; \
-	for file in $$cases; do \
-	    name=$$(basename $$file .txt); \
-	    log=$(REVIEW_CASES_DIR)/$$name.log; \
-	    start=$$SECONDS; \
-	    timeout 900 $(call sim_command,$(REVIEW_CASES_DIR)/cache,$(BENCH_TOP_ECO4),$(IHP_SIM_MODELS),-f $(REVIEW_CASES_DIR)/files.f) \
-	        +test=$$name +cases=$(REVIEW_CASES_DIR)/cases +period_ns=$(REVIEW_RUNS_PERIOD) > $$log 2>&1 < /dev/null; \
-	    if grep -q "^summary: test $$name," $$log && [ "$$(grep -v '^[[:space:]]*$$' $$log | tail -n 1)" = "BENCH PASS" ]; then \
-	        echo "$$name: pass, $$((SECONDS - start)) s"; \
+	for file in $$$$cases; do \
+	    name=$$$$(basename $$$$file .txt); \
+	    log=$$($(2)_REVIEW_CASES_DIR)/$$$$name.log; \
+	    start=$$$$SECONDS; \
+	    timeout 900 $$(call sim_command,$$($(2)_REVIEW_CASES_DIR)/cache,$$$$top,$$(IHP_SIM_MODELS),-f $$($(2)_REVIEW_CASES_DIR)/files.f) \
+	        +test=$$$$name +cases=$$($(2)_REVIEW_CASES_DIR)/cases +period_ns=$$(REVIEW_RUNS_PERIOD) > $$$$log 2>&1 < /dev/null; \
+	    if grep -q "^summary: test $$$$name," $$$$log && [ "$$$$(grep -v '^[[:space:]]*$$$$' $$$$log | tail -n 1)" = "BENCH PASS" ]; then \
+	        echo "$$$$name: pass, $$$$((SECONDS - start)) s"; \
 	    else \
-	        failed=$$((failed + 1)); echo "$$name: FAIL, $$((SECONDS - start)) s, see $$log"; \
-	        grep -h -e 'FAIL' $$log | head -n 8; \
+	        failed=$$$$((failed + 1)); echo "$$$$name: FAIL, $$$$((SECONDS - start)) s, see $$$$log"; \
+	        grep -h -e 'FAIL' $$$$log | head -n 8; \
 	    fi; \
 	done; \
-	echo "review cases: $$(echo $$cases | wc -w) run, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	echo "review cases: $$$$(echo $$$$cases | wc -w) run, $$$$failed failed"; \
+	[ $$$$failed -eq 0 ]
+endef
+$(eval $(call review_cases_rule,eco4,ECO4))
+$(eval $(call review_cases_rule,eco5,ECO5))
