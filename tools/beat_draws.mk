@@ -1,16 +1,17 @@
-# review_beat over several noise draws on the trees of releases 1.3 and 1.4, an investigation (run
-# record Release 1.4): each weak tone's cancellation over symbols 69 to 75 and its slot's flags at
+# review_beat over several noise draws on the trees of releases 1.3 to 1.5, an investigation (run
+# records Release 1.4 and Release 1.5 cases): each weak tone's cancellation over symbols 69 to 75 and its slot's flags at
 # the end, a line each. It passes when every run reached its summary, whatever the figures.
 BEAT_DRAWS_DIR := build/beat_draws
 BEAT_DRAWS_SEEDS ?= 1 2 3 4 5 6 7 8 9
 BEAT_DRAWS_TONES := 2283.450 2601.450
+BEAT_DRAWS_RELEASES ?= 1.3:$(ECO3_DESIGN) 1.4:$(ECO4_DESIGN) 1.5:$(ECO5_DESIGN)
 
 .PHONY: beat-draws
 beat-draws: SIM_THREADS := 2
-beat-draws: eco3-tree eco4-tree
+beat-draws: eco3-tree eco4-tree eco5-tree
 	rm -rf $(BEAT_DRAWS_DIR)
 	mkdir -p $(BEAT_DRAWS_DIR)
-	@for release in 1.3:$(ECO3_DESIGN) 1.4:$(ECO4_DESIGN); do \
+	@for release in $(BEAT_DRAWS_RELEASES); do \
 	    name=$${release%%:*}; design=$${release#*:}; dir=$(BEAT_DRAWS_DIR)/$$name; \
 	    mkdir -p $$dir; \
 	    python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \

@@ -30,4 +30,5 @@ eco_diff_command = $(EQUIV) --config $(1) || [ $$? -le 2 ]
 ECO_ROUTED_REPAIR := $(CURDIR)/tools/eco_routed_repair.tcl
 ECO_PLACE_REPAIR := $(CURDIR)/tools/eco_place_repair.tcl
 ECO_SETUP_REPAIR_HOOK := $(CURDIR)/tools/eco_setup_repair.tcl
+ECO5_SETUP_REPAIR_HOOK := $(CURDIR)/tools/eco5_setup_repair.tcl
 ECO_TIMING_LINES := -e 'RCX-091'
