@@ -32,8 +32,14 @@ review's findings. Release 1.4 lets outer pairs of pilots vote on the
 side of a tone in the fine stage, bounds near by a reach set by the
 partner's clearance and samples (R26), and stops a slot's subtraction only
 at a large strike or a second in a row (R49, R58). The revised plan was
-reviewed the same way, and R68 to R77 are that review's findings. R49's
-stronger-neighbour case is open. Runs are those of the
+reviewed the same way, and R68 to R77 are that review's findings.
+Release 1.5 takes a strike as large only beyond the slot's own leakage at
+four significant bits, stops a slot at any strike after a doubtful update,
+and resumes a stopped slot only after updates that find its subtraction
+helping (R72, R58). Its rule was reviewed the same way, from the
+requirements and the plan alone, with models of the guard's integer
+arithmetic and of the loop equations, and R78 to R84 are that review's
+findings. R49's stronger-neighbour case is open. Runs are those of the
 specification, section Verification. The unit testbench of the matcher
 (``make eco-match-unit``, on release 1.2's tree ``make eco2-match-unit``)
 compares the RTL with its own reading of the rule over 120,000 random
@@ -705,17 +711,21 @@ frame rule of release 1.2.
        +1.10 dB at KP 1 with a step at symbol 18).
      - high
      - Fixed in release 1.3, where every strike stopped the
-       subtraction. In release 1.4 a large strike (``D < -2^msb(P)``), a
-       strike right after another and any strike while stopped stop it,
-       K - 1 updates in a row without a strike resume it and K strikes in
-       a row restart the slot. A single small strike, as from a beat,
-       leaves the slot subtracting. The first strikes of the two steps
-       are large (``D / P`` of -3.04 and -2.52). Open where the first
-       harmful symbol gives no strike and the next strike is small (R70),
-       and where the arithmetic leaves a large harm small (R71).
+       subtraction. In release 1.5 a large strike (beyond S at four
+       bits), a strike after a doubtful update and any strike while
+       stopped stop it, K - 1 updates in a row that help resume it and K
+       strikes in a row restart the slot. A single small strike after a
+       helpful update, as from a beat, leaves the slot subtracting. The
+       first strikes of the two steps are large (``D / P`` of -3.04 and
+       -2.52). After release 1.4's resume on updates without a strike, a
+       step of 0.688 carrier at KP 2 was subtracted two symbols more
+       after the reaction time (+0.018 dB); 1.5 keeps it stopped. Open
+       for a weak slot whose harmful update reads helpful (R70, R78) and
+       where the arithmetic leaves a large harm small (R71).
      - review runs (review_step_kp3, review_step_kp1: 0.00 dB after the
-       reaction time on release 1.3, +0.32 and +0.69 dB on release 1.2),
-       unit testbench of the update engine
+       reaction time on release 1.3, +0.32 and +0.69 dB on release 1.2;
+       review_resume_step: fails on 1.4, passes on 1.5), unit testbench
+       of the update engine
    * - R59
      - The fine stage's clear margin of ``2 noise + 48`` counts from the
        floor, a mean of LOG values that lies 0.1 to 0.9 octave below the
@@ -855,10 +865,15 @@ frame rule of release 1.2.
        them subtract a third symbol, where release 1.3 stopped at the
        first strike.
      - medium
-     - Open. Asks for the case to be listed in Verification as a known
-       miss of the reaction time, with a case, or for a rule that closes
-       it.
-     - none (the specification says that no case shows it)
+     - Mended in release 1.5 for a slot whose floors' term lies below
+       P/16, ``|A|`` above about ``64 2^KP`` in the first quadrant (353 at
+       KP 2 and 706 at KP 3 in the third, R78): the update of the first
+       harmful symbol is doubtful, and the strike after it stops the
+       slot. Open for weaker slots, stated in the specification.
+     - unit testbench of the update engine (a small strike after an
+       update with D of 0 and just under the doubt bound halts, at KP 0
+       to 7; both fail on release 1.4), cross-kit reach (a strike after
+       a doubtful update)
    * - R71
      - The 3 sgn(A) term and the floors shift D and P by up to
        3 (``|A_re| + |A_im|``) each, so D / P is not dP / S near the
@@ -882,7 +897,10 @@ frame rule of release 1.2.
        weak tone at KP 3. The step case is review_step_kp3_weak (a tone of
        60), whose slot stops within the reaction time, as it did at twelve
        phases from 0 to 330 degrees on copies of the case. The range is
-       not stated.
+       not stated. In release 1.5 a small first strike makes its update
+       doubtful, so the next strike stops the slot within the reaction
+       time whatever the floors did to the first; the floors' share for a
+       negative component of A is R78.
      - review_step_kp3_weak
    * - R72
      - The 15 dB of review_beat's weak tones rests on its noise draw. The
@@ -902,7 +920,7 @@ frame rule of release 1.2.
        channel 0's weak tone is tracked and not subtracted, as on release
        1.3.
      - review_beat (one draw), ``make beat-draws`` (nine draws, an
-       investigation)
+       investigation), review_beat_strike
    * - R73
      - The specification, Subtraction guard, still says that a drift
        beyond the loop's range stops the slot at the first strike, and that
@@ -965,3 +983,127 @@ frame rule of release 1.2.
        1/2 carrier as cancelled, stricter than the row, and none of its
        tones is judged there (specification, Verification).
      - none
+   * - R78
+     - The margin term does not behave as the specification derives. A
+       floor lowers ``A dA`` and ``A V`` only for a positive component of
+       A. For a negative one it raises them, and ``3 sgn(A)`` raises them
+       further, so D reads high by 0 to 3 ``|A_c|`` per positive component
+       and by 3 to 6 ``|A_c|`` per negative one, and P by up to 4
+       ``|A_c|``. Through the guard's integer arithmetic without noise, a
+       vanished tone is unseen up to ``|A|`` = 27 at KP 2 and 904 at KP 7
+       with A in the third quadrant (17 and 543 in the first, as stated).
+       A harmful symbol that neither strikes nor is doubtful occurs up to
+       ``|A|`` = 353 at KP 2 and 706 at KP 3, against the stated 255 and
+       509, and up to 172 and 346 in the first quadrant. For example,
+       A = (-262, -236) with E = 1024 at KP 2 gives D = 2,254 and
+       P = 32,710 for a harm below the margin, so the R70 path stays open
+       there. helps and doubt shift in the same way. At KP 7, with
+       A = (-905, -905) and E = 1024, a subtraction that adds 0.12 S reads
+       helps (D = 9,050, P = 19,910), and one that adds 0.5 S gives no
+       strike. A stopped slot of a tone
+       of about 160 cell LSB beside it can therefore resume on six such
+       updates where its phase step turns A little. A turns with the
+       phase step, so the quadrant changes from update to update.
+     - medium
+     - Open. The specification now states the margin for a negative
+       component and the bounds in the third quadrant (vanished tone seen
+       from 27 at KP 2 and 904 at KP 7, harmful update doubtful from 353 and
+       706). A term of 3 on positive components only would change the
+       guard of every release since 1.2 and was not made here.
+     - none
+   * - R79
+     - Under a beat of a neighbour's leakage, a stop lasts far longer
+       than K - 1 updates. Helpful updates in a row are rare while the
+       beat moves D around. In the loop equations (mu = 1/4, 20 dB, one
+       beat term of 0.6 of the tone at the pilots turning 90 or 270
+       degrees a symbol, the latter from a tone 23 carriers away at
+       g 1/4), strikes come in
+       22% of updates and are all small (down to -0.65). A stop then lasts
+       28 symbols on average, against 4 under release 1.4's resume. The
+       slot subtracts in 81% to 83% of symbols and removes 72% to 74% of
+       the tone's power at the pilots. It removes 90% when it always
+       subtracts and 86% under release 1.4's rule. Most of the loss comes
+       from the resume. The stop rule alone costs 2 to 3 points. The
+       table row for a beat says K - 1 updates or more. review_beat and
+       review_beat_strike require no stop, so they do not show it.
+     - medium
+     - Open. On the bench the 1.5 rule did not lower the weak tones of
+       review_beat's pair: over seeds 1 to 9 (``make beat-draws``) 7 of 18
+       reach 15 dB, 8 read 13.3 to 14.9 dB and 3 are tracked and not
+       subtracted, as on 1.4, and over 24 scratch draws with weak tones of
+       150, 44 of 48 read the same as on 1.4, three more and one 0.1 dB
+       less (run record Release 1.5 cases). Beat strikes up to S no longer
+       stop the slot there, so few stops occur. The length of a stop under
+       a beat is not stated.
+     - ``make beat-draws``
+   * - R80
+     - No case shows the doubt term at work. Verification names no run
+       whose stop comes from a strike after a doubtful update that did
+       not strike. The steps' first strikes are large, a vanished tone's
+       second strike follows its first, the beat runs require no stop,
+       and review_step_kp3_weak is said only to stop within the reaction
+       time. The update engine's unit testbench is given the guard's
+       arithmetic and row of strikes, not doubt. No run is shown to fail
+       without the term, and the rows of the cases table that rest on it
+       are unchecked.
+     - medium
+     - Answered in part. The update engine's unit testbench puts a small
+       strike after an update with D of 0 and of ``2^(msb(P)-3) - 1``
+       (both halt, and fail on release 1.4) and of ``2^(msb(P)-3)``
+       (keeps subtracting), each at KP 0 to 7, and checks doubt across
+       broken and PASS symbols and an E = 0 update; with the doubt term
+       removed 48 directed checks fail. The cross-kit workload reaches a
+       stop by a strike after a doubtful update (``--resume-cases``). No
+       review run shows it.
+     - unit testbench of the update engine, cross-kit reach
+   * - R81
+     - A broken symbol between two harmful symbols adds a third harmful
+       symbol. Its cells are corrected, but its end judges nothing and
+       leaves doubt. A tone switches off in symbol t (small strike,
+       D / P near -1). Symbol t + 1 is cut by another channel's start
+       and is subtracted with ``(1 - mu)^2 S`` of harm. Only the strike
+       at t + 2 stops the slot. Subtraction raises the residual in t,
+       t + 1 and t + 2, while Verification's reaction time ends at t + 1.
+     - low
+     - Open, listed: a broken symbol between two harmful ones, as in
+       every release since 1.2.
+     - none
+   * - R82
+     - An update with E = 0 clears pass and settle, so it also ends a
+       stop. The slot is then not watched, and it subtracts again after
+       seven updates with ``|dX| <= 32``, with no helps test. Clearing
+       ``CONTROL.cancel`` or the slot's enable for one symbol is enough.
+       A slot stopped at the end of its range (about 35 degrees of error
+       a symbol, ``dX`` of 5 to 78 at KF 4) can settle this way. It then
+       subtracts two harmful symbols, because its first strike is small
+       and only the second, after a doubtful update, stops it. The text
+       says that a stopped slot subtracts again only after K - 1 updates
+       that help.
+     - low
+     - Open, listed: an E = 0 update ends a stop, as since release 1.2.
+     - none
+   * - R83
+     - K and 8 - K follow the KP of each update, so a KP that rises
+       during a stop shortens it. A slot stopped at KP 1 holds settle
+       5. After KP is written to 3 it resumes after two updates that
+       help, with mu of 1/8. The resumed subtraction then removes at
+       least 41%, where the text gives 80% at KP 3. A KP that falls
+       lengthens the stop, which is harmless.
+     - low
+     - Open, listed beside R63: no run changes KP during a stop.
+     - none
+   * - R84
+     - doubt is missing from the slot context table, although it is one
+       bit of the context per slot and channel. The cost table says that
+       the update engine has twelve registers per slot (60 at five slots)
+       and lists doubt among them, but the listed items make 12 in the
+       engine and 4 more in the context, 16 per slot (80 at five slots,
+       128 at eight). The specification also cites the run record
+       Release 1.5 cases, which runs/ does not contain, and its opening
+       still says that three releases are described.
+     - low
+     - Mended in the text: the context table has a row for doubt, the
+       cost table gives 12 registers per slot in the engine and 4 in the
+       context, the run record Release 1.5 cases is in ``runs/``, and the
+       opening covers releases 1.3 to 1.5.
+     - review of the text

@@ -132,7 +132,7 @@ $(@ECO@_PATCH_RESULTS)/6_final.odb: $(@ECO@_PATCH_RESULTS)/eco_3_route.odb flow/
 
 # the base release's repair stage and final report on the changed layout
 $(@ECO@_RESULTS)/6_final.gds: $(@ECO@_PATCH_RESULTS)/6_final.odb eco/repair.tcl flow/corner_spef.tcl flow/cut_resistance.tcl \
-		flow/final_report.tcl flow/config.mk $(if $(@ECO@_REPAIR_OPTIONS),$(ECO_SETUP_REPAIR_HOOK))
+		flow/final_report.tcl flow/config.mk $(if $(@ECO@_REPAIR_OPTIONS),$(ECO_SETUP_REPAIR_HOOK)) $(@ECO@_REPAIR_FILES)
 	rm -rf $(@ECO@_RESULTS) $(@ECO@_LOGS)/eco
 	$(@ECO@_FLOW_MAKE) FLOW_VARIANT=eco ECO_SOURCE=$(@ECO@_PATCH_RESULTS) $(@ECO@_REPAIR_OPTIONS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/repair.tcl \
 	    RUN_LOG_NAME_STEM=7_eco > /dev/null || { tail -n 20 $(@ECO@_LOGS)/eco/7_eco.log; exit 1; }
@@ -402,7 +402,11 @@ ECO5_CONFIG := signoff/$(TOP)_eco5.toml
 ECO5_CROSS_KIT_OPTIONS := --close-tones --guard-cases --fine-cases --resume-cases
 ECO5_REACH_SCRIPT := scripts/eco5_reach.py
 ECO5_NAME := eco5
-ECO5_REPAIR_OPTIONS := $(ECO3_REPAIR_OPTIONS)
+# the repair stage of 1.3, and a buffer at the driver of the wire on the last setup miss of the first
+# 1.5 layout (tools/eco5_setup_repair.tcl)
+ECO5_REPAIR_FILES := $(ECO5_SETUP_REPAIR_HOOK)
+ECO5_REPAIR_OPTIONS := ECO_SETUP_REPAIR=0.06 ECO_SETUP_REPAIR_HOOK=$(ECO5_SETUP_REPAIR_HOOK) ECO_GATE_BUFFER=sg13g2_buf_2 \
+    ECO_RESET_REPAIR=0.05 ECO_RESET_BUFFER=sg13g2_buf_2 ECO_SPLIT="eco2_151280 eco2_181489/B1" ECO_SPLIT_BUFFER=sg13g2_buf_4
 ECO5_FLOW_OPTIONS := ECO_CLOCK_LEAVES="$(ECO_NAME)_clock_leaf_* $(ECO2_NAME)_clock_leaf_* $(ECO3_NAME)_clock_leaf_* $(ECO4_NAME)_clock_leaf_* $(ECO5_NAME)_clock_leaf_*" \
     ECO_WIRE_CAP_SCALE=$(ECO2_WIRE_CAP_SCALE) ECO_PLACE_REPAIR=$(ECO_PLACE_REPAIR) ECO_PLACE_TIMING_DRIVEN=1 \
     ECO_LEAF_RADIUS=$(ECO2_LEAF_RADIUS)

@@ -75,7 +75,7 @@ index 738be35..4e622bd 100644
          assign ctx_vote[3*ch +: 3] = vote;
          assign ctx_position[25*ch +: 25] = position;
 diff --git a/rtl/aci_slot_update.sv b/rtl/aci_slot_update.sv
-index 68635a1..1c60dc2 100644
+index 68635a1..cdeec9f 100644
 --- a/rtl/aci_slot_update.sv
 +++ b/rtl/aci_slot_update.sv
 @@ -31,6 +31,7 @@ module aci_slot_update (
@@ -94,36 +94,37 @@ index 68635a1..1c60dc2 100644
      output logic [2:0]         wb_vote,
      output logic               wb_left,
      output logic               wb_right,
-@@ -543,7 +545,10 @@ module aci_slot_update (
+@@ -543,7 +545,13 @@ module aci_slot_update (
      logic               steady;
      logic               strike;
      logic [4:0]         own_level;
 +    logic [2:0]         own_below;
++    logic [35:0]        strike_bound;
++    logic [32:0]        doubt_bound;
++    logic [32:0]        help_bound;
      logic               large_strike;
 +    logic               doubt_work;
 +    logic               helps;
      logic               flip;
      logic               inserted;
      logic signed [2:0]  vote_work;
-@@ -595,11 +600,16 @@ module aci_slot_update (
-         end
-     end
- 
--    // highest set bit of acc_im, inverted when negative: that of A.V at step 8 and of -D - 1 at step 12
-+    // highest set bit of acc_im, inverted when negative: that of A.V at step 8 and of -D - 1 at step 12,
-+    // and the three bits below it
+@@ -598,8 +606,15 @@ module aci_slot_update (
+     // highest set bit of acc_im, inverted when negative: that of A.V at step 8 and of -D - 1 at step 12
      logic [33:0] acc_im_folded;
      logic [5:0]  level;
 +    logic [35:0] folded_low;
-+    logic [2:0]  level_below;
  
      assign acc_im_folded = acc_im ^ {34{acc_im[33]}};
 +    assign folded_low = {acc_im_folded[32:0], 3'd0};
-+    assign level_below = folded_low[level +: 3];
++
++    // A.V rounded up past its four highest bits, times 8, and the powers of two below it
++    assign strike_bound = 36'(5'd9 + 5'(own_below)) << own_level;
++    assign doubt_bound = 33'd1 << (own_level - 5'd3);
++    assign help_bound = 33'd1 << (own_level - 5'd1);
  
      always_comb begin
          level = 6'd0;
-@@ -996,10 +1006,10 @@ module aci_slot_update (
+@@ -996,10 +1011,10 @@ module aci_slot_update (
      assign take_pos = held | ctx_pass[channel];
  
      // subtraction guard: a watched slot's vote holds its strikes in a row, and K of them restart
@@ -138,7 +139,7 @@ index 68635a1..1c60dc2 100644
      logic       watched;
      logic [2:0] row;
      logic [2:0] row_last;
-@@ -1011,7 +1021,7 @@ module aci_slot_update (
+@@ -1011,7 +1026,7 @@ module aci_slot_update (
      assign row = vote;
      assign row_last = (kp <= 4'd1) ? 3'd2 : ((kp == 4'd2) ? 3'd3 : 3'd6);
      assign drop = strike && (row == row_last);
@@ -147,29 +148,55 @@ index 68635a1..1c60dc2 100644
  
      // near is set in the fine stage only after a restart, and then only a placement that sets near ends a pass
      assign skip = quiet && ctx_near[channel];
-@@ -1068,14 +1078,19 @@ module aci_slot_update (
+@@ -1067,15 +1082,27 @@ module aci_slot_update (
+             b_second <= 18'(saturate_sum(a_im, b_second[15:0]));
          end
  
-         // acc_im holds A.V at step 8 and D = Re(A* (2 dA + V)) at step 12, below 0 when the
+-        // acc_im holds A.V at step 8 and D = Re(A* (2 dA + V)) at step 12, below 0 when the
 -        // subtraction raised the residual. A large strike has D < -2^msb(A.V), so -D - 1 reaches it.
-+        // subtraction raised the residual. -D - 1 of a large strike is above A.V at four bits, D of a
-+        // doubtful update stays below an eighth of the highest bit of A.V, and D of one that helps
-+        // reaches half of it.
++        // acc_im holds A.V from step 8 to step 10 and D = Re(A* (2 dA + V)) from step 12 to step 17,
++        // below 0 when the subtraction raised the residual. -D - 1 of a large strike is above A.V at four
++        // bits, D of a doubtful update stays below an eighth of the highest bit of A.V, and D of one that
++        // helps reaches half of it. The three bits of A.V and the three decisions on D load a step after
++        // acc_im settles, as two-cycle paths.
          if (!fine && step == 5'd8) begin
              own_level <= 5'(level);
-+            own_below <= level_below;
          end
  
++        if (!fine && step == 5'd9) begin
++            own_below <= folded_low[own_level +: 3];
++        end
++
          if (!fine && step == 5'd12) begin
              strike <= watched && gradient && acc_im[33];
 -            large_strike <= level >= {1'b0, own_level};
-+            large_strike <= {level, level_below} > {1'b0, own_level, own_below};
-+            doubt_work <= watched && gradient && (acc_im[33] || (level + 6'd3 < {1'b0, own_level}));
-+            helps <= watched && gradient && !acc_im[33] && (level + 6'd1 >= {1'b0, own_level});
++        end
++
++        if (!fine && step == 5'd13) begin
++            large_strike <= {acc_im_folded[32:0], 3'd0} >= strike_bound;
++            doubt_work <= watched && gradient && (acc_im[33] || ((own_level >= 5'd4) && (acc_im[32:0] < doubt_bound)));
++            helps <= watched && gradient && !acc_im[33] && ((own_level <= 5'd1) || (acc_im[32:0] >= help_bound));
          end
  
          // position step and its limits, then X in two parts for the phase step
-@@ -1323,6 +1338,7 @@ module aci_slot_update (
+@@ -1269,6 +1296,16 @@ module aci_slot_update (
+                 assert (channel == $past(channel))
+                     else $error("update: the multiplier takes the channel's GUARD on the edge after channel changed");
+             end
++            // own_below loads from A.V at the loop's step 9, and the guard's decisions from D and the
++            // bounds of own_level and own_below at its step 13
++            if (!fine && ((step == 5'd9) || (step == 5'd13))) begin
++                assert (acc_im == $past(acc_im))
++                    else $error("update: the guard loads from acc_im on the edge after it changed");
++            end
++            if (!fine && (step == 5'd13)) begin
++                assert ((own_level == $past(own_level)) && (own_below == $past(own_below)))
++                    else $error("update: the guard's decisions load on the edge after own_level or own_below changed");
++            end
+             // a_re, a_im, x_work and flip load from the channel's position and place only from the
+             // job's step 7 on, and only the locator, whose write aborts the job, changes them meanwhile
+             if (busy && !abort && (step != 5'd0)) begin
+@@ -1323,6 +1360,7 @@ module aci_slot_update (
          wb_tracking = 1'b1;
          wb_pass = ctx_pass[channel];
          wb_near = ctx_near[channel];
@@ -177,7 +204,7 @@ index 68635a1..1c60dc2 100644
          wb_settle = settle;
          wb_vote = vote;
          if (!fine) begin
-@@ -1335,11 +1351,11 @@ module aci_slot_update (
+@@ -1335,11 +1373,11 @@ module aci_slot_update (
              wb_settle = 3'd0;
              wb_pass = 1'b0;
          end
@@ -191,7 +218,7 @@ index 68635a1..1c60dc2 100644
              wb_settle = settle + 3'd1;
              wb_pass = settle != 3'd6;
          end
-@@ -1365,6 +1381,7 @@ module aci_slot_update (
+@@ -1365,6 +1403,7 @@ module aci_slot_update (
          end
          if (!fine && complete_bank[channel]) begin
              wb_vote = strike ? row + 3'd1 : 3'd0;
