@@ -286,7 +286,7 @@ ECO_UNITS := eco-match-unit
 ECO2_UNITS := eco2-match-unit unit-update unit-frame review-runs
 ECO3_UNITS := eco3-match-unit eco3-unit-update eco3-unit-frame eco3-review-runs
 ECO4_UNITS := eco4-match-unit eco4-unit-update eco4-unit-frame eco4-review-runs eco4-survivors eco4-review-cases
-ECO5_UNITS := eco5-match-unit eco5-unit-update eco5-unit-frame eco5-review-runs eco5-review-cases
+ECO5_UNITS := eco5-match-unit eco5-unit-update eco5-unit-frame eco5-review-runs eco5-survivors eco5-review-cases
 # a release run records its figures in runs/signoff.csv: make signoff SIGNOFF_RECORD=--record
 SIGNOFF_RECORD ?=
 

@@ -390,3 +390,13 @@ with one that does not compile (no verdict).
 
 The sign-off's mutant check runs only the twelve runs, so it still lists
 3 and 21 as survivors.
+
+Release 1.5 draw
+----------------
+
+The whole sign-off of the 1.5 configuration drew the same mutants as
+1.4's and left the same eight alive: 0, 3, 21, 29, 99, 101, 104 and 106.
+None lies in the guard's new logic. ``make eco5-survivors`` runs the
+review cases of survivors 3 and 21 on the release 1.5 tree: each passes
+on the design and fails with the bit held (746 and 2,730 model
+mismatches, as on 1.4).

@@ -522,6 +522,50 @@ was run.
      - 0
      - not read
      - not read
+   * - 1.5 change, encoder and select at step 12
+     - 1.5 patches
+     - GDS
+     - -0.29
+     - -5.70
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.5 change, whole-bound compares at step 12
+     - as above
+     - GDS
+     - -0.60
+     - -18.63
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.5 change, decisions at step 13 as two-cycle paths
+     - as above
+     - GDS with fill
+     - -0.06
+     - -0.07
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 1.5 change, one wire buffered in the repair stage (final)
+     - as above
+     - GDS with fill
+     - 0.00
+     - 0.00
+     - not read
+     - not read
+     - 0
+     - not read
+     - 71.75 %
+
+The 1.5 rows give the flow's final report of each layout of the 1.5 change
+on the 1.4 layout (run record Release 1.5); sign-off read -0.049 ns on the
+third and +0.041 ns on the last.
 
 The 1.4 rows give the flow's final report of each layout of the 1.4 change
 on the 1.3 layout (run record Release 1.4); the second was stopped in its
@@ -580,7 +624,9 @@ swap it was 66.06 % for the 93,915-cell netlist and 66.00 % for the
 * ``release_1_3.rst``: release 1.3's faults and mends, its change flow, and its sign-off in the working tree.
 * ``cases_1_4.rst``: the cases of release 1.4's mends on releases 1.3 and 1.4, the Dx 3 measurements and the review of its rules.
 * ``release_1_4.rst``: release 1.4's faults and mends, its change flow and timing, and its sign-off in the working tree.
-* ``release_layouts.txt``: digests of the signed-off 1.0, 1.1 and 1.2 layouts and of the 1.3 layout (``make release-layouts-record``).
+* ``cases_1_5.rst``: the cases of release 1.5's mends on releases 1.4 and 1.5, the scratch draws and the rules weighed.
+* ``release_1_5.rst``: release 1.5's faults and mends, its change flow and timing, and its sign-off in the working tree.
+* ``release_layouts.txt``: digests of the signed-off 1.0, 1.1 and 1.2 layouts and of the 1.3 and 1.4 layouts (``make release-layouts-record``).
 
-``eco2_change.png`` shows what release 1.2 changed on the 1.1 layout (``make eco2-image``), ``eco3_change.png`` what release 1.3 changed on the 1.2 layout (``make eco3-image``), and ``eco4_change.png`` what release 1.4 changed on the 1.3 layout (``make eco4-image``). ``floorplan.png`` shows the release layout's cells and SRAMs, ``placed.png`` an earlier placement, ``routed.png`` the routed layout and
+``eco2_change.png`` shows what release 1.2 changed on the 1.1 layout (``make eco2-image``), ``eco3_change.png`` what release 1.3 changed on the 1.2 layout (``make eco3-image``), ``eco4_change.png`` what release 1.4 changed on the 1.3 layout (``make eco4-image``), and ``eco5_change.png`` what release 1.5 changed on the 1.4 layout (``make eco5-image``). ``floorplan.png`` shows the release layout's cells and SRAMs, ``placed.png`` an earlier placement, ``routed.png`` the routed layout and
 ``congestion.png`` the global route's congestion over it.

@@ -86,3 +86,21 @@ pyrite_aci_eco4,setup_slack_ns,0.042291
 pyrite_aci_eco4,synth_cells,119111
 pyrite_aci_eco4,timed_endpoints,96709
 pyrite_aci_eco4,wire_length_um,1.0141e+07
+pyrite_aci_eco5,bench_cancellation_db,32.2
+pyrite_aci_eco5,bench_cells_per_clock,1
+pyrite_aci_eco5,bench_increase_db,0
+pyrite_aci_eco5,bench_latency_cycles,12
+pyrite_aci_eco5,cell_area_um2,2.56128e+06
+pyrite_aci_eco5,core_area_um2,6.0804e+06
+pyrite_aci_eco5,die_area_um2,6.3894e+06
+pyrite_aci_eco5,excepted_endpoints,19138
+pyrite_aci_eco5,exceptions,50
+pyrite_aci_eco5,hold_slack_ns,0.056174
+pyrite_aci_eco5,max_delays_ns,7.8
+pyrite_aci_eco5,multicycles,3
+pyrite_aci_eco5,period_ns,7.8125
+pyrite_aci_eco5,power_mw,58.961
+pyrite_aci_eco5,setup_slack_ns,0.041237
+pyrite_aci_eco5,synth_cells,120867
+pyrite_aci_eco5,timed_endpoints,96930
+pyrite_aci_eco5,wire_length_um,1.03585e+07

@@ -277,7 +277,8 @@ def main():
               "fall of 8 dB at 17.")
     if args.fine_cases:
         print("the fine cases add three tones beside continual pilots and lower a fourth from the start; one "
-              "subtracting tone falls by 8 dB at symbol 17 and another switches off at symbol 16. The run ends "
+              "subtracting tone falls" + (" as above" if args.resume_cases else " by 8 dB at symbol 17")
+              + " and another switches off at symbol 16. The run ends "
               "with a late cut of channel 3 and two starts beyond the last carrier, 3,700 cycles.")
     if len(stems) == 2:
         failures += compare(stems["reference"], stems["candidate"], args.cycles)
