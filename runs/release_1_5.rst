@@ -148,3 +148,23 @@ The unit testbenches (``make eco5-unit-update``, ``eco5-unit-frame``,
 review cases of ``eco/cases_1_4`` and the survivors' cases (``make
 eco5-survivors``) pass on the 1.5 tree. The kit's extra DRC rules were
 not run on this layout.
+
+The release bars (``signoff run signoff/pyrite_aci_eco5.toml --release -j
+4``) ran from 04:29 to 05:35 UTC, beside the end of the whole sign-off
+and later beside the test command in a clean clone; a first start at
+03:58 was stopped after 12 minutes, when the two runs together left 3 GB
+of memory free:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS pyrite_aci_eco5: 31 passed; not applicable: rebuilt, levels, faults
+
+``make release-layouts`` was started in the working tree at 04:34 to
+check the recorded digests. The checkout was new, so its scripts were
+newer than the built layouts, and make began to rebuild 1.0's last stages
+and 1.1's repair and fill; it was stopped at 05:05, in 1.2's fill. The
+final DEF of 1.0 and 1.1 came out as recorded (``149e6901...``,
+``0e819a64...``). The check itself was not completed in this session;
+the 1.3 and 1.4 final DEF were compared with their recorded digests by
+``sha256sum`` after their rebuild, and were equal.
