@@ -912,13 +912,16 @@ frame rule of release 1.2.
        that such strikes may stop the slot, while the pass condition of
        review_beat and R49's status treat the 15 dB as met.
      - medium
-     - Open. Asks for the weak tone's 15 dB to be stated as met only for
-       beat strikes up to S/2 and the rest listed, or for review_beat to
-       run over several draws. Over nine draws (``make beat-draws``) both
-       weak tones reach 15 dB only in review_beat's own draw, 7 of the 18
-       reach it, 8 are cancelled by 13.3 to 14.9 dB, and in 3 draws
-       channel 0's weak tone is tracked and not subtracted, as on release
-       1.3.
+     - Mended in part in release 1.5: a beat strike of up to S after a
+       helpful update leaves the slot subtracting, so review_beat_strike
+       (channel 1's weak slot stopped three times on 1.4, 10.3 dB) passes
+       with no stop (15.2 and 15.4 dB). Open: the stronger tone's leakage
+       beyond the weak slot's window caps the weak tones near 15 dB, so
+       the 15 dB rests on the draw. Over nine draws (``make beat-draws``)
+       7 of the 18 weak tones reach it, 8 are cancelled by 13.3 to
+       14.9 dB, and in 3 draws channel 0's weak tone is tracked and not
+       subtracted, on 1.4 and 1.5 alike. Beat strikes beyond S still stop
+       a slot (R79).
      - review_beat (one draw), ``make beat-draws`` (nine draws, an
        investigation), review_beat_strike
    * - R73
