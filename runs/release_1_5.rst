@@ -168,3 +168,9 @@ final DEF of 1.0 and 1.1 came out as recorded (``149e6901...``,
 ``0e819a64...``). The check itself was not completed in this session;
 the 1.3 and 1.4 final DEF were compared with their recorded digests by
 ``sha256sum`` after their rebuild, and were equal.
+
+The test command (``.ci/run``) passed in a clean clone of commit ef1e1fd
+with an empty ``HOME``, from 05:14 to 06:26 UTC, beside the end of the
+release bars: 42 steps, 0 failed, 4,324 s. Its 1.5 final DEF equals the
+working tree's (SHA-256 ``5f683319...``) and its 1.4 final DEF that of
+1.4's sign-off (``2338210b...``).
